@@ -33,11 +33,13 @@ module fakeregfile_128x64 (
 
   // The two clocks come from separate gates on one clock, so either port can
   // run first at a shared edge. Each port stamps its edge time and row, and
-  // equal stamps make the read data unknown until the next read.
+  // equal stamps make the read data unknown until the next read. The stamps
+  // are nonblocking, so that registers sampling the old read data at this
+  // edge still see it.
   always @(posedge rclk) begin
     if (ren_in === 1'b1 && !$isunknown(raddr_in)) begin
-      read_time = $time;
-      read_row = raddr_in;
+      read_time <= $time;
+      read_row <= raddr_in;
       read_data <= mem[raddr_in];
     end else if (ren_in !== 1'b0) begin
       read_data <= 'x;
@@ -47,8 +49,8 @@ module fakeregfile_128x64 (
   always @(posedge wclk) begin
     if (wen_in === 1'b1 && !$isunknown(waddr_in)) begin
       // merge under the mask
-      write_time = $time;
-      write_row = waddr_in;
+      write_time <= $time;
+      write_row <= waddr_in;
       mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in & {63'h7fff_ffff_ffff_ffff, ~stuck_bit0});
     end else if (wen_in !== 1'b0) begin
       // spoil every row that an unknown write can reach

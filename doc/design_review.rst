@@ -1,0 +1,208 @@
+Design review
+=============
+
+The plan was reviewed twice before design work, each time by reviewers who
+had only the requirements and the plan. They worked concrete cases through it
+and reported faults that they could show. The table keeps each failing case,
+its severity, the fix now in the specification, and the bench run or sign-off
+run that covers it. Bench runs are named by their ``+test=`` plusarg.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A registered ``gnt0_ready`` lets the output stage see a transfer one
+       cycle late, so a flow on one channel gets a grant every second cycle
+       and ``desc_ready`` drops to half rate.
+     - serious
+     - ``gntN_ready`` and ``ring_out_ready`` drive their output stage directly.
+     - ``backpressure``: one flow on channel 0 at full rate, latency 6; random
+       ready on all channels with no grant lost or repeated
+   * - R2
+     - A group on three channels at 12 bits per subcarrier totals 147,456,
+       which a 16-bit saturating total stores as 65,535.
+     - serious
+     - Capacities stay per channel (16 bits each); the sweep adds them into
+       18 bits.
+     - ``capacity``: groups on one, two and three channels at 12 bits
+   * - R3
+     - A queue with a descriptor every cycle never starts a new window, or a
+       late clear restarts the following descriptor from 0 as well.
+     - serious
+     - The flag is read and cleared in cycle 3, a sweep set wins over a clear
+       in the same cycle, a set flag gives base 0 ahead of forwarding, and the
+       allowance is written at the same edge as the flag.
+     - ``windows``: allowance 12,000, two descriptors of 9,000, the sweep
+       landing at ``D+2``, ``D+3`` and ``D+4``
+   * - R4
+     - After a switch moving group 3 from channel 0 to channels 1 and 2, its
+       flows kept channel 0 until the write-back.
+     - serious
+     - A channel is usable only while the active mask gives the group a
+       sub-band on it, and its capacity flag is set or a recalculation is
+       pending since the swap.
+     - ``switch``: that switch at full load, no grant on channel 0 after the
+       swap, no drop
+   * - R5
+     - A command held behind a timer sweep or another command missed the
+       bound of 450 cycles plus one per queue.
+     - serious
+     - A command abandons a timer sweep at once. A command is not accepted
+       during another command run (see S3), so each command's bound counts
+       from its own acceptance.
+     - ``switch``: a switch one cycle after a timer sweep starts, and a profile
+       update followed 10 cycles later by a switch
+   * - R6
+     - A bit-loading write during a recalculation corrupted the row being read.
+     - serious
+     - No update is accepted during a command run, so rows never change while
+       the recalculation reads them.
+     - ``switch``: rows streamed around a recalculation
+   * - R7
+     - Clock gates whose enable comes from idle state pass no edge in reset,
+       so registers keep random values and ``gnt0_valid`` stays unknown.
+     - serious
+     - The synchronized reset is ORed into every gate enable: root, macro and
+       leaf gates.
+     - gate-level bench runs from random starts and all ones (sign-off
+       ``gatesim``); the four-state run of ``make signoff``
+   * - R8
+     - A core reset in the middle of an update message made the decoder take
+       a data beat for a header.
+     - serious
+     - ``upd_first``, ``ring_in_first`` and ``ring_out_first`` mark first beats;
+       a decoder out of reset waits for one.
+     - ``resets``: a core reset after a bit-loading header, a ring reset in the
+       middle of a frame, each followed by a message that applies
+   * - R9
+     - The first descriptor after an idle spell was lost behind the ingress
+       root gate.
+     - serious
+     - The descriptor and update port registers sit on the ungated branch with
+       a load enable.
+     - ``quarter``: idle gaps of 1 to 20 cycles, in RTL and at gate level
+   * - R10
+     - IR drop was judged at a power that the workload does not reach.
+     - serious
+     - The limits add the specification's macro powers to every macro and take
+       power only in the workload's full-load window.
+     - sign-off ``power`` and ``ir`` with that window; the README gives the
+       drop scaled to 1.25 times
+   * - R11
+     - A core reset during a ring read could clear the response while the ring
+       samples it.
+     - minor
+     - The response register is not reset and loads only when the
+       acknowledge rises; a pending access is answered with the error flag.
+     - ``resets``: a core reset in each cycle of a ring read's handshake
+   * - R12
+     - With fewer than 256 queues an 8-bit queue field can name a queue that
+       does not exist.
+     - minor
+     - Such an entry is invalid.
+     - ``errors`` (where the build has fewer than 256 queues)
+   * - R13
+     - A queue's group and profile are not shadowed.
+     - minor
+     - They may change only while no valid entry names the queue.
+     - stated in the interface specification
+   * - R14
+     - Sign-off holds port registers within 62.5 ps of the mean arrival,
+       tighter than the 80 ps skew target.
+     - minor
+     - Port registers within 50 ps of the mean.
+     - sign-off ``clocks``; the skew script of ``make signoff``
+   * - R15
+     - The core was sized from the scan netlist, so the routed block would
+       exceed 53%.
+     - minor
+     - Utilization is judged on the routed block.
+     - the utilization script of ``make signoff``
+   * - R16
+     - The credit loop's margin was about 265 ps once hold buffers and the
+       BIST multiplexer are counted.
+     - minor
+     - The timing budget counts them.
+     - placed timing at the slow corner
+   * - R17
+     - ``QUEUES`` cannot exceed 256 in this layout of the queue-state memories.
+     - minor
+     - Stated as the layout's limit.
+     - trial synthesis
+   * - R18
+     - The skew target covered only the port registers.
+     - minor
+     - 80 ps across every core-clock sink, macro clock pins included.
+     - the skew script at each corner
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A switch pairs old steering entries with new masks for descriptors in
+       flight, so a flow moved from channel 0 to channel 1 loses two
+       descriptors.
+     - serious
+     - Each descriptor carries the bank number of its lookup and selects the
+       mask copy and pending flag of that bank. Shadow copies cannot be
+       written during the command run that follows a switch.
+     - ``switch``: descriptors transferred at ``A`` and ``A+1``
+   * - S2
+     - A descriptor dropped for no usable channel cleared its queue's window
+       flag, so the next descriptor continued the old window.
+     - serious
+     - Only a descriptor that will be granted clears the flag or writes a
+       count.
+     - ``windows``: a dropped descriptor right after a sweep
+   * - S3
+     - Restarting the run on every command let a steady stream of commands
+       stop re-credit of the high queues.
+     - serious
+     - ``upd_ready`` falls after a command header and stays low until that
+       command run ends. Each command therefore completes in 280 cycles plus
+       one per queue from its acceptance.
+     - ``switch``: a steady stream of updates and commands
+   * - S4
+     - Queue allowances used one profile for all three channels, although a
+       flow has a profile per channel.
+     - serious
+     - Each queue has a profile and an enable per channel. The sub-band
+       sums are kept in registers and all twelve capacities of a group are
+       formed from them in one cycle, so the sweep still takes one queue a
+       cycle.
+     - ``capacity``: queues with different profiles per channel
+   * - S5
+     - Two queues share a queue-state row, and a read of that row at the edge
+       of its write gives undefined data in a two-port register file.
+     - serious
+     - The behavioural models give unknown data in that case. The pipeline
+       compares rows, not queues, and forwards the whole merged row. The sweep
+       writes both queues of a row together and that row is forwarded too.
+     - ``windows``: the two queues of one row back to back, and with the sweep
+   * - S6
+     - With the clock muxes following ``test_mode`` and ``scan_en`` together,
+       capture ran on the functional clocks, so full scan could not work.
+     - serious
+     - The muxes and the macro disables follow ``test_mode`` alone. The shift
+       constraints leave ``scan_en`` free, so capture paths are timed, core and
+       ring registers included.
+     - sign-off timing in mode ``shift``; the scan simulation of
+       ``make signoff``
