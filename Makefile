@@ -1,0 +1,115 @@
+# Jacamar-DSRA
+
+DESIGN := jacamar_dsra
+BUILD := build/$(DESIGN)
+LAYOUT_DIR := $(BUILD)
+CONFIG := signoff/$(DESIGN).toml
+PYTHON ?= python3
+
+# Sources, as design.json lists them
+json = $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print(" ".join($(1)))')
+RTL := $(call json,d["files"])
+BENCH_TOP := $(call json,[d["bench"]["top"]])
+BENCH_FILES := $(call json,d["bench"]["files"])
+BENCH_INC := $(call json,d["bench"]["inc"])
+SDC := $(wildcard constraints/*.sdc)
+MACRO_MODELS := $(wildcard macros/*.sv)
+
+.DEFAULT_GOAL := help
+.DELETE_ON_ERROR:
+
+include tools/tools.mk
+include flow/stages.mk
+include scripts/checks.mk
+
+.PHONY: help lint sim synth floorplan place cts route finish views signoff ci \
+  check-floorplan check-floorplan-fails early power-sources clean
+
+help:
+	@echo "make lint | sim | synth | floorplan | place | cts | route | finish | views | signoff | ci"
+
+# RTL lint, with a plain model of the kit's clock gate
+LINT_DIR := $(BUILD)/lint
+lint:
+	@mkdir -p $(LINT_DIR)
+	@printf 'module ICGx2_ASAP7_75t_R (input CLK, input ENA, input SE, output GCLK);\n  assign GCLK = CLK & (ENA | SE);\nendmodule\n' > $(LINT_DIR)/cells.v
+	@printf '`verilator_config\nlint_off -file "*/lint/cells.v"\nlint_off -file "*/macros/*"\n' > $(LINT_DIR)/waivers.vlt
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL --top-module $(DESIGN) $(LINT_DIR)/waivers.vlt \
+	  $(addprefix -v ,$(MACRO_MODELS)) -v $(LINT_DIR)/cells.v $(RTL)
+
+synth: $(BUILD)/synth.v
+
+# Hand-off views
+VIEWS := $(BUILD)/views
+views: $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).sdc \
+  $(VIEWS)/$(DESIGN).spef $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_fast.lib
+
+$(VIEWS)/$(DESIGN).gds: $(BUILD)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/$(DESIGN).v: $(BUILD)/6_final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/$(DESIGN).spef: $(BUILD)/6_final.spef
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/$(DESIGN).sdc: $(BUILD)/6_final.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+# One session for each corner
+$(VIEWS)/$(DESIGN).lef: $(VIEWS)/$(DESIGN)_slow.lib
+$(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/6_final.odb $(BUILD)/6_final.spef scripts/write_views.tcl $(SDC)
+	@mkdir -p $(@D) $(BUILD)/logs
+	LAYOUT_DB=$< LAYOUT_SPEF=$(BUILD)/6_final.spef VIEWS_DIR=$(VIEWS) VIEW_CORNER=$* \
+	  $(PNR) scripts/write_views.tcl > $(BUILD)/logs/views_$*.log 2>&1
+
+# Placed design against the floorplan and scan targets
+check-floorplan: $(BUILD)/3_place.def $(BUILD)/scan_chains.txt
+	$(PYTHON) scripts/check_floorplan --def $(BUILD)/3_place.def --chains $(BUILD)/scan_chains.txt \
+	  --sources $(BUILD)/power_sources.toml --config $(CONFIG)
+
+# Copy the floorplan's bump points into the sign-off configuration, whose
+# power table comes last
+power-sources: $(BUILD)/power_sources.toml
+	$(PYTHON) -c 'import sys; c = open(sys.argv[1]).read(); s = open(sys.argv[2]).read(); \
+	  open(sys.argv[1], "w").write(c[:c.index("\n[power]\n") + 1] + s[s.index("[power]"):])' $(CONFIG) $<
+	signoff validate $(CONFIG)
+
+# The same check on a layout that breaks every target, which it must refuse
+check-floorplan-fails:
+	@if $(PYTHON) scripts/check_floorplan --def tests/cases/floorplan_broken.def \
+	    --chains tests/cases/floorplan_broken_chains.txt; then \
+	  echo "check_floorplan passed a broken layout"; exit 1; \
+	else \
+	  echo "check_floorplan refused the broken layout, as it must"; \
+	fi
+
+# Constraints and taps on the placed design
+early: $(BUILD)/3_place.def
+	signoff run $(CONFIG) --early $(BUILD)/3_place.def
+
+# Landing checks
+ci: synth
+	signoff run $(CONFIG) --only lock,design,bench
+	$(MAKE) place
+	$(MAKE) $(BUILD)/equiv.passed
+	$(MAKE) early
+	$(MAKE) check-floorplan
+	$(MAKE) check-floorplan-fails
+	@echo "ci: 6 passed, 0 failed"
+
+# Whole sign-off from a clean build, then the project's own checks, which
+# run even where sign-off fails
+signoff:
+	rm -rf $(BUILD) build/signoff/$(DESIGN)
+	$(MAKE) finish views
+	signoff run $(CONFIG); status=$$?; \
+	$(MAKE) own-checks check-floorplan || status=1; \
+	exit $$status
+
+clean:
+	rm -rf $(BUILD)

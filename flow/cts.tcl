@@ -1,0 +1,48 @@
+# Clock tree
+
+set previous_stage 3_place
+source flow/setup.tcl
+
+set report_dir $build_dir/reports
+file mkdir $report_dir
+
+# Build the core and ring trees
+# Every macro has a clock gate of its own, which the tree builder balances
+# as one more gated branch of the register tree. The macro pins stay on
+# their nets, because taken off during the build they ended 40 ps behind
+# the registers.
+clock_tree_synthesis -sink_clustering_size 24 {*}$router_options(clock_tree_synthesis)
+
+# Time the built tree
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+report_clock_skew -setup > $report_dir/4_cts_skew.rpt
+report_clock_skew -hold >> $report_dir/4_cts_skew.rpt
+report_clock_latency >> $report_dir/4_cts_skew.rpt
+
+# Repair setup, then hold at the fast corner
+# A small hold margin covers the extraction after routing.
+repair_timing -setup
+repair_timing -hold -hold_margin 10
+buffer_inputs
+
+# Legalize
+detailed_placement
+check_placement -verbose
+
+# Report timing behind the tree
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 20 -sort_by_slack > $report_dir/4_cts_setup.rpt
+report_checks -path_delay min -group_path_count 20 -sort_by_slack > $report_dir/4_cts_hold.rpt
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+report_design_area
+
+# Save the tree
+global_connect
+write_db $build_dir/4_cts.odb
+write_def $build_dir/4_cts.def
+puts "cts: saved $build_dir/4_cts.odb"

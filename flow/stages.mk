@@ -1,0 +1,66 @@
+# Layout stages
+
+LAYOUT_DIR ?= build/jacamar_dsra
+OPENROAD ?= openroad
+PYTHON_EXE ?= python3
+LAYOUT_SDC := $(wildcard constraints/*.sdc)
+LAYOUT_SETUP := flow/setup.tcl $(LAYOUT_SDC)
+
+# Run one stage with its log
+# $(1) is the stage script and $(2) the log name. PNR comes from the tools
+# include and runs one script in batch from the repository root.
+define run_stage
+	@mkdir -p $(LAYOUT_DIR)/logs
+	@echo "layout: $(2) from $(1), log in $(LAYOUT_DIR)/logs/$(2).log"
+	@BUILD_DIR=$(LAYOUT_DIR) $(PNR) $(1) > $(LAYOUT_DIR)/logs/$(2).log 2>&1 || \
+	  { tail -n 30 $(LAYOUT_DIR)/logs/$(2).log; echo "layout: $(2) failed"; exit 1; }
+	@grep -E '^(worst slack|tns|Design area)' $(LAYOUT_DIR)/logs/$(2).log || true
+endef
+
+$(LAYOUT_DIR)/2_floorplan.odb: $(LAYOUT_DIR)/synth.v $(LAYOUT_SETUP) flow/floorplan.tcl flow/pdn.tcl
+	$(call run_stage,flow/floorplan.tcl,2_floorplan)
+
+$(LAYOUT_DIR)/3_scan.odb: $(LAYOUT_DIR)/2_floorplan.odb $(LAYOUT_SETUP) flow/scan.tcl
+	$(call run_stage,flow/scan.tcl,3_scan)
+
+$(LAYOUT_DIR)/3_place.odb: $(LAYOUT_DIR)/3_scan.odb $(LAYOUT_SETUP) flow/place.tcl
+	$(call run_stage,flow/place.tcl,3_place)
+
+$(LAYOUT_DIR)/4_cts.odb: $(LAYOUT_DIR)/3_place.odb $(LAYOUT_SETUP) flow/cts.tcl
+	$(call run_stage,flow/cts.tcl,4_cts)
+
+$(LAYOUT_DIR)/5_route.odb: $(LAYOUT_DIR)/4_cts.odb $(LAYOUT_SETUP) flow/route.tcl
+	$(call run_stage,flow/route.tcl,5_route)
+
+$(LAYOUT_DIR)/6_final.odb: $(LAYOUT_DIR)/5_route.odb $(LAYOUT_SETUP) flow/finish.tcl
+	$(call run_stage,flow/finish.tcl,6_final)
+
+$(LAYOUT_DIR)/7_eco.odb: $(LAYOUT_DIR)/6_final.odb $(LAYOUT_SETUP) flow/eco.tcl
+	$(call run_stage,flow/eco.tcl,7_eco)
+
+# The other outputs of a stage come with its database
+$(LAYOUT_DIR)/2_floorplan.def $(LAYOUT_DIR)/power_sources.toml: $(LAYOUT_DIR)/2_floorplan.odb
+$(LAYOUT_DIR)/3_scan.v $(LAYOUT_DIR)/scan_chains.txt: $(LAYOUT_DIR)/3_scan.odb
+$(LAYOUT_DIR)/3_place.def $(LAYOUT_DIR)/3_place.v: $(LAYOUT_DIR)/3_place.odb
+$(LAYOUT_DIR)/4_cts.def: $(LAYOUT_DIR)/4_cts.odb
+$(LAYOUT_DIR)/5_route.def: $(LAYOUT_DIR)/5_route.odb
+$(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.v $(LAYOUT_DIR)/6_final.sdc $(LAYOUT_DIR)/6_final.spef: $(LAYOUT_DIR)/6_final.odb
+
+# Merge the cell layouts into the GDS
+$(LAYOUT_DIR)/6_final.gds: $(LAYOUT_DIR)/6_final.def flow/merge_gds.py
+	$(PYTHON_EXE) flow/merge_gds.py $< $@
+
+# Draw the block
+$(LAYOUT_DIR)/%.png: $(LAYOUT_DIR)/%.def flow/picture.tcl
+	LAYOUT_DEF=$< LAYOUT_PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -exit -no_splash flow/picture.tcl > $(LAYOUT_DIR)/logs/picture_$*.log 2>&1
+
+.PHONY: floorplan scan place cts route finish eco layout-picture
+floorplan: $(LAYOUT_DIR)/2_floorplan.odb
+scan: $(LAYOUT_DIR)/3_scan.odb
+place: $(LAYOUT_DIR)/3_place.odb
+cts: $(LAYOUT_DIR)/4_cts.odb
+route: $(LAYOUT_DIR)/5_route.odb
+finish: $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.gds
+eco: $(LAYOUT_DIR)/7_eco.odb
+layout-picture: $(LAYOUT_DIR)/6_final.png

@@ -1,0 +1,170 @@
+# Project's own sign-off checks
+
+CHECKS_DIR := $(BUILD)/checks
+CHECK_NETLIST ?= $(BUILD)/6_final.v
+CHECK_DEF ?= $(BUILD)/6_final.def
+CHECK_CHAINS ?= $(BUILD)/scan_chains.txt
+CHECK_SPEF ?= $(CHECKS_DIR)/parasitics/6_final.spef
+CHECK_IR_DIR ?= build/signoff/$(DESIGN)/ir
+SIMULATE ?= tools/simulate
+OPENROAD ?= openroad
+PYTHON ?= python3
+MACRO_MODELS ?= $(wildcard macros/*.sv)
+
+CHECKS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+OWN_CHECKS := scan-shift reset-x clock-slew clock-skew utilization vt-mix clock-gating macro-idle power-ratio ir-drop
+CHECK_MODES := func shift bist
+CHECK_CORNERS := slow fast typical
+process_slow := SS
+process_fast := FF
+process_typical := TT
+
+.PHONY: own-checks own-checks-bad $(addprefix check-,$(OWN_CHECKS)) $(addsuffix -bad,$(addprefix check-,$(OWN_CHECKS)))
+
+# Run every check, and count them even when some fail
+own-checks:
+	@passed=0; failed=0; failures=""; \
+	for check in $(OWN_CHECKS); do \
+	  echo "own-checks: check-$$check"; \
+	  if $(CHECKS_MAKE) check-$$check; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); failures="$$failures $$check"; fi; \
+	done; \
+	echo "own-checks: failed:$${failures:- none}"; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Show that every check refuses its bad input
+own-checks-bad:
+	@passed=0; failed=0; \
+	for check in $(OWN_CHECKS); do \
+	  if $(CHECKS_MAKE) check-$$check-bad; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Succeed only where the check judges its bad input and fails it
+# $(1) names the check and $(2) is its command on the bad input. Exit code
+# 1 is a judged failure, and 2 a check that could not run, which proves
+# nothing here.
+define expect_failure
+	@mkdir -p $(CHECKS_DIR)/bad
+	@$(2) > $(CHECKS_DIR)/bad/$(1).log 2>&1; status=$$?; \
+	tail -n 3 $(CHECKS_DIR)/bad/$(1).log; \
+	if [ $$status -eq 1 ]; then echo "check-$(1)-bad: refused, as it must"; \
+	else echo "check-$(1)-bad: exit code $$status where 1 was due"; exit 1; fi
+endef
+
+# Extract parasitics from the final layout
+$(CHECK_SPEF): $(CHECK_DEF) scripts/extract_parasitics.tcl
+	@mkdir -p $(@D)
+	@echo "checks: extracting $< into $@"
+	@CHECK_DEF=$< CHECK_SPEF=$@ $(OPENROAD) -no_init -threads 4 -exit scripts/extract_parasitics.tcl > $(@D)/extract.log 2>&1 || \
+	  { tail -n 5 $(@D)/extract.log; exit 1; }
+
+# Measure the clock tree in one session for each mode and corner
+CLOCK_TABLES := $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(CHECKS_DIR)/clock/$(mode)_$(corner).tsv))
+
+$(CHECKS_DIR)/clock/%.tsv: $(CHECK_DEF) $(CHECK_SPEF) scripts/measure_clock_tree.tcl scripts/load_layout.tcl $(SDC)
+	@mkdir -p $(@D)
+	@mode=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); \
+	echo "checks: clock tree in $$mode mode at the $$corner corner"; \
+	CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(CHECK_SPEF) CHECK_CORNERS="$$corner:$(process_$(word 2,$(subst _, ,$*)))" \
+	  CHECK_MODE=$$mode CHECK_SDC=constraints/$$mode.sdc CHECK_OUT=$@ \
+	  $(OPENROAD) -no_init -threads 1 -exit scripts/measure_clock_tree.tcl > $(@D)/$*.log 2>&1 || \
+	  { grep -E '^measure_clock_tree' $(@D)/$*.log; exit 1; }
+
+# Record the bench's activity on the final netlist
+ACTIVITY := $(CHECKS_DIR)/activity
+RUN_ACTIVITY = $(PYTHON) scripts/run_activity.py $(CHECK_NETLIST) --work $(ACTIVITY) --simulator $(SIMULATE) \
+  --macro-models $(MACRO_MODELS)
+ACTIVITY_INPUTS := $(CHECK_NETLIST) $(BENCH_FILES) $(MACRO_MODELS) scripts/run_activity.py scripts/cell_models.py $(SIMULATE)
+
+$(ACTIVITY)/test_idle.json: $(ACTIVITY_INPUTS)
+	@$(RUN_ACTIVITY) --test +test=idle --window idle_start_ns idle_end_ns
+
+$(ACTIVITY)/test_quarter.json: $(ACTIVITY_INPUTS)
+	@$(RUN_ACTIVITY) --test +test=quarter --window quarter_load_start_ns quarter_load_end_ns
+
+$(ACTIVITY)/test_workload.json: $(ACTIVITY_INPUTS)
+	@$(RUN_ACTIVITY) --test +test=workload --window full_load_start_ns full_load_end_ns
+
+# Scan shift through all 16 chains
+check-scan-shift:
+	@$(PYTHON) scripts/check_scan_shift.py $(CHECK_NETLIST) $(CHECK_CHAINS) --work $(CHECKS_DIR)/scan \
+	  --simulator $(SIMULATE) --macro-models $(MACRO_MODELS)
+
+check-scan-shift-bad:
+	$(call expect_failure,scan-shift,$(PYTHON) scripts/check_scan_shift.py tests/cases/scan_gated_chain.v \
+	  tests/cases/scan_gated_chain.txt --work $(CHECKS_DIR)/bad/scan --simulator $(SIMULATE))
+
+# Control outputs known after reset, in four states
+check-reset-x:
+	@$(PYTHON) scripts/check_reset_x.py $(CHECK_NETLIST) --work $(CHECKS_DIR)/reset --simulator $(SIMULATE) \
+	  --macro-models $(MACRO_MODELS)
+
+check-reset-x-bad:
+	$(call expect_failure,reset-x,$(PYTHON) scripts/check_reset_x.py tests/cases/reset_gate_closed.v \
+	  --work $(CHECKS_DIR)/bad/reset --simulator $(SIMULATE))
+
+# Clock slew at every tree pin, each mode and corner
+check-clock-slew: $(CLOCK_TABLES)
+	@$(PYTHON) scripts/check_clock_slew.py $(CHECKS_DIR)/clock
+
+check-clock-slew-bad:
+	$(call expect_failure,clock-slew,$(PYTHON) scripts/check_clock_slew.py tests/cases/clock_tree_bad)
+
+# Core clock skew and port registers, each corner
+check-clock-skew: $(filter $(CHECKS_DIR)/clock/func_%,$(CLOCK_TABLES))
+	@$(PYTHON) scripts/check_clock_skew.py $(CHECKS_DIR)/clock
+
+check-clock-skew-bad:
+	$(call expect_failure,clock-skew,$(PYTHON) scripts/check_clock_skew.py tests/cases/clock_tree_bad)
+
+# Utilization and aspect of the routed block
+check-utilization:
+	@$(PYTHON) scripts/check_utilization.py $(CHECK_DEF)
+
+check-utilization-bad:
+	$(call expect_failure,utilization,$(PYTHON) scripts/check_utilization.py tests/cases/layout_overfull.def)
+
+# SLVT share
+check-vt-mix:
+	@$(PYTHON) scripts/check_vt_mix.py $(CHECK_NETLIST)
+
+check-vt-mix-bad:
+	$(call expect_failure,vt-mix,$(PYTHON) scripts/check_vt_mix.py tests/cases/netlist_slvt_heavy.v)
+
+# Flops behind clock gates
+check-clock-gating:
+	@$(PYTHON) scripts/check_clock_gating.py $(CHECK_NETLIST)
+
+check-clock-gating-bad:
+	$(call expect_failure,clock-gating,$(PYTHON) scripts/check_clock_gating.py tests/cases/netlist_free_running.v)
+
+# Macro clocks stopped at idle
+check-macro-idle: $(ACTIVITY)/test_idle.json
+	@$(PYTHON) scripts/check_macro_idle.py $(CHECK_NETLIST) --idle $<
+
+check-macro-idle-bad:
+	$(call expect_failure,macro-idle,$(PYTHON) scripts/check_macro_idle.py tests/cases/macro_clock_free.v \
+	  --idle tests/cases/macro_clock_free_idle.json)
+
+# Standard-cell power at idle and quarter load
+check-power-ratio: $(ACTIVITY)/test_workload.json $(ACTIVITY)/test_idle.json $(ACTIVITY)/test_quarter.json $(CHECK_SPEF)
+	@$(PYTHON) scripts/check_power_ratio.py $(CHECK_NETLIST) $(CHECK_DEF) $(CHECK_SPEF) constraints/func.sdc \
+	  --full $(ACTIVITY)/test_workload.json --idle $(ACTIVITY)/test_idle.json --quarter $(ACTIVITY)/test_quarter.json \
+	  --work $(CHECKS_DIR)/power
+
+POWER_CASE := tests/cases/power_busy_idle
+check-power-ratio-bad:
+	$(call expect_failure,power-ratio,$(PYTHON) scripts/check_power_ratio.py $(POWER_CASE)/design.v $(POWER_CASE)/design.def \
+	  $(POWER_CASE)/design.spef $(POWER_CASE)/design.sdc --full $(POWER_CASE)/full.json --idle $(POWER_CASE)/idle.json \
+	  --quarter $(POWER_CASE)/quarter.json --work $(CHECKS_DIR)/bad/power)
+
+# Static IR drop per rail from the sign-off results, with maps
+check-ir-drop:
+	@$(PYTHON) scripts/check_ir_drop.py $(CHECK_IR_DIR) --maps $(CHECKS_DIR)/ir
+
+check-ir-drop-bad:
+	$(call expect_failure,ir-drop,$(PYTHON) scripts/check_ir_drop.py tests/cases/ir_drop_bad --maps $(CHECKS_DIR)/bad/ir)
