@@ -62,6 +62,7 @@
     "top": "tb_jacamar_dsra",
     "files": [
       "tb/dsra_model_pkg.sv",
+      "tb/dsra_plan_pkg.sv",
       "tb/tb_jacamar_dsra.sv"
     ],
     "inc": [

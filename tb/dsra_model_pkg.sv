@@ -14,7 +14,6 @@ package dsra_model_pkg;
   localparam int LAG = 16;
 
   // command run and timer sweep schedule
-  localparam int SWAP_OFFSET = 2;
   localparam int FOUND_OFFSET = 264;
   localparam int SWEEP_OFFSET = 280;
   localparam int TIMER_SWEEP_OFFSET = 16;
@@ -125,7 +124,12 @@ package dsra_model_pkg;
     observed_grant_t items [$];
   endclass
 
-  // Found and pending flags seen by the descriptor path from a key on
+  // Timed changes are applied in edge order with the descriptors. A change with
+  // key K is seen by every descriptor transferred at edge K or later, so a flag
+  // that the specification puts in force at edge E, for descriptors that read
+  // it in their cycle 3, has the key E - 3.
+
+  // New found flags, or a bank swap with its pending flag
   class flag_event;
     int key;
     bit is_swap;
@@ -165,7 +169,6 @@ package dsra_model_pkg;
     int        decoder_beats;
     bit [63:0] decoder_header;
     bit [63:0] decoder_data [2];
-    int        commands;
     int        busy_until;
 
     // capacities of the last recalculation and the capacity memory
@@ -216,8 +219,6 @@ package dsra_model_pkg;
     bit              ready_history [CHANNELS][HISTORY];
     int              worst_latency;
     int              grants_checked;
-    int              descriptors_judged;
-    bit [31:0]       last_grant [CHANNELS];
 
     function new();
       queues = MAX_QUEUES;
@@ -225,7 +226,6 @@ package dsra_model_pkg;
       error_limit = 40;
       worst_latency = 0;
       grants_checked = 0;
-      descriptors_judged = 0;
       probe_queue = -1;
       bist_fail_map = 0;
       bist_finished = 0;
@@ -247,7 +247,6 @@ package dsra_model_pkg;
       end
       for (int c = 0; c < CHANNELS; c++) begin
         for (int e = 0; e < HISTORY; e++) ready_history[c][e] = 1;
-        last_grant[c] = 0;
         expected[c] = new();
         observed[c] = new();
       end
@@ -272,7 +271,6 @@ package dsra_model_pkg;
       decoder_data[1] = 0;
       busy_until = -1000000;
       run_end = -1000000;
-      commands = 0;
       desc_bank = 0;
       pending[0] = 1;
       pending[1] = 1;
@@ -369,10 +367,6 @@ package dsra_model_pkg;
         item = inputs.pop_front();
         apply_input(item);
       end
-    endfunction
-
-    function int pending_inputs();
-      return inputs.size();
     endfunction
 
     function void apply_input(timed_input_t item);
@@ -517,7 +511,6 @@ package dsra_model_pkg;
       flag_event swap_event;
       flag_event found_event;
       sweep_run run;
-      commands++;
       busy_until = a + SWEEP_OFFSET + queues - 1;
       run_end = a + SWEEP_OFFSET + queues - 1;
 
@@ -582,21 +575,6 @@ package dsra_model_pkg;
       i = flag_events.size();
       while (i > 0 && flag_events[i - 1].key > item.key) i--;
       flag_events.insert(i, item);
-    endfunction
-
-    // Capacity of one group from the masks of one bank and the rows written so far
-    function int planned_total(bit mask_bank, bit [31:0] cfg);
-      int total;
-      total = 0;
-      for (int c = 0; c < CHANNELS; c++) begin
-        if (cfg[5 + c]) begin
-          int sum;
-          bit known;
-          group_capacity(mask_bank, cfg[4:0], cfg[8 + 2 * c +: 2], c, sum, known);
-          total += sum;
-        end
-      end
-      return total;
     endfunction
 
     // Allowance that the last command gave a queue
@@ -674,7 +652,6 @@ package dsra_model_pkg;
       expected_grant_t grant;
       expected_fifo want_fifo;
 
-      descriptors_judged++;
       counter[CNT_ACCEPTED]++;
       if (^data) begin
         counter[CNT_DROP_PARITY]++;
@@ -825,8 +802,6 @@ package dsra_model_pkg;
     endfunction
 
     function void apply_reset();
-      bit [12:0] keep_map;
-      bit keep_finished;
       for (int c = 0; c < CHANNELS; c++) begin
         expected_fifo want_fifo;
         observed_fifo got_fifo;
@@ -932,7 +907,6 @@ package dsra_model_pkg;
         want = want_fifo.items.pop_front();
         got = got_fifo.items.pop_front();
         grants_checked++;
-        last_grant[c] = got.data;
         latency = got.edge_no - want.desc_edge;
         if ((got.unknown & want.care) != 0) begin
           error($sformatf("channel %0d grant at edge %0d has unknown bits %h", c, got.edge_no, got.unknown));

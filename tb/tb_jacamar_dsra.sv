@@ -4,6 +4,9 @@ module tb_jacamar_dsra;
   import dsra_model_pkg::*;
   import dsra_plan_pkg::*;
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
   localparam real RING_PERIOD_NS = 10.0;
   localparam real SCAN_PERIOD_NS = 10.0;
   localparam int CORE_RESET_CYCLES = 64;
@@ -391,7 +394,6 @@ module tb_jacamar_dsra;
   bit  ring_checks;
   bit  ring_in_reset;
   int  ring_reset_edge;
-  int  ring_release_edge;
   bit  ring_out_random;
   bit  ring_out_hold;
 
@@ -577,11 +579,11 @@ module tb_jacamar_dsra;
     bit [31:0] header;
     header = result.frame.header;
     if (result.cut) begin
-      $display("[%0d] ring %s of %h lost to a ring reset", cycle, request.write ? "write" : "read", request.addr);
+      $display("[%0d] ring access of %h lost to a ring reset", cycle, request.addr);
       return;
     end
     if (result.lost) begin
-      model.error($sformatf("ring %s of %h got no answer", request.write ? "write" : "read", request.addr));
+      model.error($sformatf("ring access of %h got no answer", request.addr));
       return;
     end
     if (header != (request.header | 32'h0000_0200 | (header & 32'h0000_0400))) begin
@@ -640,7 +642,8 @@ module tb_jacamar_dsra;
   endtask
 
   function automatic void report_refusal(bit write, bit [15:0] addr, bit [31:0] data);
-    model.error($sformatf("ring %s %h of %h answered with an error", write ? "write" : "read", data, addr));
+    if (write) model.error($sformatf("ring write of %h to %h answered with an error", data, addr));
+    else model.error($sformatf("ring read of %h answered with an error", addr));
   endfunction
 
   // Read a register and compare it with the model at a quiet moment
@@ -677,7 +680,7 @@ module tb_jacamar_dsra;
   endtask
 
   function automatic void judge_refusal(bit write, bit [15:0] addr, bit error_flag, bit [31:0] rdata);
-    if (!error_flag) model.error($sformatf("ring %s of %h was not refused", write ? "write" : "read", addr));
+    if (!error_flag) model.error($sformatf("ring access of %h (write %0d) was not refused", addr, write));
     if (!write && rdata != 0) model.error($sformatf("refused read of %h returned %h", addr, rdata));
   endfunction
 
@@ -722,7 +725,6 @@ module tb_jacamar_dsra;
     @(negedge ring_clk);
     ring_rst_n = 1;
     ring_in_reset = 0;
-    ring_release_edge = ring_cycle;
   endtask
 
   task automatic ring_reset(int cycles);
@@ -1340,7 +1342,6 @@ module tb_jacamar_dsra;
     core_reset_edge = 0;
     core_release_edge = 0;
     ring_reset_edge = 0;
-    ring_release_edge = 0;
     ready_low_edge = -1000;
     check_desc_ready = 1;
     seen_desc_ready = 0;

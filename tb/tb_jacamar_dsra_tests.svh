@@ -95,18 +95,19 @@
 
   // One flow on one channel at full rate, then random back-pressure
   task automatic test_backpressure();
-    int previous_count;
-    int first_edge;
     plan.make_traffic(64, 8, 16);
     load_traffic();
 
     $display("[%0d] one flow on channel 0 at full rate", cycle);
-    previous_count = grants_seen[0];
+    grant_log.delete();
     for (int i = 0; i < 200; i++) push_desc(SINGLE_FLOW, random_length());
-    wait_sources_empty(400);
-    wait_cycles(8);
-    if (grants_seen[0] - previous_count != 200) model.error($sformatf("%0d of 200 grants on channel 0", grants_seen[0] - previous_count));
     quiesce();
+    if (grant_log.size() != 200 || grant_log[199].edge_no - grant_log[0].edge_no != 199) begin
+      model.error($sformatf("%0d grants on channel 0 over %0d cycles, not 200 in a row", grant_log.size(),
+                            grant_log[grant_log.size() - 1].edge_no - grant_log[0].edge_no + 1));
+    end else begin
+      $display("[%0d] 200 grants in 200 consecutive cycles, worst latency %0d", cycle, model.worst_latency);
+    end
 
     $display("[%0d] random ready on three channels", cycle);
     use_flows(plan.traffic_flows);
@@ -116,9 +117,13 @@
         ready_mode[c] = READY_RANDOM;
         ready_percent[c] = 10 + $urandom_range(85);
       end
-      if (phase == 3) ready_mode[$urandom_range(2)] = READY_LOW;
-      $display("[%0d] ready %0d%% %0d%% %0d%%%s", cycle, ready_percent[0], ready_percent[1], ready_percent[2],
-               phase == 3 ? ", one channel held" : "");
+      if (phase == 3) begin
+        int held;
+        held = $urandom_range(2);
+        ready_mode[held] = READY_LOW;
+        $display("[%0d] channel %0d held", cycle, held);
+      end
+      $display("[%0d] ready %0d%% %0d%% %0d%%", cycle, ready_percent[0], ready_percent[1], ready_percent[2]);
       wait_cycles(400);
     end
     gen_mode = GEN_OFF;
@@ -205,7 +210,7 @@
     wait_run_end();
     quiesce();
 
-    // Check the outcomes the specification works through
+    // Check the outcomes of the three landings and of the drops
     expect_conformance(20, 1, 0, "sweep write at D+2");
     expect_conformance(40, 1, 0, "sweep write at D+3");
     expect_conformance(60, 0, 1, "sweep write at D+4");
@@ -217,7 +222,6 @@
     int a;
     int a2;
     int x;
-    int w;
     int first_start;
     int second_start;
     int next_start;
@@ -250,7 +254,7 @@
     end
     load_traffic();
 
-    // R4: the move at full load
+    // Move group 3 at full load
     use_flows(plan.grantable_both());
     for (int i = 0; i < 6; i++) gen_flows.push_back(MOVE_FLOW + i);
     send_arm();
@@ -289,7 +293,7 @@
     wait_run_end();
     quiesce();
 
-    // R5: a switch one cycle after a timer sweep starts
+    // Switch one cycle after a timer sweep starts
     $display("[%0d] timer sweeps", cycle);
     run_timer(320, 2, first_start, second_start);
     if (second_start < 0) finish_test();
@@ -311,7 +315,7 @@
     wait_cycles(20);
     check_last_queue(a, "switch during a timer sweep");
 
-    // R5: a switch offered ten cycles after a profile update waits for its run
+    // Offer a switch ten cycles after a profile update, to wait for its run
     send_profile_update();
     wait_command(a);
     wait_until_edge(a + 10);
@@ -329,7 +333,7 @@
     wait_cycles(20);
     check_last_queue(a2, "switch held behind a profile update");
 
-    // R6: bit-loading rows streamed around a recalculation
+    // Stream bit-loading rows around a recalculation
     $display("[%0d] bit-loading rows streamed through a profile update", cycle);
     for (int i = 0; i < 48; i++) begin
       int c;
@@ -358,8 +362,9 @@
     gen_mode = GEN_FULL;
     for (int k = 0; k < 4; k++) begin
       for (int g = 0; g < 8; g++) begin
+        if (g == 3 || g == 4) continue;
         plan.mask[!bench_bank][g] = plan.random_mask();
-        if (g != 3 && g != 4) send_mask(g);
+        send_mask(g);
       end
       send_flows(plan.traffic_flows);
       send_arm();
@@ -369,7 +374,8 @@
       arm_last_queue_probe(a);
       wait_until_edge(a + SWEEP_OFFSET + queues + 2);
       wait_cycles(20);
-      check_last_queue(a, k % 2 == 0 ? "switch in a stream" : "profile update in a stream");
+      if (k % 2 == 0) check_last_queue(a, "switch in a stream");
+      else check_last_queue(a, "profile update in a stream");
     end
     gen_mode = GEN_OFF;
     wait_run_end();
@@ -380,7 +386,6 @@
     int a;
     bit [31:0] value;
     int flows [$];
-    bit [31:0] cfg;
 
     // Groups 10, 11 and 12 use every sub-band of one, two and three channels at 12 bits
     for (int g = 0; g < GROUPS; g++) begin
@@ -708,7 +713,6 @@
     core_in_reset = 0;
     ring_in_reset = 0;
     core_release_edge = cycle;
-    ring_release_edge = ring_cycle;
     wait_cycles(40);
     gen_mode = GEN_OFF;
     check_counters();
@@ -764,8 +768,6 @@
     int a;
     int x;
     int flows [$];
-    bit [31:0] value;
-    bit error_flag;
     ring_frame_t reply;
     bit lost;
     int flip;
