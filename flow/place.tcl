@@ -61,9 +61,9 @@ check_placement -verbose
 
 # Report placed timing at the slow corner
 estimate_parasitics -placement
-report_checks -path_delay max -scenes slow -group_path_count 20 \
+report_checks -path_delay max -scenes slow -group_path_count 20 -sort_by_slack \
   -fields {slew capacitance fanout} > $report_dir/3_place_setup.rpt
-report_checks -path_delay min -scenes fast -group_path_count 20 > $report_dir/3_place_hold.rpt
+report_checks -path_delay min -scenes fast -group_path_count 20 -sort_by_slack > $report_dir/3_place_hold.rpt
 report_worst_slack -max
 report_tns -max
 report_worst_slack -min
