@@ -65,8 +65,11 @@ def main():
         margin, row, limit = worst
         worst_margin = margin if worst_margin is None else min(worst_margin, margin)
         counts = ", ".join(f"{count} {kind}" for kind, count in sorted(kinds.items()))
+        highest = max(measurement.rows, key=lambda r: r["slew_ps"])
         print(f"{NAME}: {measurement.mode:5s} {measurement.corner:7s} {len(measurement.rows)} pins ({counts}), "
-              f"worst {row['slew_ps']:.1f} ps against {limit:.0f} ps at {row['pin']}, {len(over)} over")
+              f"{len(over)} over")
+        print(f"{NAME}: {measurement.mode:5s} {measurement.corner:7s} highest {highest['slew_ps']:.1f} ps at {highest['pin']}, "
+              f"least margin {row['slew_ps']:.1f} ps against {limit:.0f} ps at {row['pin']}")
         for margin, row, limit in sorted(over, key=lambda item: item[0])[:5]:
             print(f"{NAME}:     {row['slew_ps']:7.1f} ps > {limit:.0f} ps  {row['kind']:8s} {row['pin']}")
         failures += len(over)

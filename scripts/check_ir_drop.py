@@ -47,8 +47,8 @@ def read_voltages(path):
     if len(rows) < 2:
         raise netlist.NetlistError(f"{path} holds no points")
     header = rows[0]
-    x_column = column(header, {"x", "xum", "xmicron", "xmicrons"})
-    y_column = column(header, {"y", "yum", "ymicron", "ymicrons"})
+    x_column = column(header, {"x", "xum", "xlocation", "xmicron", "xmicrons"})
+    y_column = column(header, {"y", "yum", "ylocation", "ymicron", "ymicrons"})
     v_column = column(header, {"v", "voltage", "voltagev", "volts", "vv"})
     if x_column is None or y_column is None or v_column is None:
         raise netlist.NetlistError(f"cannot find x, y and voltage columns in the header of {path}: {header}")
@@ -123,6 +123,7 @@ def main():
     limit_v = supply * args.max_drop_pct / 100.0
     print(f"{NAME}: supply {supply:.3f} V, limit {args.max_drop_pct:.1f}% = {1000 * limit_v:.1f} mV at "
           f"{args.scale:.2f} times the analysed power")
+    print(f"{NAME}: maps run from green at no drop to red at the limit, grey where no cell pin lies")
     os.makedirs(args.maps, exist_ok=True)
     failures = []
     worst_pct = 0.0
