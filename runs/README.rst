@@ -1,0 +1,56 @@
+Runs
+====
+
+Each row is a layout or sign-off run that decided something. Slack is at the
+slow corner in mode ``func`` unless the record says otherwise. A dash means
+that the run did not reach or did not report the figure. The records beside
+this file give the cause and the fix for each run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - Setup WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - Router DRC
+     - Area (um2)
+     - Record
+   * - r01
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 19,127 (40,441 cells)
+     - trial synthesis
+   * - r02
+     - GDS (test netlist)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - first layout on a test netlist
+   * - r03
+     - GDS, sign-off subset
+     - +55
+     - 0
+     - -76.8 (shift)
+     - 0
+     - 0
+     - 21,331
+     - shift-mode hold
+   * - r04
+     - GDS
+     - +59.8
+     - 0
+     - +11.7
+     - 0
+     - 0
+     - 21,331
+     - routed block
