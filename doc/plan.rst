@@ -202,3 +202,58 @@ bist     ``bist_mode`` 1, ``test_mode`` 0, ``scan_en`` 0  clk, ring_clk
 In shift mode ``scan_en`` is left free, so both shift and capture paths are
 timed, including those between core and ring registers, which share
 ``scan_clk`` in that mode.
+
+Floorplan
+---------
+
+The block is a 3:2 rectangle sized so that the routed block fills 53% of its
+core with standard cells, taps and macros (fill excluded). The routed
+standard-cell area of the first full layout was 9,030 um2 and the macros take
+12,159 um2, so the core needs about 40,100 um2.
+
+=====================  ==============================  ============
+Item                   Size                            Area
+=====================  ==============================  ============
+core                   246.24 x 164.16 um              40,423 um2
+die                    250.56 x 168.48 um              42,214 um2
+core to die margin     2.16 um on every side
+macros                 13                              12,159 um2
+=====================  ==============================  ============
+
+The macros have their pins on M4 along their left edge, so each is placed R0
+(pins west) or MY (pins east), flush with the core edge.
+
+- The six bit-loading macros stand along the south edge as three pairs. In
+  each pair an MY macro and an R0 macro face one 25.92 um channel, which holds
+  the row-sum trees and the registers on their 256 outputs. The accumulation
+  and masks sit above the pairs.
+- The four steering macros form a 2 x 2 block in the north-west corner around
+  a 20.52 um channel that opens south towards the descriptor port on the west
+  edge.
+- The two queue-state register files face each other across a 19.44 um
+  channel in the north-east corner, next to the grant ports on the east edge.
+  The channel holds the credit loop.
+- The capacity macro stands on the north edge between the capacity engine and
+  the credit engine.
+- Each macro has a halo of 2.16 um in x and 1.08 um in y for the hold buffers
+  on its pins.
+
+Pins follow the data flow: descriptors on the west edge, grants on the east,
+the update port, the ring, the clocks and the resets on the north, and the test
+access in the west part of the south edge.
+
+Signals are routed on M1 to M7. The grid has M1 and M2 rails, M5, M6 and M7
+straps at 5.4 um pitch with finer M5 straps over the macros, and an M8 and M9
+mesh of 1.4 um straps every 5 um. Each rail is fed from bumps at a 50 um
+pitch, VSS offset from VDD by 25 um, each modeled as the M9 straps under a
+16 um pad.
+
+Clock trees
+-----------
+
+The core tree is built from the root multiplexer through the four unit root
+gates to every register and every macro clock pin, and is balanced to a skew
+within 80 ps over all of them. The macro clock gates are placed next to their
+macro's clock pin. Port registers are held within 50 ps of the mean arrival,
+which is tighter than sign-off's 62.5 ps. Hold is repaired at the fast corner
+after the tree in all three modes.
