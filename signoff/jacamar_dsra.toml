@@ -141,6 +141,15 @@ to = ["u_ring_node.*"]
 modes = ["func", "bist"]
 reason = "the response register loads only as the acknowledge rises and holds while the ring samples it"
 
+# A chain that ends on ring registers drives its scan output from the ring
+# clock, while the functional modes time that output on clk
+[[crossing]]
+scheme = "other"
+from = ["u_ring_node.*"]
+to = ["scan_out*"]
+modes = ["func", "bist"]
+reason = "the tester reads the scan outputs only in shift mode, where every register runs on scan_clk"
+
 # Scan, added by the layout flow
 [[inserted]]
 hold = { scan_en = 0 }
