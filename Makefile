@@ -94,7 +94,7 @@ early: $(BUILD)/3_place.def
 
 # Landing checks
 ci: synth
-	signoff run $(CONFIG) --only lock,design,bench
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/$(DESIGN).ci
 	$(MAKE) place
 	$(MAKE) $(BUILD)/equiv.passed
 	$(MAKE) early
@@ -113,3 +113,7 @@ signoff:
 
 clean:
 	rm -rf $(BUILD)
+
+# Small layout picture for the README, made from the final layout's picture
+doc/layout.png: $(BUILD)/6_final.png
+	convert $< -resize 640x -colors 64 $@

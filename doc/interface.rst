@@ -383,7 +383,9 @@ Bit    Macro
 12     queue state, allowance
 =====  =================================
 
-The test takes fewer than 3,000 cycles.
+The test takes fewer than 3,000 cycles. It ends on the all-zero background,
+so every macro holds zeros afterwards and every steering entry reads as
+invalid until it is written again.
 
 Resets
 ------

@@ -868,12 +868,16 @@ package dsra_model_pkg;
       end
     endfunction
 
-    // The macros hold March backgrounds after a BIST run
+    // The macros hold March backgrounds after a BIST run. A steering entry of
+    // a solid background, all zeros or all ones, is invalid.
     function void bist_ran(bit [12:0] fail_map);
       bist_fail_map = fail_map;
       bist_finished = 1;
       for (int b = 0; b < 2; b++) begin
-        for (int f = 0; f < FLOWS; f++) steer_known[b][f] = 0;
+        for (int f = 0; f < FLOWS; f++) begin
+          steer[b][f] = 0;
+          steer_known[b][f] = 1;
+        end
       end
       for (int m = 0; m < 6; m++) begin
         for (int r = 0; r < 256; r++) row_known[m][r] = 0;

@@ -67,6 +67,34 @@ package dsra_plan_pkg;
       row_sum[macro_no][row] = sum;
     endfunction
 
+    // Fill a bit-loading row with random nibbles from low to high
+    function void ranged_row(int macro_no, int row, int low, int high);
+      bit [127:0] bits;
+      int sum;
+      sum = 0;
+      for (int i = 0; i < 32; i++) begin
+        bits[4 * i +: 4] = 4'($urandom_range(high, low));
+        sum += bits[4 * i +: 4];
+      end
+      rows[macro_no][row] = bits;
+      row_sum[macro_no][row] = sum;
+    endfunction
+
+    // Load every row, a sub-band at a time, some sub-bands left at zero
+    function void random_bit_loading(int zero_percent);
+      for (int m = 0; m < 6; m++) begin
+        for (int half = 0; half < 2; half++) begin
+          for (int s = 0; s < 8; s++) begin
+            int low;
+            int high;
+            high = $urandom_range(99) < zero_percent ? 0 : $urandom_range(15, 1);
+            low = $urandom_range(high);
+            for (int r = 16 * s; r < 16 * s + 16; r++) ranged_row(m, 128 * half + r, low, high);
+          end
+        end
+      end
+    endfunction
+
     function void fixed_row(int macro_no, int row, int value);
       for (int i = 0; i < 32; i++) rows[macro_no][row][4 * i +: 4] = 4'(value);
       row_sum[macro_no][row] = 32 * value;
@@ -113,6 +141,17 @@ package dsra_plan_pkg;
         for (int c = 0; c < 3; c++) begin
           for (int i = 0; i < 2; i++) if ($urandom_range(99) < 45) value[8 * c + sub_bands[c][i]] = 1;
         end
+      end
+      return value;
+    endfunction
+
+    // Pick one to three sub-bands on each channel, leaving a channel empty at the given rate
+    function bit [23:0] sparse_mask(int empty_percent);
+      bit [23:0] value;
+      value = 0;
+      for (int c = 0; c < 3; c++) begin
+        if ($urandom_range(99) < empty_percent) continue;
+        for (int k = $urandom_range(3, 1); k > 0; k--) value[8 * c + $urandom_range(7)] = 1;
       end
       return value;
     endfunction

@@ -24,6 +24,9 @@ module tb_jacamar_dsra;
   localparam int CAP_QUEUE = 130;
   localparam int ERR_FLOW = 960;
   localparam int BAD_FLOW = 980;
+  localparam int QUEUE_FLOW = 0;
+  localparam int FOUND_FLOW = 512;
+  localparam int EVERY_SHIFT = 3;
   localparam string COUNTER_NAMES [8] = '{"ACCEPTED", "DROP_PARITY", "DROP_INVALID", "DROP_UNUSABLE",
                                           "GRANTS0", "GRANTS1", "GRANTS2", "MALFORMED"};
   localparam int WINDOW_QUEUES [7] = '{20, 40, 60, 80, 50, 51, 70};
@@ -246,7 +249,7 @@ module tb_jacamar_dsra;
     bit judged;
     bit in_reset;
     judged = core_checks && !core_in_reset;
-    in_reset = core_checks && core_in_reset && cycle >= core_reset_edge + 3;
+    in_reset = core_checks && core_in_reset && cycle > core_reset_edge;
 
     for (int c = 0; c < 3; c++) begin
       hold_pending[c] = seen_gnt_valid[c] && !gnt_ready[c] && judged;
@@ -435,7 +438,7 @@ module tb_jacamar_dsra;
       ring_cycle++;
       #(RING_PERIOD_NS / 4);
       judged = ring_checks && !ring_in_reset;
-      in_reset = ring_checks && ring_in_reset && ring_cycle >= ring_reset_edge + 3;
+      in_reset = ring_checks && ring_in_reset && ring_cycle > ring_reset_edge;
 
       // Resolve the transfers of the edge just passed
       in_taken = ring_in_valid && seen_ring_in_ready;
@@ -988,6 +991,14 @@ module tb_jacamar_dsra;
     write_cfg(q, cfg);
   endtask
 
+  // Read every capacity row against the model
+  task automatic check_every_capacity();
+    for (int row = 0; row < 128; row++) begin
+      ring_check(REG_CAPACITY + 16'(2 * row), $sformatf("CAPACITY row %0d low", row));
+      ring_check(REG_CAPACITY + 16'(2 * row + 1), $sformatf("CAPACITY row %0d high", row));
+    end
+  endtask
+
   // Read capacity rows of some groups against the model
   task automatic check_capacities(int groups[$]);
     foreach (groups[i]) begin
@@ -1026,15 +1037,20 @@ module tb_jacamar_dsra;
     push_desc(flow, 1);
   endfunction
 
+  // Check that every grant of a filled queue conforms but the last
+  function automatic void expect_filled(int q);
+    int_queue_t bits;
+    bit good;
+    bits = conformance_of(q);
+    good = bits.size() > 0 && bits[bits.size() - 1] == 0;
+    for (int k = 0; k + 1 < bits.size(); k++) if (!bits[k]) good = 0;
+    if (!good) model.error($sformatf("queue %0d did not stay within its allowance exactly: %p", q, bits));
+  endfunction
+
   function automatic void expect_fill(bit with_shift);
     for (int i = 0; i < 6; i++) begin
-      int_queue_t bits;
-      bit good;
       if (i == 3 && !with_shift) continue;
-      bits = conformance_of(CAP_QUEUE + i);
-      good = bits.size() > 0 && bits[bits.size() - 1] == 0;
-      for (int k = 0; k + 1 < bits.size(); k++) if (!bits[k]) good = 0;
-      if (!good) model.error($sformatf("queue %0d did not stay within its allowance exactly: %p", CAP_QUEUE + i, bits));
+      expect_filled(CAP_QUEUE + i);
     end
     grant_log.delete();
   endfunction
@@ -1297,6 +1313,14 @@ module tb_jacamar_dsra;
   // ---------------------------------------------------------------------------
   // Main
 
+  function automatic int watchdog_cycles();
+    case (test)
+      "errors": return 400000;
+      "capacity": return 400000;
+      default: return 120000;
+    endcase
+  endfunction
+
   task automatic watchdog(int limit);
     wait_cycles(limit);
     $display("ERROR: watchdog, test %s still running after %0d cycles", test, limit);
@@ -1315,8 +1339,8 @@ module tb_jacamar_dsra;
     clk = 0;
     ring_clk = 0;
     scan_clk = 0;
-    rst_n = 0;
-    ring_rst_n = 0;
+    rst_n = 1;
+    ring_rst_n = 1;
     desc_valid = 0;
     desc_data = 0;
     gnt_ready = 3'b111;
@@ -1332,6 +1356,13 @@ module tb_jacamar_dsra;
     scan_in = 0;
     bist_mode = 0;
     bist_start = 0;
+
+    // Give each reset pin a falling edge before the first clock edge. From a
+    // random start state a pin that is simply low from time 0 clears no
+    // synchronizer until a clock edge arrives.
+    #(0.1);
+    rst_n = 0;
+    ring_rst_n = 0;
 
     cycle = 0;
     ring_cycle = 0;
@@ -1407,7 +1438,7 @@ module tb_jacamar_dsra;
       ring_engine();
       ring_master();
       generator();
-      watchdog(test == "errors" ? 400000 : 120000);
+      watchdog(watchdog_cycles());
     join_none
 
     $display("test %s, seed %0d, clock period %0.3f ns", test, seed, period_ns);

@@ -470,6 +470,200 @@
     expect_fill(1);
     ring_check(REG_SHIFT, "SHIFT");
     for (int i = 0; i < 6; i++) ring_check(REG_QUEUE_CFG + 16'(CAP_QUEUE + i), "QUEUE_CFG");
+
+    // Start again from a core reset
+    $display("[%0d] core reset, then every register at its reset value", cycle);
+    core_reset(CORE_RESET_CYCLES);
+    wait_cycles(8);
+    check_reset_registers();
+
+    every_queue();
+    mask_rounds(16);
+  endtask
+
+  // Read every register that a core reset clears
+  task automatic check_reset_registers();
+    ring_check(REG_STATUS, "STATUS");
+    ring_check(REG_TIMER, "TIMER");
+    ring_check(REG_SHIFT, "SHIFT");
+    ring_check(REG_BIST, "BIST");
+    for (int i = 0; i < 8; i++) ring_check(REG_ACCEPTED + 16'(i), COUNTER_NAMES[i]);
+    for (int q = 0; q < queues; q++) ring_check(REG_QUEUE_CFG + 16'(q), $sformatf("QUEUE_CFG %0d", q));
+  endtask
+
+  // Number the flow of one group, profile and channel, steered to that channel alone
+  function automatic int found_flow(int g, int p, int c);
+    return FOUND_FLOW + 12 * g + 3 * p + c;
+  endfunction
+
+  // Plan a configuration with some capacity in the bank that becomes active, and its flow
+  function automatic void plan_queue(int q);
+    bit [31:0] cfg;
+    int tries;
+    tries = 0;
+    do begin
+      cfg = queue_cfg($urandom_range(GROUPS - 1), 3'($urandom_range(7, 1)), 6'($urandom), 1);
+      tries++;
+    end while (plan.total(1, cfg) == 0 && tries < 100);
+    if (tries >= 100) model.error($sformatf("bench: no configuration with capacity found for queue %0d", q));
+    cfg[21:14] = 8'(plan.weight_for(1, cfg, EVERY_SHIFT, $urandom_range(60000, 2000)));
+    plan.cfg[q] = cfg;
+    for (int b = 0; b < 2; b++) begin
+      plan.steer[b][QUEUE_FLOW + q] = steer_entry(1, cfg[4:0], q, cfg[7:5], cfg[9:8], cfg[11:10], cfg[13:12]);
+    end
+  endfunction
+
+  // Configure every queue, fill it to its allowance, then give it a new window
+  task automatic every_queue();
+    int a;
+    int order [$];
+    int flows [$];
+    int allowance_of [MAX_QUEUES];
+    bit [31:0] value;
+    bit known;
+    int_queue_t bits;
+
+    // Plan random bit loading, masks on every channel and a configuration per queue
+    plan.random_bit_loading(30);
+    for (int g = 0; g < GROUPS; g++) begin
+      plan.mask[1][g] = plan.sparse_mask(0);
+      plan.mask[0][g] = plan.mask[1][g];
+    end
+    for (int q = 0; q < queues; q++) begin
+      plan_queue(q);
+      order.push_back(q);
+      flows.push_back(QUEUE_FLOW + q);
+    end
+    for (int g = 0; g < GROUPS; g++) begin
+      for (int p = 0; p < 4; p++) begin
+        for (int c = 0; c < 3; c++) begin
+          bit [5:0] profiles;
+          profiles = 6'($urandom);
+          profiles[2 * c +: 2] = 2'(p);
+          for (int b = 0; b < 2; b++) begin
+            plan.steer[b][found_flow(g, p, c)] = steer_entry(1, g, (12 * g + 3 * p + c) % queues, 3'(1 << c),
+                                                             profiles[1:0], profiles[3:2], profiles[5:4]);
+          end
+          flows.push_back(found_flow(g, p, c));
+        end
+      end
+    end
+
+    // Write each QUEUE_CFG twice, complement first, so that every bit reads back as 0 and as 1.
+    // Read the final values twice in a row: in idle every configuration read
+    // clocks the credit engine for an odd number of edges, and a pass in
+    // queue order would otherwise meet each register after the same number.
+    $display("[%0d] every QUEUE_CFG written and read back, all bit loading and %0d flows loaded", cycle, flows.size());
+    fork
+      begin
+        write_shift(EVERY_SHIFT);
+        for (int q = 0; q < queues; q++) ring_write(REG_QUEUE_CFG + 16'(q), ~plan.cfg[q] & 32'h003f_ffff);
+        for (int q = 0; q < queues; q++) ring_check(REG_QUEUE_CFG + 16'(q), $sformatf("QUEUE_CFG %0d", q));
+        for (int q = 0; q < queues; q++) write_cfg(q, plan.cfg[q]);
+        for (int q = 0; q < queues; q++) begin
+          ring_check(REG_QUEUE_CFG + 16'(q), $sformatf("QUEUE_CFG %0d", q));
+          ring_check(REG_QUEUE_CFG + 16'(q), $sformatf("QUEUE_CFG %0d read again", q));
+        end
+      end
+      begin
+        for (int m = 0; m < 6; m++) for (int r = 0; r < 256; r++) send_row(m, r);
+        for (int g = 0; g < GROUPS; g++) send_mask(g);
+        send_flows(flows);
+        wait_sources_empty(40000);
+      end
+    join
+    send_arm();
+    send_switch();
+    wait_command(a);
+    send_flows(flows);
+    for (int g = 0; g < GROUPS; g++) send_mask(g);
+    wait_run_end();
+    wait_sources_empty(20000);
+
+    // Fill every queue in random order, and read the capacity memory meanwhile
+    $display("[%0d] every queue filled to its allowance and one byte past it", cycle);
+    order.shuffle();
+    grant_log.delete();
+    foreach (order[i]) begin
+      int q;
+      q = order[i];
+      model.predicted_allowance(q, value, known);
+      if (!known || value != plan.allowance(1, plan.cfg[q], EVERY_SHIFT)) begin
+        model.error($sformatf("bench: queue %0d allowance %0d (known %0d), planned %0d", q, value, known,
+                              plan.allowance(1, plan.cfg[q], EVERY_SHIFT)));
+      end
+      allowance_of[q] = int'(value);
+      fill_to_allowance(QUEUE_FLOW + q, allowance_of[q]);
+    end
+    fork
+      begin
+        quiesce();
+        foreach (order[i]) expect_filled(order[i]);
+      end
+      check_every_capacity();
+    join
+
+    // Sweep again, and check that no other queue's grant takes a queue's new window
+    send_profile_update();
+    wait_command(a);
+    wait_run_end();
+    $display("[%0d] one descriptor within the allowance on every queue, after the sweep of edge %0d", cycle, a);
+    order.shuffle();
+    grant_log.delete();
+    foreach (order[i]) push_desc(QUEUE_FLOW + order[i], allowance_of[order[i]] < 16383 ? allowance_of[order[i]] : 16383);
+    quiesce();
+    foreach (order[i]) begin
+      bits = conformance_of(order[i]);
+      if (bits.size() != 1 || bits[0] != 1) begin
+        model.error($sformatf("queue %0d after a sweep: grants conforming %p, expected '{1}", order[i], bits));
+      end
+    end
+  endtask
+
+  // Swap in masks that differ between the banks, and probe every group, profile and channel
+  task automatic mask_rounds(int rounds);
+    int a;
+    int probes [$];
+    int reached;
+    int found;
+
+    for (int round = 0; round < rounds; round++) begin
+      for (int g = 0; g < GROUPS; g++) begin
+        plan.mask[!bench_bank][g] = plan.sparse_mask(40);
+        send_mask(g);
+      end
+      send_arm();
+      wait_sources_empty(1000);
+      send_switch();
+      wait_command(a);
+
+      // Probe each channel while the new bank is pending, where its mask alone decides
+      probes.delete();
+      for (int g = 0; g < GROUPS; g++) for (int c = 0; c < 3; c++) probes.push_back(found_flow(g, $urandom_range(3), c));
+      probes.shuffle();
+      foreach (probes[i]) push_desc(probes[i], random_length());
+      wait_run_end();
+
+      // Probe again once the new found flags are in force
+      probes.delete();
+      reached = 0;
+      found = 0;
+      for (int g = 0; g < GROUPS; g++) begin
+        for (int c = 0; c < 3; c++) begin
+          if (plan.mask[bench_bank][g][8 * c +: 8] != 0) reached++;
+          for (int p = 0; p < 4; p++) begin
+            probes.push_back(found_flow(g, p, c));
+            if (plan.mask[bench_bank][g][8 * c +: 8] != 0 && plan.capacity(bench_bank, g, p, c) != 0) found++;
+          end
+        end
+      end
+      probes.shuffle();
+      foreach (probes[i]) push_desc(probes[i], random_length());
+      wait_sources_empty(2000);
+      $display("[%0d] masks round %0d, bank %0d: %0d of 96 channels reached, %0d of 384 probes usable",
+               cycle, round, bench_bank, reached, found);
+    end
+    quiesce();
   endtask
 
   // Memory BIST, with or without a faulty macro model
@@ -491,6 +685,11 @@
       endcase
       $display("[%0d] faulty macro model %s, expecting fail map %h", cycle, fault, want);
     end
+
+    // Fill both steering banks, so that the test has valid entries to overwrite
+    plan.make_traffic(16, 4, 4);
+    load_traffic();
+    quiesce();
 
     for (int pass = 0; pass < 2; pass++) begin
       @(negedge clk);
@@ -514,9 +713,18 @@
       ring_check(REG_BIST, "BIST");
       ring_check(REG_STATUS, "STATUS");
       wait_cycles(20);
-      if (bist_done !== 1'b1) model.error("bist_done fell previous_count the next start");
+      if (bist_done !== 1'b1) model.error("bist_done fell before the next start");
       @(negedge clk);
       bist_mode = 0;
+    end
+
+    // Look up every flow, which must now find the background of the test
+    $display("[%0d] lookups of the steering rows that BIST left", cycle);
+    foreach (plan.traffic_flows[i]) push_desc(plan.traffic_flows[i], random_length());
+    check_counters();
+    if (model.counter[CNT_DROP_INVALID] != plan.traffic_flows.size()) begin
+      model.error($sformatf("%0d of %0d lookups after BIST dropped as invalid", model.counter[CNT_DROP_INVALID],
+                            plan.traffic_flows.size()));
     end
 
     // A core reset clears the result
