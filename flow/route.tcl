@@ -15,6 +15,19 @@ global_route -congestion_report_file $report_dir/5_route_congestion.rpt
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design {*}$router_options(repair_design)
+
+# Size up the inverters in the root clock muxes
+# Synthesis shares each mux's inverted test_mode with other logic. Case
+# analysis holds that net constant, so repair leaves it alone, and its x1
+# driver ended 5% over the slow corner's slew limit at a fanout of 10.
+set strong_inverter [[ord::get_db] findMaster INVx3_ASAP7_75t_R]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match {u_*_clock_mux.*} [$inst getName]] &&
+      [string match {INVx1_*} [[$inst getMaster] getName]]} {
+    puts "route: sizing up [$inst getName]"
+    $inst swapMaster $strong_inverter
+  }
+}
 repair_timing -setup
 repair_timing -hold -hold_margin 15
 buffer_inputs

@@ -39,16 +39,20 @@ $(LAYOUT_DIR)/7_eco.odb: $(LAYOUT_DIR)/6_final.odb $(LAYOUT_SETUP) flow/eco.tcl
 	$(call run_stage,flow/eco.tcl,7_eco)
 
 # The other outputs of a stage come with its database
-$(LAYOUT_DIR)/2_floorplan.def $(LAYOUT_DIR)/power_sources.toml: $(LAYOUT_DIR)/2_floorplan.odb
-$(LAYOUT_DIR)/3_scan.v $(LAYOUT_DIR)/scan_chains.txt: $(LAYOUT_DIR)/3_scan.odb
-$(LAYOUT_DIR)/3_place.def $(LAYOUT_DIR)/3_place.v: $(LAYOUT_DIR)/3_place.odb
-$(LAYOUT_DIR)/4_cts.def: $(LAYOUT_DIR)/4_cts.odb
-$(LAYOUT_DIR)/5_route.def: $(LAYOUT_DIR)/5_route.odb
-$(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.v $(LAYOUT_DIR)/6_final.sdc $(LAYOUT_DIR)/6_final.spef: $(LAYOUT_DIR)/6_final.odb
+# The empty recipes make make look at their dates again after the stage.
+$(LAYOUT_DIR)/2_floorplan.def $(LAYOUT_DIR)/power_sources.toml: $(LAYOUT_DIR)/2_floorplan.odb ;
+$(LAYOUT_DIR)/3_scan.v $(LAYOUT_DIR)/scan_chains.txt: $(LAYOUT_DIR)/3_scan.odb ;
+$(LAYOUT_DIR)/3_place.def $(LAYOUT_DIR)/3_place.v: $(LAYOUT_DIR)/3_place.odb ;
+$(LAYOUT_DIR)/4_cts.def: $(LAYOUT_DIR)/4_cts.odb ;
+$(LAYOUT_DIR)/5_route.def: $(LAYOUT_DIR)/5_route.odb ;
+$(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.v $(LAYOUT_DIR)/6_final.sdc $(LAYOUT_DIR)/6_final.spef: $(LAYOUT_DIR)/6_final.odb ;
 
 # Merge the cell layouts into the GDS
-$(LAYOUT_DIR)/6_final.gds: $(LAYOUT_DIR)/6_final.def flow/merge_gds.py
-	$(PYTHON_EXE) flow/merge_gds.py $< $@
+# Depend on the database, which the stage rewrites, and not on the DEF that
+# comes with it: make took the DEF for unchanged after a new route and kept
+# an old GDS.
+$(LAYOUT_DIR)/6_final.gds: $(LAYOUT_DIR)/6_final.odb flow/merge_gds.py
+	$(PYTHON_EXE) flow/merge_gds.py $(LAYOUT_DIR)/6_final.def $@
 
 # Draw the block
 $(LAYOUT_DIR)/%.png: $(LAYOUT_DIR)/%.def flow/picture.tcl
