@@ -257,3 +257,21 @@ within 80 ps over all of them. The macro clock gates are placed next to their
 macro's clock pin. Port registers are held within 50 ps of the mean arrival,
 which is tighter than sign-off's 62.5 ps. Hold is repaired at the fast corner
 after the tree in all three modes.
+
+RTL freeze
+----------
+
+The RTL is frozen as of the routed block of this release. The outline below
+is derived from that block at 53% utilization and a 3:2 aspect, and can join
+the limits as a goal on die area. From here on, an RTL change needs a reason
+from a sign-off report, a review finding or a failing test.
+
+===========  ===========  ===========  ==============
+Outline      Width (um)   Height (um)  Area (um2)
+===========  ===========  ===========  ==============
+die          250.56       168.48       42,214
+core         246.24       164.16       40,423
+===========  ===========  ===========  ==============
+
+The block is flat, so no timing across a hierarchy of hardened blocks is
+needed, and the project has no script for it.
