@@ -30,6 +30,12 @@ The specification accepts 192 to 320 queues. The queue state is held in two
 128-row register files with two 32-bit fields a row, so this layout stops at
 256 queues, and the grant word's queue field has 8 bits.
 
+At 256 queues the block synthesizes to 40,428 cells (sign-off run s01),
+below the estimate of 50,000, mainly because the capacity engine keeps one
+sum per sub-band instead of one accumulator per group. Since 256 is the most
+that this memory layout holds, the queue count stays at 256 and 40,428 cells
+is the planned size.
+
 Units
 -----
 
