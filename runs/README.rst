@@ -54,3 +54,21 @@ this file give the cause and the fix for each run.
      - 0
      - 21,331
      - routed block
+   * - s01
+     - whole sign-off
+     - +71.1
+     - 0
+     - +1.6
+     - 0
+     - 0
+     - 21,331
+     - first whole sign-off run
+   * - r05
+     - sign-off electrical and slack
+     - +71.1
+     - 0
+     - +1.5
+     - 0
+     - 0
+     - 21,331
+     - slew at the ring clock multiplexer
