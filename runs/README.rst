@@ -72,3 +72,12 @@ this file give the cause and the fix for each run.
      - 0
      - 21,331
      - slew at the ring clock multiplexer
+   * - s02
+     - whole sign-off, SIGNOFF PASS
+     - +71.1
+     - 0
+     - +1.5
+     - 0
+     - 0
+     - 21,331
+     - whole sign-off run
