@@ -1,8 +1,8 @@
 # Jacamar-DSRA limits, from the specification
 kind = "block"
 kit = "asap7"
-# Ceiling: twice the planned 50,000 cells
-cells = 100000
+# Ceiling: twice the planned 40,428 cells
+cells = 81000
 
 [limits]
 # 3% per rail at 1.25 times full-load power, taken at the workload's power
@@ -104,3 +104,9 @@ max = 450
 [[goal]]
 figure = "bench_grant_latency_cycles"
 max = 6
+
+# Outline at RTL freeze: 250.56 x 168.48 um die, 3:2, sized for 53%
+# utilization of the routed block
+[[goal]]
+figure = "die_area_um2"
+max = 42215
