@@ -92,15 +92,23 @@ check-floorplan-fails:
 early: $(BUILD)/3_place.def
 	signoff run $(CONFIG) --early $(BUILD)/3_place.def
 
-# Landing checks
-ci: synth
+# Landing checks, in order. The summary counts the steps that ran, and the
+# first failure ends the run, since later steps build on earlier ones.
+CI_STEPS := synth ci-signoff place $(BUILD)/equiv.passed early check-floorplan check-floorplan-fails
+
+.PHONY: ci-signoff
+ci-signoff:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/$(DESIGN).ci
-	$(MAKE) place
-	$(MAKE) $(BUILD)/equiv.passed
-	$(MAKE) early
-	$(MAKE) check-floorplan
-	$(MAKE) check-floorplan-fails
-	@echo "ci: 6 passed, 0 failed"
+
+ci:
+	@passed=0; failed=""; left=""; \
+	for step in $(CI_STEPS); do \
+	  if [ -n "$$failed" ]; then left="$$left $$step"; continue; fi; \
+	  echo "ci: step $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$step; fi; \
+	done; \
+	echo "ci: $$passed of $(words $(CI_STEPS)) steps passed; failed: $${failed:-none}; not run:$${left:- none}"; \
+	test -z "$$failed"
 
 # Whole sign-off from a clean build, then the project's own checks, which
 # run even where sign-off fails
