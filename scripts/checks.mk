@@ -4,6 +4,7 @@ CHECKS_DIR := $(BUILD)/checks
 CHECK_NETLIST ?= $(BUILD)/6_final.v
 CHECK_DEF ?= $(BUILD)/6_final.def
 CHECK_CHAINS ?= $(BUILD)/scan_chains.txt
+CHECK_REFERENCE ?= $(BUILD)/synth.v
 CHECK_SPEF ?= $(CHECKS_DIR)/parasitics/6_final.spef
 CHECK_IR_DIR ?= build/signoff/$(DESIGN)/ir
 SIMULATE ?= tools/simulate
@@ -12,7 +13,7 @@ PYTHON ?= python3
 MACRO_MODELS ?= $(wildcard macros/*.sv)
 
 CHECKS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
-OWN_CHECKS := scan-shift reset-x clock-slew clock-skew utilization vt-mix clock-gating macro-idle power-ratio ir-drop
+OWN_CHECKS := scan-shift scan-capture reset-x clock-slew clock-skew utilization vt-mix clock-gating macro-idle power-ratio ir-drop
 CHECK_MODES := func shift bist
 CHECK_CORNERS := slow fast typical
 process_slow := SS
@@ -97,6 +98,16 @@ check-scan-shift:
 check-scan-shift-bad:
 	$(call expect_failure,scan-shift,$(PYTHON) scripts/check_scan_shift.py tests/cases/scan_gated_chain.v \
 	  tests/cases/scan_gated_chain.txt --work $(CHECKS_DIR)/bad/scan --simulator $(SIMULATE))
+
+# Scan capture of random patterns, against the synthesized netlist
+check-scan-capture:
+	@$(PYTHON) scripts/check_scan_capture.py $(CHECK_NETLIST) $(CHECK_CHAINS) --reference $(CHECK_REFERENCE) \
+	  --work $(CHECKS_DIR)/scan_capture --simulator $(SIMULATE) --macro-models $(MACRO_MODELS)
+
+check-scan-capture-bad:
+	$(call expect_failure,scan-capture,$(PYTHON) scripts/check_scan_capture.py tests/cases/scan_capture_cut.v \
+	  tests/cases/scan_capture_cut.txt --reference tests/cases/scan_capture_reference.v \
+	  --work $(CHECKS_DIR)/bad/scan_capture --simulator $(SIMULATE))
 
 # Control outputs known after reset, in four states
 check-reset-x:
