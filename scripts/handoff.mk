@@ -1,0 +1,32 @@
+# Hand-off tables and pictures
+
+# These pages read the signed-off layout, the sign-off run and the checks'
+# reports as they stand, and are made again on every request. They name no
+# layout file as a prerequisite, because make would then rebuild the layout
+# from a fresh checkout and the pages would no longer describe the
+# signed-off block. The generators fail on a missing or stale input.
+HANDOFF_WORK ?= $(BUILD)/handoff
+
+# Name of the recorded run that the pages describe
+HANDOFF_RUN ?= s02
+IR_PICTURES := doc/ir_vdd.png doc/ir_vss.png
+HANDOFF_DOCS := $(IR_PICTURES) doc/ir_drop.rst doc/power.rst doc/pins.rst
+
+.PHONY: handoff-docs handoff-inputs
+handoff-docs: $(HANDOFF_DOCS)
+handoff-inputs: ;
+
+# IR drop maps and figures of the sign-off run
+$(IR_PICTURES) doc/ir_drop.rst &: handoff-inputs scripts/ir_pictures.py scripts/check_ir_drop.py
+	@$(PYTHON) scripts/ir_pictures.py $(CHECK_IR_DIR) --def $(CHECK_DEF) --pictures $(IR_PICTURES) \
+	  --table doc/ir_drop.rst --work $(HANDOFF_WORK)/ir --run $(HANDOFF_RUN)
+
+# Power at full load, quarter load and idle from the power-ratio check
+doc/power.rst: handoff-inputs scripts/power_table.py
+	@$(PYTHON) scripts/power_table.py $(CHECK_NETLIST) --def $(CHECK_DEF) --spef $(CHECK_SPEF) \
+	  --reports $(CHECKS_DIR)/power --full $(ACTIVITY)/test_workload.json --quarter $(ACTIVITY)/test_quarter.json \
+	  --idle $(ACTIVITY)/test_idle.json --limits signoff/$(DESIGN).limits.toml --out $@ --run $(HANDOFF_RUN)
+
+# Pins by edge and the supply straps
+doc/pins.rst: handoff-inputs scripts/pin_table.py
+	@$(PYTHON) scripts/pin_table.py $(CHECK_DEF) --out $@
