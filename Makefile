@@ -21,12 +21,15 @@ MACRO_MODELS := $(wildcard macros/*.sv)
 include tools/tools.mk
 include flow/stages.mk
 include scripts/checks.mk
+include flow/views.mk
+include scripts/handoff.mk
+include scripts/hold.mk
 
 .PHONY: help lint sim synth floorplan place cts route finish views signoff ci \
   check-floorplan check-floorplan-fails early power-sources clean
 
 help:
-	@echo "make lint | sim | synth | floorplan | place | cts | route | finish | views | signoff | ci"
+	@echo "make lint | sim | synth | floorplan | place | cts | route | finish | views | views-commit | signoff | own-checks | hold-report | handoff-docs | ci"
 
 # RTL lint, with a plain model of the kit's clock gate
 LINT_DIR := $(BUILD)/lint
@@ -38,34 +41,6 @@ lint:
 	  $(addprefix -v ,$(MACRO_MODELS)) -v $(LINT_DIR)/cells.v $(RTL)
 
 synth: $(BUILD)/synth.v
-
-# Hand-off views
-VIEWS := $(BUILD)/views
-views: $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).sdc \
-  $(VIEWS)/$(DESIGN).spef $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_fast.lib
-
-$(VIEWS)/$(DESIGN).gds: $(BUILD)/6_final.gds
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(VIEWS)/$(DESIGN).v: $(BUILD)/6_final.v
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(VIEWS)/$(DESIGN).spef: $(BUILD)/6_final.spef
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(VIEWS)/$(DESIGN).sdc: $(BUILD)/6_final.sdc
-	@mkdir -p $(@D)
-	cp $< $@
-
-# One session for each corner
-$(VIEWS)/$(DESIGN).lef: $(VIEWS)/$(DESIGN)_slow.lib
-$(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/6_final.odb $(BUILD)/6_final.spef scripts/write_views.tcl $(SDC)
-	@mkdir -p $(@D) $(BUILD)/logs
-	LAYOUT_DB=$< LAYOUT_SPEF=$(BUILD)/6_final.spef VIEWS_DIR=$(VIEWS) VIEW_CORNER=$* \
-	  $(PNR) scripts/write_views.tcl > $(BUILD)/logs/views_$*.log 2>&1
 
 # Placed design against the floorplan and scan targets
 check-floorplan: $(BUILD)/3_place.def $(BUILD)/scan_chains.txt
@@ -111,11 +86,13 @@ ci:
 	test -z "$$failed"
 
 # Whole sign-off from a clean build, then the project's own checks, which
-# run even where sign-off fails
+# run even where sign-off fails. SIGNOFF_FLAGS=--release applies the release
+# bars.
+SIGNOFF_FLAGS ?=
 signoff:
 	rm -rf $(BUILD) build/signoff/$(DESIGN)
 	$(MAKE) finish views
-	signoff run $(CONFIG); status=$$?; \
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS); status=$$?; \
 	$(MAKE) own-checks check-floorplan || status=1; \
 	exit $$status
 
