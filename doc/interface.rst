@@ -293,12 +293,26 @@ specification's limit of ``450 + QUEUES``.
 Re-credit timer
 ---------------
 
-When ``TIMER`` is not 0, the timer counts cycles in which no run is in progress.
-After ``TIMER`` such cycles it starts a timer sweep and counts again. A timer
-sweep started at edge ``T`` writes queue ``q`` at edge ``T + 16 + (q | 1)`` with the
-capacities of the last recalculation. A command accepted during a timer sweep
-abandons it at once, since the command run re-credits every queue. The timer
-is cleared when ``TIMER`` is written.
+When ``TIMER`` is not 0, the timer counts the cycles that begin at an edge at
+which no run is in progress, adding one at the edge that ends each such cycle.
+A command accepted at edge ``A`` is in progress from edge ``A + 2`` up to the
+edge before its last allowance write (``A + 278 + QUEUES``), so the cycles that
+begin at ``A`` and ``A + 1`` are still counted.
+
+When the count reaches ``TIMER`` at edge ``E``, it restarts from 0 and a timer
+sweep starts. The timer sweep writes queue ``q`` at edge ``E + 17 + (q | 1)`` with
+the capacities of the last recalculation, and is in progress from edge ``E`` up
+to the edge before its last write (``E + 15 + QUEUES``). While it runs, the count
+stays where it is.
+
+A command accepted at edge ``A`` abandons the timer sweep, since the command
+run re-credits every queue: no timer sweep writes a queue at edge ``A + 2`` or
+later, even where that would be its last write. If the count reaches
+``TIMER`` at edge ``A + 2`` itself, it restarts from 0 and no timer sweep
+starts.
+
+Writing ``TIMER`` with a value other than the one it holds restarts the count
+from 0. Writing the value that it already holds changes nothing.
 
 Configuration ring
 ------------------
@@ -428,7 +442,8 @@ two queues of one queue-state row                      as if handled one at a ti
 steering shadow write and a switch                     messages take effect in order; the write
                                                        lands in whichever bank is shadow then
 switch or profile update while a command run goes on   not accepted until the run ends
-switch or profile update during a timer sweep          accepted; the timer sweep is abandoned
+switch or profile update during a timer sweep          accepted; the timer sweep is abandoned (Re-credit
+                                                       timer)
 bit-loading write during a recalculation               impossible: ``upd_ready`` is 0
 ring access during a core reset                        answered at once with ``error`` = 1
 ring access in the first cycle after a core reset      carried out normally once the core is out of

@@ -192,7 +192,8 @@ module dsra_sweep
       v.scale.valid = 1'b0;
       v.row = '0;
     end
-    if (start) begin
+    // A command that meets a timer sweep's start pulse abandons it too
+    if (start && !abort) begin
       v.waiting = 1'b1;
       v.delay = START_DELAY;
     end
