@@ -9,14 +9,19 @@ package dsra_model_pkg;
   localparam int MAX_QUEUES = 256;
   localparam int HISTORY = 4096;
 
-  // Descriptors are judged this many cycles after their transfer, so that the
-  // grant of a probe descriptor has been seen when a timer sweep is located.
+  // Inputs are applied this many cycles after their edge, so that a
+  // descriptor is judged with the commands of the next two edges in view.
   localparam int LAG = 16;
 
-  // command run and timer sweep schedule
+  // command run and timer sweep schedule, from A and from E
   localparam int FOUND_OFFSET = 264;
   localparam int SWEEP_OFFSET = 280;
-  localparam int TIMER_SWEEP_OFFSET = 16;
+  localparam int TIMER_SWEEP_OFFSET = 17;
+
+  // runs in progress from A + 2 to A + 278 + QUEUES and from E to E + 15 + QUEUES
+  localparam int COMMAND_RUN_FROM = 2;
+  localparam int COMMAND_RUN_TO = 278;
+  localparam int TIMER_RUN_TO = 15;
 
   // update opcodes
   localparam bit [3:0] OP_STEER = 4'h1;
@@ -142,8 +147,6 @@ package dsra_model_pkg;
   class sweep_run;
     int base;
     int abandon;
-    int uncertain_low;
-    int uncertain_high;
     bit is_timer;
     bit [31:0] allowance [MAX_QUEUES];
     bit known [MAX_QUEUES];
@@ -191,7 +194,6 @@ package dsra_model_pkg;
     bit        window [MAX_QUEUES];
     bit [31:0] allowance [MAX_QUEUES];
     bit        allowance_known [MAX_QUEUES];
-    bit        uncertain [MAX_QUEUES];
     int        next_sweep [MAX_QUEUES];
     sweep_run  sweeps [$];
 
@@ -203,14 +205,18 @@ package dsra_model_pkg;
     bit [12:0] bist_fail_map;
     bit        bist_finished;
 
-    // timer sweeps, located through the grants of a probe queue
-    int        probe_queue;
-    int        last_probe_edge;
-    int        timer_sweeps_seen;
+    // re-credit timer: the count after edge timer_edge, and the edges of the
+    // last command run and timer sweep
+    int        timer_count;
+    int        timer_edge;
+    bit        timer_known;
+    int        last_command;
+    int        command_from;
+    int        command_to;
+    int        timer_run_from;
+    int        timer_run_to;
+    int        timer_sweeps;
     int        last_timer_start;
-    int        timer_earliest;
-    int        timer_latest;
-    int        run_end;
 
     // inputs waiting to be judged, grants predicted and seen
     timed_input_t    inputs [$];
@@ -226,7 +232,6 @@ package dsra_model_pkg;
       error_limit = 40;
       worst_latency = 0;
       grants_checked = 0;
-      probe_queue = -1;
       bist_fail_map = 0;
       bist_finished = 0;
       for (int b = 0; b < 2; b++) begin
@@ -270,7 +275,6 @@ package dsra_model_pkg;
       decoder_data[0] = 0;
       decoder_data[1] = 0;
       busy_until = -1000000;
-      run_end = -1000000;
       desc_bank = 0;
       pending[0] = 1;
       pending[1] = 1;
@@ -295,7 +299,6 @@ package dsra_model_pkg;
         window[q] = 1;
         allowance[q] = 0;
         allowance_known[q] = 0;
-        uncertain[q] = 0;
         next_sweep[q] = 0;
         queue_config[q] = 0;
       end
@@ -304,11 +307,16 @@ package dsra_model_pkg;
       for (int i = 0; i < 8; i++) counter[i] = 0;
       bist_fail_map = 0;
       bist_finished = 0;
-      timer_sweeps_seen = 0;
+      timer_count = 0;
+      timer_edge = 0;
+      timer_known = 1;
+      last_command = -1000000;
+      command_from = -1000000;
+      command_to = -1000000;
+      timer_run_from = -1000000;
+      timer_run_to = -1000000;
+      timer_sweeps = 0;
       last_timer_start = -1000000;
-      last_probe_edge = -1000000;
-      timer_earliest = 0;
-      timer_latest = 0;
 
       // Distrust the macros, which keep contents the specification does not promise
       for (int b = 0; b < 2; b++) begin
@@ -370,9 +378,13 @@ package dsra_model_pkg;
     endfunction
 
     function void apply_input(timed_input_t item);
+      if (item.kind != IN_RESET) step_timer(item.edge_no);
       case (item.kind)
         IN_UPDATE: decode_beat(item.edge_no, item.first, item.data[63:0]);
-        IN_DESC: judge_descriptor(item.edge_no, item.data);
+        IN_DESC: begin
+          look_ahead(item.edge_no);
+          judge_descriptor(item.edge_no, item.data);
+        end
         IN_REG_WRITE: apply_register_write(item.edge_no, item.addr, item.data[31:0], int'(item.data[63:32]));
         default: apply_reset();
       endcase
@@ -492,8 +504,6 @@ package dsra_model_pkg;
       run = new();
       run.base = base;
       run.abandon = 32'h7fff_ffff;
-      run.uncertain_low = 32'h7fff_ffff;
-      run.uncertain_high = 32'h7fff_ffff;
       run.is_timer = is_timer;
       for (int q = 0; q < MAX_QUEUES; q++) begin
         if (q < queues) begin
@@ -512,18 +522,7 @@ package dsra_model_pkg;
       flag_event found_event;
       sweep_run run;
       busy_until = a + SWEEP_OFFSET + queues - 1;
-      run_end = a + SWEEP_OFFSET + queues - 1;
-
-      // Abandon a timer sweep in progress
-      if (sweeps.size() > 0) begin
-        sweep_run last;
-        last = sweeps[sweeps.size() - 1];
-        if (last.is_timer && last.base + queues >= a) begin
-          last.abandon = a + 1;
-          last.uncertain_low = a - 1;
-          last.uncertain_high = a + 3;
-        end
-      end
+      meet_timer(a);
 
       // Swap banks and masks
       if (is_switch && armed) begin
@@ -570,6 +569,42 @@ package dsra_model_pkg;
       sweeps.push_back(run);
     endfunction
 
+    // Stop the timer for a command run from A + 2
+    function void meet_timer(int a);
+      if (a == last_command) return;
+
+      // Count the cycles that begin at A and A + 1, so that a timer sweep
+      // that starts by edge A + 1 is in the list
+      step_timer(a + 1);
+      last_command = a;
+      command_from = a + COMMAND_RUN_FROM;
+      command_to = a + COMMAND_RUN_TO + queues;
+
+      // Drop every timer sweep write from A + 2 on. The last write falls one
+      // edge after the sweep's run, so a sweep whose run ends at A + 1 still
+      // loses it.
+      if (timer_run_from <= a + COMMAND_RUN_FROM && timer_run_to + 1 >= a + COMMAND_RUN_FROM) begin
+        sweep_run last;
+        last = sweeps[sweeps.size() - 1];
+        last.abandon = a + COMMAND_RUN_FROM;
+        if (timer_run_to >= a + COMMAND_RUN_FROM) timer_run_to = a + COMMAND_RUN_FROM - 1;
+        $display("timer sweep of edge %0d abandoned by the command of edge %0d", timer_run_from, a);
+      end
+    endfunction
+
+    // A descriptor at D reads its flag at D + 3 and its allowance at D + 4,
+    // where a command at D + 1 or D + 2 can already have stopped a timer
+    // sweep's write, so meet such a command first
+    function void look_ahead(int d);
+      foreach (inputs[i]) begin
+        if (inputs[i].edge_no > d + COMMAND_RUN_FROM) break;
+        if (inputs[i].edge_no > d && inputs[i].kind == IN_UPDATE && inputs[i].first &&
+            inputs[i].data[63:60] inside {OP_PROFILE, OP_SWITCH} && inputs[i].data[59:0] == 0) begin
+          meet_timer(inputs[i].edge_no);
+        end
+      end
+    endfunction
+
     function void insert_flag_event(flag_event item);
       int i;
       i = flag_events.size();
@@ -612,12 +647,10 @@ package dsra_model_pkg;
         run = sweeps[next_sweep[q]];
         w = run.base + (q | 1);
         if (w > d + 3) break;
-        if (w >= run.uncertain_low && w <= run.uncertain_high) uncertain[q] = 1;
         if (w < run.abandon) begin
           window[q] = 1;
           allowance[q] = run.allowance[q];
           allowance_known[q] = run.known[q];
-          if (!run.is_timer) uncertain[q] = 0;
         end
         next_sweep[q]++;
       end
@@ -706,17 +739,11 @@ package dsra_model_pkg;
 
       // Charge the queue
       catch_up_queue(q, d, judge, judge_known);
-      if (q == probe_queue && timer != 0) locate_timer_sweep(d, q, chosen, length, judge, judge_known);
-      if (uncertain[q]) begin
-        error($sformatf("model: flow %0d at edge %0d charges queue %0d while an abandoned timer sweep leaves it unspecified",
-                        flow, d, q));
-      end
       sum = (window[q] ? 33'd0 : {1'b0, granted[q]}) + 33'(length);
       count = sum[32] ? 32'hffff_ffff : sum[31:0];
       granted[q] = count;
       window[q] = 0;
       conforming = count <= judge;
-      last_probe_edge = (q == probe_queue) ? d : last_probe_edge;
 
       grant.data = {7'(grant_sequence[chosen]), conforming, entry[17 + 2 * chosen +: 2], 8'(q), 14'(length)};
       grant.care = judge_known ? 32'hffff_ffff : 32'hfeff_ffff;
@@ -729,59 +756,87 @@ package dsra_model_pkg;
       match(chosen);
     endfunction
 
-    // A conforming probe grant where none was due shows a timer sweep
-    function void locate_timer_sweep(int d, int q, int c, int length, inout bit [31:0] judge, inout bit judge_known);
-      bit [32:0] sum;
-      bit [31:0] count;
-      int index;
-      int t;
-      sweep_run run;
-      expected_fifo want_fifo;
-      observed_fifo got_fifo;
-      sum = (window[q] ? 33'd0 : {1'b0, granted[q]}) + 33'(length);
-      count = sum[32] ? 32'hffff_ffff : sum[31:0];
-      if (!judge_known || count <= judge) return;
-      want_fifo = expected[c];
-      got_fifo = observed[c];
-      index = want_fifo.items.size();
-      if (index >= got_fifo.items.size()) begin
-        error($sformatf("model: probe grant of edge %0d not seen within %0d cycles", d, LAG));
+    // Is a command run or a timer sweep in progress at edge e
+    function bit run_at(int e);
+      return (e >= command_from && e <= command_to) || (e >= timer_run_from && e <= timer_run_to);
+    endfunction
+
+    // Count the cycles that end by edge e, and start the timer sweeps due
+    function void step_timer(int e);
+      if (timer == 0 || !timer_known) begin
+        if (e > timer_edge) timer_edge = e;
         return;
       end
-      if (!got_fifo.items[index].data[24]) return;
-      if (last_probe_edge != d - 1) begin
-        error($sformatf("model: probe descriptors at edges %0d and %0d leave the timer sweep unlocated",
-                        last_probe_edge, d));
-        return;
+      while (timer_edge < e) begin
+        timer_edge++;
+        if (!run_at(timer_edge - 1)) timer_count++;
+        if (timer_count == int'(timer)) begin
+          timer_count = 0;
+          if (timer_edge != last_command + COMMAND_RUN_FROM) start_timer_sweep(timer_edge);
+        end
       end
-      t = d + 3 - TIMER_SWEEP_OFFSET - (q | 1);
-      if (t <= run_end) begin
-        error($sformatf("timer sweep located at edge %0d, before the command run ending at %0d was over", t, run_end));
-      end
-      if (timer_sweeps_seen == 0 && (t < timer_earliest || t > timer_latest)) begin
-        error($sformatf("first timer sweep started at edge %0d, outside %0d to %0d", t, timer_earliest, timer_latest));
-      end
-      if (timer_sweeps_seen == 0) begin
-        $display("[%0d] timer sweep 1 located at edge %0d", d, t);
+    endfunction
+
+    function void start_timer_sweep(int e);
+      timer_sweeps++;
+      if (timer_sweeps == 1) begin
+        $display("timer sweep 1 starts at edge %0d", e);
       end else begin
-        $display("[%0d] timer sweep %0d located at edge %0d, %0d cycles after the one before",
-                 d, timer_sweeps_seen + 1, t, t - last_timer_start);
+        $display("timer sweep %0d starts at edge %0d, %0d cycles after the one before", timer_sweeps, e, e - last_timer_start);
       end
-      timer_sweeps_seen++;
-      last_timer_start = t;
-      run_end = t + TIMER_SWEEP_OFFSET + queues - 1;
-      run = new_sweep(t + TIMER_SWEEP_OFFSET, 1);
-      sweeps.push_back(run);
-      catch_up_queue(q, d, judge, judge_known);
+      last_timer_start = e;
+      timer_run_from = e;
+      timer_run_to = e + TIMER_RUN_TO + queues;
+      sweeps.push_back(new_sweep(e + TIMER_SWEEP_OFFSET, 1));
+    endfunction
+
+    // Edge at which the next timer sweep starts unless a command or a TIMER
+    // write comes first, or -1 with the timer off
+    function int next_timer_start();
+      int count;
+      int limit;
+      if (timer == 0 || !timer_known) return -1;
+      count = timer_count;
+      limit = timer_edge + 2 * int'(timer) + 2 * (SWEEP_OFFSET + queues);
+      for (int e = timer_edge + 1; e <= limit; e++) begin
+        if (!run_at(e - 1)) count++;
+        if (count == int'(timer)) begin
+          if (e != last_command + COMMAND_RUN_FROM) return e;
+          count = 0;
+        end
+      end
+      return -1;
+    endfunction
+
+    // A TIMER write lands at some edge from its issue to its answer, and the
+    // ring does not fix which. Its outcome is exact when it keeps the value,
+    // when it stops the timer with no sweep due meanwhile, or when a run is
+    // in progress throughout, so that no cycle is counted.
+    function void write_timer(int issued, int answered, bit [15:0] period);
+      int due;
+      bit covered;
+      if (period == timer) return;
+      due = next_timer_start();
+      covered = 1;
+      for (int e = issued; e <= answered + 2; e++) if (!run_at(e)) covered = 0;
+      timer_known = 1;
+      if (last_timer_start >= issued || (due >= 0 && due <= answered + 2)) begin
+        error($sformatf("model: TIMER written between edges %0d and %0d, where a timer sweep may start", issued, answered));
+        timer_known = 0;
+      end else if (period != 0 && !covered) begin
+        error($sformatf("model: TIMER written between edges %0d and %0d with no run in progress, so its count is open",
+                        issued, answered));
+        timer_known = 0;
+      end
+      timer = period;
+      timer_count = 0;
+      timer_sweeps = 0;
     endfunction
 
     // Registers as the ring writes them
     function void apply_register_write(int edge_no, bit [15:0] addr, bit [31:0] data, int issued_edge);
       if (addr == REG_TIMER) begin
-        timer = data[15:0];
-        timer_sweeps_seen = 0;
-        timer_earliest = issued_edge + timer - 2;
-        timer_latest = edge_no + timer + 4;
+        write_timer(issued_edge, edge_no, data[15:0]);
       end else if (addr == REG_SHIFT) begin
         shift = data[3:0];
       end else if (addr >= REG_ACCEPTED && addr <= REG_MALFORMED) begin

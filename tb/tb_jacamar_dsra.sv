@@ -1167,9 +1167,11 @@ module tb_jacamar_dsra;
   int saturate_left;
   int gen_previous_flow;
   int probe_length;
+  int timer_period;
   int last_probe_from;
   int last_probe_to;
   int last_probe_length;
+  int last_probe_writes [$];
 
   function automatic int random_length();
     case ($urandom_range(9))
@@ -1213,7 +1215,10 @@ module tb_jacamar_dsra;
           end
         end
         GEN_TIMER_PROBE: begin
-          while (desc_queue.size() < 2) push_desc(TIMER_PROBE_FLOW, probe_length);
+          while (desc_queue.size() < 2) begin
+            if (near_last_write(cycle + desc_queue.size())) push_desc(LAST_PROBE_FLOW, last_probe_length);
+            else push_desc(TIMER_PROBE_FLOW, probe_length);
+          end
         end
         GEN_RANDOM: begin
           while (desc_queue.size() < 2) begin
@@ -1266,40 +1271,211 @@ module tb_jacamar_dsra;
     return -1;
   endfunction
 
-  // Start the timer and wait until the probe has located some sweeps
-  task automatic run_timer(int period, int sweeps, output int first_start, output int second_start);
+  // Is the timer probe on the last queue at this edge, which it is from 10
+  // edges before each write in last_probe_writes to 6 edges after
+  function automatic bit near_last_write(int edge_no);
+    foreach (last_probe_writes[i]) begin
+      if (edge_no >= last_probe_writes[i] - 10 && edge_no <= last_probe_writes[i] + 6) return 1;
+    end
+    return 0;
+  endfunction
+
+  // Edges at which a probe queue's window opened, from the conforming probe
+  // grants that follow a probe grant on the edge before. A grant at edge G
+  // left its descriptor at G - 6, which saw the flag written at G - 3.
+  function automatic int_queue_t probe_windows(int q, int from_edge);
+    int_queue_t windows;
+    int previous;
+    previous = -1000;
+    foreach (grant_log[i]) begin
+      if (grant_log[i].data[21:14] != q[7:0]) continue;
+      if (grant_log[i].data[24] && grant_log[i].edge_no == previous + 1 && grant_log[i].edge_no - 3 >= from_edge) begin
+        windows.push_back(grant_log[i].edge_no - 3);
+      end
+      previous = grant_log[i].edge_no;
+    end
+    return windows;
+  endfunction
+
+  // Set the timer while a profile update runs, so that counting starts at the
+  // run's end, then charge the probe queue on every cycle through some sweeps
+  task automatic run_timer(int period, int sweeps);
     bit [31:0] value;
     bit known;
+    int a;
     int waited;
-    wait_cycles(LAG + 2);
+    int windows;
+
+    // Write TIMER during the run
+    send_profile_update();
+    wait_command(a);
+    wait_until_edge(a + COMMAND_RUN_FROM);
+    ring_write(REG_TIMER, period);
+    timer_period = period;
+    $display("[%0d] timer set to %0d cycles during the run of edge %0d", cycle, period, a);
+    wait_until_edge(a + LAG + 2);
     model.predicted_allowance(TIMER_PROBE_QUEUE, value, known);
     if (!known || value == 0 || value > 32765) begin
       model.error($sformatf("bench: timer probe allowance %0d (known %0d) is no use", value, known));
     end
     probe_length = value > 16383 ? 16383 : int'(value);
-    model.probe_queue = TIMER_PROBE_QUEUE;
+    model.predicted_allowance(last_queue, value, known);
+    if (!known || value == 0 || value > 32765) begin
+      model.error($sformatf("bench: last queue allowance %0d (known %0d) is no use as a timer probe", value, known));
+    end
+    last_probe_length = value > 16383 ? 16383 : int'(value);
+    last_probe_writes.delete();
+    wait_run_end();
+
+    // Probe until the sweeps are due and their grants are judged
+    grant_log.delete();
     gen_mode = GEN_TIMER_PROBE;
-    wait_cycles(20);
-    $display("[%0d] timer set to %0d cycles, probe length %0d", cycle, period, probe_length);
-    ring_write(REG_TIMER, period);
     waited = 0;
-    first_start = -1;
-    second_start = -1;
-    while (model.timer_sweeps_seen < sweeps && waited < sweeps * (period + queues + 200)) begin
+    while (model.timer_sweeps < sweeps && waited < sweeps * (period + queues + 200)) begin
       @(negedge clk);
       waited++;
-      if (model.timer_sweeps_seen == 1 && first_start < 0) first_start = model.last_timer_start;
-      if (model.timer_sweeps_seen == 2 && second_start < 0) second_start = model.last_timer_start;
     end
-    if (model.timer_sweeps_seen < sweeps) begin
-      model.error($sformatf("[%0d] only %0d of %0d timer sweeps seen", cycle, model.timer_sweeps_seen, sweeps));
+    if (model.timer_sweeps < sweeps) begin
+      model.error($sformatf("[%0d] only %0d of %0d timer sweeps due", cycle, model.timer_sweeps, sweeps));
     end
+    wait_until_edge(model.last_timer_start + TIMER_SWEEP_OFFSET + (TIMER_PROBE_QUEUE | 1) + LAG + 8);
+
+    // Count the windows that the probe saw open after its first grant
+    windows = probe_windows(TIMER_PROBE_QUEUE, 0).size();
+    $display("[%0d] probe length %0d saw %0d new windows for %0d timer sweeps", cycle, probe_length, windows, model.timer_sweeps);
+    if (windows != model.timer_sweeps) begin
+      model.error($sformatf("timer probe saw %0d new windows, for %0d timer sweeps", windows, model.timer_sweeps));
+    end
+    grant_log.delete();
   endtask
 
-  // Stop the timer in the gap after the last located sweep
+  // Windows that queue q should see open when a timer sweep starts at edge E
+  // and a command at A, with the next timer sweep at edge next. A timer sweep
+  // that started by A + 1 writes q only before A + 2.
+  function automatic int_queue_t collision_windows(int q, int e, int a, int next);
+    int_queue_t want;
+    int timer_write;
+    timer_write = e + TIMER_SWEEP_OFFSET + (q | 1);
+    if (e < a + COMMAND_RUN_FROM && timer_write < a + COMMAND_RUN_FROM) want.push_back(timer_write);
+    want.push_back(a + SWEEP_OFFSET + (q | 1));
+    want.push_back(next + TIMER_SWEEP_OFFSET + (q | 1));
+    return want;
+  endfunction
+
+  // Compare the windows that a probe queue saw with those expected
+  function automatic void compare_windows(string name, int q, int from_edge, int a, int_queue_t want);
+    int_queue_t seen;
+    seen = probe_windows(q, from_edge);
+    if (edges_after(seen, a) != edges_after(want, a)) begin
+      model.error($sformatf("%s: queue %0d windows opened at %s, expected at %s", name, q, edges_after(seen, a), edges_after(want, a)));
+    end else begin
+      $display("[%0d] %s: command at edge %0d, queue %0d windows opened at %s", cycle, name, a, q, edges_after(seen, a));
+    end
+  endfunction
+
+  // Time a profile update at edge A so that the count reaches TIMER at edge
+  // A + offset, with the probe running, and check where the probe queues'
+  // windows open. With probe_last_queue set, the probe also charges the last
+  // queue around each of its writes.
+  task automatic timer_collision(int offset, string name, bit probe_last_queue = 0);
+    int start_edge;
+    int e;
+    int a;
+    int accepted;
+    int next;
+    int sweep_end;
+    int counted;
+    int done_edge;
+    int_queue_t want_probe_queue;
+    int_queue_t want_last_queue;
+
+    // Place the command against the next timer sweep
+    start_edge = cycle;
+    model.flush();
+    e = model.next_timer_start();
+    a = e - offset;
+    if (e < 0 || a < cycle + 4) begin
+      model.error($sformatf("[%0d] %s: timer sweep due at edge %0d, too soon to place a command", cycle, name, e));
+      return;
+    end
+
+    // The count resumes after the command run with what it had at A + 2
+    sweep_end = e + TIMER_RUN_TO + queues;
+    if (offset > COMMAND_RUN_FROM) counted = timer_period - (offset - COMMAND_RUN_FROM);
+    else if (offset == COMMAND_RUN_FROM || sweep_end + 1 >= a + COMMAND_RUN_FROM) counted = 0;
+    else counted = a + COMMAND_RUN_FROM - (sweep_end + 1);
+    next = a + COMMAND_RUN_TO + queues + 1 + timer_period - counted;
+    want_probe_queue = collision_windows(TIMER_PROBE_QUEUE, e, a, next);
+    want_last_queue = collision_windows(last_queue, e, a, next);
+    done_edge = want_probe_queue[want_probe_queue.size() - 1];
+
+    // Charge the last queue around its writes, the dropped one included
+    if (probe_last_queue) begin
+      last_probe_writes = {e + TIMER_SWEEP_OFFSET + (last_queue | 1),
+                           a + SWEEP_OFFSET + (last_queue | 1),
+                           next + TIMER_SWEEP_OFFSET + (last_queue | 1)};
+      if (last_probe_writes[0] - 10 < cycle + 4) begin
+        model.error($sformatf("[%0d] %s: last queue write due at edge %0d, too soon to probe", cycle, name, last_probe_writes[0]));
+      end
+      done_edge = want_last_queue[want_last_queue.size() - 1];
+    end
+
+    // Send the command
+    grant_log.delete();
+    time_beat(a, 1, header(OP_PROFILE, 0));
+    wait_command(accepted);
+    if (accepted != a) model.error($sformatf("%s: profile update accepted at edge %0d, not %0d", name, accepted, a));
+
+    // Compare the windows once the next timer sweep's grants are in
+    wait_until_edge(done_edge + LAG + 8);
+    compare_windows(name, TIMER_PROBE_QUEUE, start_edge, a, want_probe_queue);
+    if (probe_last_queue) compare_windows(name, last_queue, start_edge, a, want_last_queue);
+    last_probe_writes.delete();
+  endtask
+
+  // Edges counted from A, for messages
+  function automatic string edges_after(int_queue_t edges, int a);
+    string text;
+    if (edges.size() == 0) return "none";
+    text = "";
+    foreach (edges[i]) begin
+      if (i > 0) text = {text, ", "};
+      text = {text, edges[i] < a ? $sformatf("A-%0d", a - edges[i]) : $sformatf("A+%0d", edges[i] - a)};
+    end
+    return text;
+  endfunction
+
+  // Rewrite TIMER with the value it holds while a count goes on
+  task automatic rewrite_timer();
+    wait_until_edge(model.last_timer_start + TIMER_RUN_TO + queues + 40);
+    ring_write(REG_TIMER, timer_period);
+    $display("[%0d] TIMER rewritten with %0d in the middle of a count", cycle, timer_period);
+  endtask
+
+  // Commands that meet the timer in each phase
+  task automatic timer_collisions();
+    timer_collision(-1, "count reaches TIMER at A-1");
+    timer_collision(0, "count reaches TIMER at A");
+    timer_collision(1, "count reaches TIMER at A+1");
+    timer_collision(2, "count reaches TIMER at A+2");
+    timer_collision(3, "count reaches TIMER at A+3");
+    rewrite_timer();
+    timer_collision(-TIMER_SWEEP_OFFSET, "timer sweep's first write at A+1");
+    timer_collision(1 - TIMER_SWEEP_OFFSET, "timer sweep's first write at A+2");
+
+    // Last write of a timer sweep, to the last queue
+    timer_collision(3 - (TIMER_RUN_TO + queues + 1), "timer sweep's last write at A+3", 1);
+    timer_collision(2 - (TIMER_RUN_TO + queues + 1), "timer sweep's last write at A+2", 1);
+    timer_collision(1 - (TIMER_RUN_TO + queues + 1), "timer sweep's last write at A+1", 1);
+    timer_collision(-(TIMER_RUN_TO + queues + 1), "timer sweep's last write at A", 1);
+  endtask
+
+  // Stop the timer in the gap after the next sweep
   task automatic stop_timer();
-    wait_until_edge(model.last_timer_start + TIMER_SWEEP_OFFSET + queues + 20);
+    model.flush();
+    wait_until_edge(model.next_timer_start() + TIMER_RUN_TO + queues + 20);
     ring_write(REG_TIMER, 0);
+    $display("[%0d] timer stopped", cycle);
     wait_cycles(40);
     gen_mode = GEN_OFF;
     wait_sources_empty(100);
@@ -1418,6 +1594,7 @@ module tb_jacamar_dsra;
     gen_mode = GEN_OFF;
     gen_previous_flow = -1;
     probe_length = 0;
+    timer_period = 0;
     last_probe_from = -1;
     last_probe_to = -1;
     last_probe_length = 0;

@@ -222,8 +222,6 @@
     int a;
     int a2;
     int x;
-    int first_start;
-    int second_start;
     int next_start;
     int capacity_groups [$];
 
@@ -293,18 +291,23 @@
     wait_run_end();
     quiesce();
 
-    // Switch one cycle after a timer sweep starts
+    // Timer sweeps, commands that meet them, then a switch two cycles into one
     $display("[%0d] timer sweeps", cycle);
-    run_timer(320, 2, first_start, second_start);
-    if (second_start < 0) finish_test();
-    next_start = second_start + (second_start - first_start);
-    $display("[%0d] timer period %0d cycles, next sweep expected at edge %0d", cycle, second_start - first_start, next_start);
+    run_timer(320, 2);
+    timer_collisions();
+    model.flush();
+    next_start = model.next_timer_start();
+    $display("[%0d] next timer sweep due at edge %0d", cycle, next_start);
+    if (next_start < cycle + 4) begin
+      model.error($sformatf("[%0d] no timer sweep due to meet with a switch", cycle));
+      finish_test();
+    end
     send_arm();
     bench_armed = 0;
     bench_bank = !bench_bank;
-    time_beat(next_start + 1, 1, header(OP_SWITCH, 0));
+    time_beat(next_start + 2, 1, header(OP_SWITCH, 0));
     wait_command(a);
-    $display("[%0d] switch at edge %0d, one cycle into the timer sweep", cycle, a);
+    $display("[%0d] switch at edge %0d, two cycles into the timer sweep of edge %0d", cycle, a, next_start);
     ring_write(REG_TIMER, 0);
     gen_mode = GEN_OFF;
     wait_sources_empty(100);
@@ -742,8 +745,7 @@
 
   // Mixed traffic, updates and ring accesses, then timer sweeps
   task automatic test_random();
-    int first_start;
-    int second_start;
+    int a;
     bit stop;
 
     plan.make_traffic(96, 8, 24);
@@ -785,7 +787,16 @@
     check_counters();
 
     $display("[%0d] timer sweeps", cycle);
-    run_timer(400, 2, first_start, second_start);
+    run_timer(400, 2);
+
+    // Profile updates at random phases of the timer
+    for (int k = 0; k < 3; k++) begin
+      wait_cycles($urandom_range(700));
+      send_profile_update();
+      wait_command(a);
+      $display("[%0d] profile update at edge %0d, at a random phase of the timer", cycle, a);
+      wait_run_end();
+    end
     stop_timer();
   endtask
 
