@@ -268,9 +268,14 @@ RTL freeze
 ----------
 
 The RTL is frozen as of the routed block of this release. The outline below
-is derived from that block at 53% utilization and a 3:2 aspect, and can join
-the limits as a goal on die area. From here on, an RTL change needs a reason
-from a sign-off report, a review finding or a failing test.
+is derived from that block at 53% utilization and a 3:2 aspect, and is a goal
+on die area in the limits. From here on, an RTL change needs a reason from a
+sign-off report, a review finding or a failing test.
+
+One change has been made since the freeze. The sweep now lets a command
+abandon a timer sweep whose start pulse it meets (*Design review*, finding
+C6). Synthesis then gives 40,725 cells, against 40,441 before,
+with 2 um2 more cell area, and the block still fits the frozen outline.
 
 ===========  ===========  ===========  ==============
 Outline      Width (um)   Height (um)  Area (um2)

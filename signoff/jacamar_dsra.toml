@@ -162,6 +162,21 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches join the ring-clock part of a chain to its core part"
 
+# Committed abstract and timing models, which make views-commit copies from
+# the build
+[[rebuilt]]
+committed = "views/jacamar_dsra.lef"
+built = "build/jacamar_dsra/views/jacamar_dsra.lef"
+
+[[rebuilt]]
+committed = "views/jacamar_dsra_*.lib"
+built = "build/jacamar_dsra/views/jacamar_dsra_*.lib"
+
+# A command that meets a timer sweep's start pulse must abandon the sweep
+[[fault]]
+patch = "tests/faults/sweep_start_kept.patch"
+fails = "bench"
+
 # Bumps at 50 um for each rail, VSS offset from VDD by 25 um in x and y.
 # Each bump stands for the M9 strap under its 16 um pad, five points along
 # the strap. `make power-sources` copies them from the floorplan.
