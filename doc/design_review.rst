@@ -2,7 +2,8 @@ Design review
 =============
 
 The plan was reviewed twice before design work, each time by reviewers who
-had only the requirements and the plan. They worked concrete cases through it
+had only the requirements and the plan, and the signed-off block once more
+from its documents, constraints, scripts and sign-off records. They worked concrete cases through it
 and reported faults that they could show. The table keeps each failing case,
 its severity, the fix now in the specification, and the bench run or sign-off
 run that covers it. Bench runs are named by their ``+test=`` plusarg.
@@ -206,3 +207,74 @@ Second review
        ring registers included.
      - sign-off timing in mode ``shift``; the scan simulation of
        ``make signoff``
+
+Review of the signed-off block
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Full scan was shown for shift only. A chain that shifts can still
+       capture wrongly, for example through a wrong test-mode clock, a capture
+       path through a gate that test mode holds, or a lockup latch on the
+       wrong phase.
+     - serious
+     - A capture simulation on the final netlist loads pseudo-random patterns
+       through all 16 chains, pulses ``scan_clk`` once with ``scan_en`` at 0,
+       unloads, and compares every bit with the response of the same netlist
+       with the patterns deposited straight into the registers.
+     - ``make own-checks`` (check-scan-capture) on the final netlist, run s03;
+       a netlist with one cut capture path is refused
+   * - C2
+     - Five mutants of clock-gate enables and a bit-loading chip enable
+       survived, so a gate left open at idle would pass the bench.
+     - moderate
+     - None: the design and the draw stay as they are. The bench may not reach
+       inside the design, and each mutant only opens a clock gate or enables
+       a macro that no access uses, which no port shows.
+     - open, listed in the README; a probe bound to the gate outputs outside
+       the bench saw each of the five
+   * - C3
+     - The bench took each timer sweep's start from what it saw, so a sweep
+       that started early, late or not at all would pass.
+     - moderate
+     - The reference model predicts every timer sweep from ``TIMER``, the run
+       in progress and the rule in *Jacamar-DSRA interface*, section Re-credit
+       timer, and the bench checks each allowance write against it.
+     - ``switch`` and ``random``: probe queues charged through the predicted
+       sweeps; a start moved one edge either way fails both runs
+   * - C4
+     - Hold at FF in mode ``shift`` was +1.5 ps, with about 4,550 hold
+       buffers in the routed block and no account of where they sit.
+     - minor
+     - Measured by path class on the final layout. Reordering the chains by
+       clock subtree is left as area recovery after release 1.0, because it
+       changes the routed area and with it the frozen outline.
+     - run r07 (``make hold-report``) on the final layout
+   * - C5
+     - The landing target ended by printing a fixed count of passed steps.
+     - minor
+     - ``make ci`` runs its steps in order, stops at the first failure and
+       counts the steps that passed, failed and did not run.
+     - ``make ci``, also run with a step that cannot be made
+   * - C6
+     - Found while making the model predict the timer: a command accepted so
+       that the timer sweep's start pulse met the command's abort kept that
+       sweep running, and it wrote allowances during the command run. The
+       timer's counting around a command and a rewrite of ``TIMER`` with the
+       same value were not stated exactly.
+     - moderate
+     - The sweep takes an abort over a start in the same cycle. *Jacamar-DSRA
+       interface*, section Re-credit timer, now states which cycles are
+       counted, the edge of every timer-sweep write, which sweep a command
+       abandons, and the effect of a rewrite of ``TIMER``.
+     - ``switch``: commands that meet the count at ``A - 1`` to ``A + 3`` and
+       the sweep's first and last writes; sign-off fault
+       ``sweep_start_kept`` fails the bench

@@ -350,27 +350,27 @@ Registers
 
 Every register is 32 bits. Unnamed bits read 0 and ignore writes.
 
-============  ===============  ====  =========  =============================================
-Address       Name             Type  Reset      Contents
-============  ===============  ====  =========  =============================================
-0x0000        ``INFO``         RO    see text   31:16 0x0D5A, 15:0 ``QUEUES``
-0x0001        ``STATUS``       RO    0          0 active bank, 1 armed, 2 run in progress,
-                                                3 BIST running, 4 BIST finished
-0x0002        ``TIMER``        RW    0          15:0 re-credit period in cycles, 0 off
-0x0003        ``SHIFT``        RW    0          3:0 allowance shift
-0x0004        ``BIST``         RO    0          12:0 fail bit of each macro, 16 finished
-0x0008        ``ACCEPTED``     RW    0          descriptors accepted
-0x0009        ``DROP_PARITY``  RW    0          descriptors dropped for parity
-0x000A        ``DROP_INVALID`` RW    0          descriptors dropped for an invalid entry
-0x000B        ``DROP_UNUSABLE`` RW   0          descriptors dropped for no usable channel
-0x000C-0x000E ``GRANTS0-2``    RW    0          grants on channel 0, 1, 2
-0x000F        ``MALFORMED``    RW    0          malformed update messages
-0x1000 + q    ``QUEUE_CFG``    RW    0          4:0 group, 7:5 chan_en, 13:8 profiles
-                                                (2 bits per channel, channel 0 lowest),
-                                                21:14 weight
-0x2000 + 2r   ``CAPACITY``     RO    memory     bits 31:0 of capacity row r (0 to 127)
-0x2001 + 2r   ``CAPACITY``     RO    memory     bits 63:32 of capacity row r
-============  ===============  ====  =========  =============================================
+=============  =================  ====  =========  =============================================
+Address        Name               Type  Reset      Contents
+=============  =================  ====  =========  =============================================
+0x0000         ``INFO``           RO    see text   31:16 0x0D5A, 15:0 ``QUEUES``
+0x0001         ``STATUS``         RO    0          0 active bank, 1 armed, 2 run in progress,
+                                                   3 BIST running, 4 BIST finished
+0x0002         ``TIMER``          RW    0          15:0 re-credit period in cycles, 0 off
+0x0003         ``SHIFT``          RW    0          3:0 allowance shift
+0x0004         ``BIST``           RO    0          12:0 fail bit of each macro, 16 finished
+0x0008         ``ACCEPTED``       RW    0          descriptors accepted
+0x0009         ``DROP_PARITY``    RW    0          descriptors dropped for parity
+0x000A         ``DROP_INVALID``   RW    0          descriptors dropped for an invalid entry
+0x000B         ``DROP_UNUSABLE``  RW    0          descriptors dropped for no usable channel
+0x000C-0x000E  ``GRANTS0-2``      RW    0          grants on channel 0, 1, 2
+0x000F         ``MALFORMED``      RW    0          malformed update messages
+0x1000 + q     ``QUEUE_CFG``      RW    0          4:0 group, 7:5 chan_en, 13:8 profiles
+                                                   (2 bits per channel, channel 0 lowest),
+                                                   21:14 weight
+0x2000 + 2r    ``CAPACITY``       RO    memory     bits 31:0 of capacity row r (0 to 127)
+0x2001 + 2r    ``CAPACITY``       RO    memory     bits 63:32 of capacity row r
+=============  =================  ====  =========  =============================================
 
 Counters wrap at 2^32. A write sets a counter to the written value; an event in
 the same cycle as the write is lost. ``QUEUE_CFG`` addresses with ``q`` of
@@ -433,25 +433,25 @@ effect), but its response is lost. The core is not disturbed.
 Ordering and collisions
 -----------------------
 
-=====================================================  ==============================================
-Case                                                   Outcome
-=====================================================  ==============================================
-descriptor and sweep on one queue                      by the edge rule in Credit windows
-back-to-back descriptors on one queue or on the        each sees the count of the one before,
-two queues of one queue-state row                      as if handled one at a time
-steering shadow write and a switch                     messages take effect in order; the write
-                                                       lands in whichever bank is shadow then
-switch or profile update while a command run goes on   not accepted until the run ends
-switch or profile update during a timer sweep          accepted; the timer sweep is abandoned (Re-credit
-                                                       timer)
-bit-loading write during a recalculation               impossible: ``upd_ready`` is 0
-ring access during a core reset                        answered at once with ``error`` = 1
-ring access in the first cycle after a core reset      carried out normally once the core is out of
-                                                       reset; if it reaches the node before then,
-                                                       it gets ``error`` = 1
-message cut by either reset                            lost; the next message with a first beat
-                                                       applies
-grant back-pressure                                    grants wait in order; ``desc_ready`` falls;
-                                                       nothing is lost
-ring write of ``QUEUE_CFG`` or ``SHIFT`` during a sweep order is free
-=====================================================  ==============================================
+========================================================  ==================================================
+Case                                                      Outcome
+========================================================  ==================================================
+descriptor and sweep on one queue                         by the edge rule in Credit windows
+back-to-back descriptors on one queue or on the           each sees the count of the one before,
+two queues of one queue-state row                         as if handled one at a time
+steering shadow write and a switch                        messages take effect in order; the write
+                                                          lands in whichever bank is shadow then
+switch or profile update while a command run goes on      not accepted until the run ends
+switch or profile update during a timer sweep             accepted; the timer sweep is abandoned (Re-credit
+                                                          timer)
+bit-loading write during a recalculation                  impossible: ``upd_ready`` is 0
+ring access during a core reset                           answered at once with ``error`` = 1
+ring access in the first cycle after a core reset         carried out normally once the core is out of
+                                                          reset; if it reaches the node before then,
+                                                          it gets ``error`` = 1
+message cut by either reset                               lost; the next message with a first beat
+                                                          applies
+grant back-pressure                                       grants wait in order; ``desc_ready`` falls;
+                                                          nothing is lost
+ring write of ``QUEUE_CFG`` or ``SHIFT`` during a sweep   order is free
+========================================================  ==================================================

@@ -197,13 +197,13 @@ read data, and the controller keeps one fail bit per macro.
 Timing modes
 ------------
 
-=======  ==============================================  ======================
-Mode     Case analysis                                   Clocks
-=======  ==============================================  ======================
+=======  ===============================================  ======================
+Mode     Case analysis                                    Clocks
+=======  ===============================================  ======================
 func     ``test_mode`` 0, ``scan_en`` 0, ``bist_mode`` 0  clk, ring_clk
 shift    ``test_mode`` 1, ``bist_mode`` 0                 scan_clk
 bist     ``bist_mode`` 1, ``test_mode`` 0, ``scan_en`` 0  clk, ring_clk
-=======  ==============================================  ======================
+=======  ===============================================  ======================
 
 In shift mode ``scan_en`` is left free, so both shift and capture paths are
 timed, including those between core and ring registers, which share

@@ -16,7 +16,7 @@ VIEW_CONSTRAINTS := $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN)_$(mode).sdc)
 COMMITTED_VIEWS := views/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),views/$(DESIGN)_$(corner).lib)
 
 .PHONY: views views-commit views-check-bad
-views: $(addprefix $(VIEWS)/$(DESIGN),.gds .lef .v .spef) $(VIEW_MODELS) $(VIEW_CONSTRAINTS) $(READ_BACK)/passed
+views: $(addprefix $(VIEWS)/$(DESIGN),.gds .lef .v .spef _scan_chains.txt) $(VIEW_MODELS) $(VIEW_CONSTRAINTS) $(READ_BACK)/passed
 
 # Copy the layout, netlist and parasitics
 $(VIEWS)/$(DESIGN).gds: $(BUILD)/6_final.gds
@@ -28,6 +28,10 @@ $(VIEWS)/$(DESIGN).v: $(BUILD)/6_final.v
 	cp $< $@
 
 $(VIEWS)/$(DESIGN).spef: $(BUILD)/6_final.spef
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/$(DESIGN)_scan_chains.txt: $(BUILD)/scan_chains.txt
 	@mkdir -p $(@D)
 	cp $< $@
 
