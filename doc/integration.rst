@@ -1,0 +1,285 @@
+Jacamar-DSRA integration notes
+==============================
+
+``jacamar_dsra`` is a routed, flat ASAP7 block. The chip carries eight copies,
+one for each group of fiber nodes. This guide gives you what you need to place
+the copies, connect them, time them and test them. What the block does at its
+ports is given in *Jacamar-DSRA interface*, and how it works inside in
+*Jacamar-DSRA specification*.
+
+The block
+---------
+
+============================  ==========================================
+Item                          Value
+============================  ==========================================
+Die (outline)                 250.56 x 168.48 um, 42,214 um2
+Core                          246.24 x 164.16 um, 2.16 um inside the die
+Cells after routing           51,297 (40,712 synthesized), 13 macros
+Signal layers                 M2 to M7
+Supply layers                 M1 and M2 rails, M5 to M9 straps
+Top layers offered to you     M8 and M9 (supply straps only)
+Core clock                    800 MHz
+Supply                        0.7 V, one domain (VDD, VSS)
+============================  ==========================================
+
+The block has no power switch, no retention and no second supply. Every
+output is driven by a register, so no path runs from an input to an output
+without passing a register.
+
+Place each copy in orientation R0, so that the descriptor port faces the
+classifier on the west. This is the orientation in which the block's drop
+was analysed. The block's cells and wires fill M1 to M7, and its supply mesh
+takes M8 and M9, so chip wires must not cross it on any layer.
+
+Views
+-----
+
+``make views`` builds every view from the routed layout into
+``build/jacamar_dsra/views``. The abstract and the timing models are also
+committed under ``views/``, and the sign-off run checks that the committed
+copies equal the rebuilt ones. ``make views`` reads every view back once with
+the open tools (LEF and Liberty in OpenROAD, each SDC on the final netlist,
+the GDS in KLayout) and fails if one cannot be read.
+
+=====================================  ==============  ========================================
+View                                   Committed       Contents
+=====================================  ==============  ========================================
+``jacamar_dsra.gds``                   no              the whole layout; the four memory cells
+                                                       are empty and come from the kit
+``views/jacamar_dsra.lef``             yes             abstract: size, 412 signal pins on M4
+                                                       and M5, VDD and VSS as the M8 and M9
+                                                       straps, obstructions on M1 to M9
+``views/jacamar_dsra_slow.lib``,       yes             timing models of mode ``func`` at SS,
+``_typical.lib``, ``_fast.lib``                        TT and FF with extracted wires
+``jacamar_dsra.v``                     no              the routed netlist, fill and taps
+                                                       included
+``jacamar_dsra.spef``                  no              parasitics extracted by the router
+``jacamar_dsra_func.sdc``,             no              constraints of each mode, written by the
+``_shift.sdc``, ``_bist.sdc``                          timer with every clock reference resolved
+``jacamar_dsra_scan_chains.txt``       no              the scan chain order, as the layout flow
+                                                       stitched it
+=====================================  ==============  ========================================
+
+To rebuild the views, run ``make finish views``. From a clean checkout this
+builds every stage first. ``make views-commit`` copies the rebuilt abstract
+and timing models into ``views/``.
+
+The Liberty models describe mode ``func`` only. They hold the
+block's ports with their capacitance, a setup and hold check for every input
+against its clock, and clock-to-output arcs for every output, with the
+insertion delay of the block's clock tree included. They leave out:
+
+- modes ``shift`` and ``bist``, which you time with the netlist, the
+  parasitics and the mode's SDC. ``test_mode``, ``scan_en`` and ``bist_mode``
+  must be 0, and these pins and ``scan_clk`` have a capacitance but no arcs;
+- the bounds of one core cycle on paths between ``clk`` and ``ring_clk`` and
+  their hold exceptions, which concern paths inside the block only;
+- the bound on the asynchronous inputs. ``rst_n`` and ``bist_start`` become a
+  setup check against ``clk``, and ``ring_rst_n`` against ``ring_clk``, with
+  no hold check, so bound their wire delay at the chip level.
+
+Each clock-to-output arc has an early and a late group. The early one carries
+an ``sdf_cond`` and OpenSTA reads the pair as the minimum and maximum. The
+macros' views are typical only, so every corner carries a 10% derate on them.
+
+Pins
+----
+
+The pins follow the data flow: descriptors on the west edge, grants on the
+east edge, the update port, the ring, the clocks and the resets on the north
+edge, and the test access in the west part of the south edge. Horizontal pins
+are on M4 and vertical pins on M5. The abutting classifier drives the
+descriptor port, so place each copy with its west edge towards it.
+
+The table in *Jacamar-DSRA pins* lists every pin with its edge, layer and
+position. It is generated from the final layout by ``make doc/pins.rst``.
+
+Clocks
+------
+
+=============  ========  =====================================================
+Clock          Period    Use
+=============  ========  =====================================================
+``clk``        1.25 ns   every register but the ring node, and every macro
+``ring_clk``   10 ns     the ring node
+``scan_clk``   10 ns     every register while ``test_mode`` is 1
+=============  ========  =====================================================
+
+The three clocks are asynchronous to one another. A clock multiplexer at the
+root of the core tree selects ``scan_clk`` instead of ``clk`` while
+``test_mode`` is 1, and another at the root of the ring tree selects
+``scan_clk`` instead of ``ring_clk``. Every crossing between ``clk`` and
+``ring_clk`` goes through a two-register synchronizer or is held stable by the
+four-phase handshake of the ring node, so you need no timing between the two
+clocks at the chip level beyond the bound of one core cycle that the block's
+SDC sets.
+
+The core tree's insertion delay from the ``clk`` pin to the registers is
+about 335 to 420 ps at SS, 240 to 300 ps at TT and 185 to 235 ps at FF, as the
+timing models give it for a sharp clock edge. The Liberty models carry it in their arcs, so time the
+chip's paths to the block with the models and a propagated chip clock.
+
+Each mode needs the test pins held as follows.
+
+=======  =============  ============  =============  ==============================
+Mode     ``test_mode``  ``scan_en``   ``bist_mode``  Clocks running
+=======  =============  ============  =============  ==============================
+func     0              0             0              ``clk``, ``ring_clk``
+shift    1              1             0              ``scan_clk``
+capture  1              0             0              ``scan_clk``
+bist     0              0             1              ``clk`` (``ring_clk`` to read
+                                                     the result over the ring)
+=======  =============  ============  =============  ==============================
+
+Tie ``test_mode``, ``scan_en`` and ``bist_mode`` low in functional use, and
+``scan_in`` to any constant. In test mode every macro is disabled.
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released through a
+two-register synchronizer inside the block. You need not align their release
+to a clock.
+
+================  =======================================  ==============================================
+Reset             Minimum length                           What it alone does
+================  =======================================  ==============================================
+``rst_n``         64 ``clk`` cycles and 4 ``ring_clk``     clears every core register (queue state,
+                  cycles (80 ns and 40 ns)                 configuration, counters, masks, bank, grant
+                                                           queues); grants not yet taken are lost; the
+                                                           macros keep their contents but are not
+                                                           trusted; ring accesses meanwhile are
+                                                           answered with an error
+``ring_rst_n``    8 ``ring_clk`` cycles (80 ns)            clears the ring node; frames inside it are
+                                                           lost; the core is not disturbed
+================  =======================================  ==============================================
+
+``clk`` must run during the core reset and ``ring_clk`` during both resets,
+because the synchronizers and clock gates need edges to clear. Hold both
+resets inactive (high) through scan shift and capture.
+
+Port budgets
+------------
+
+Each synchronous port has a share of the clock period for the logic and wires
+outside the block. Budgets are counted from the mean clock arrival at the
+block's port registers, so the block's own insertion delay is not part of
+them. For an input, a budget of 500 ps means that the data may
+reach the pin up to 500 ps after the edge as it arrives, on average, at the
+block's port registers. For an output, it means that the logic outside may
+take 500 ps, so the block presents the data at the pin within the rest of the
+period after that arrival.
+
+=============================================  ============  ======  ===========================
+Ports                                          Clock         Budget  Neighbour
+=============================================  ============  ======  ===========================
+``desc_valid``, ``desc_data``, ``desc_ready``  ``clk``       500 ps  abutting classifier
+``upd_valid``, ``upd_first``, ``upd_data``,    ``clk``       560 ps  update source
+``upd_ready``
+``gntN_valid``, ``gntN_data``, ``gntN_ready``  ``clk``       625 ps  channel schedulers across
+                                                                     the die
+``ring_in_*``, ``ring_out_*``                  ``ring_clk``  4 ns    neighbouring ring nodes
+``scan_in``, ``scan_out``, ``bist_done``,      ``clk``       625 ps  quiet in functional use
+``bist_fail``
+=============================================  ============  ======  ===========================
+
+The port registers are held within 50 ps of the mean arrival of the core tree
+(29.3 ps in sign-off run s03). ``gntN_ready`` and ``ring_out_ready``
+are used in the cycle in which they arrive, so their budgets are the tightest to meet on the
+chip's side. ``rst_n``, ``ring_rst_n`` and ``bist_start`` are asynchronous and
+bounded only to one core cycle of wire delay.
+
+Power hookup
+------------
+
+The block has one supply, VDD at 0.7 V, and ground VSS. Its grid ends in an M8
+and M9 mesh of 1.4 um straps every 5 um, VSS 2.5 um after VDD, over the whole
+core. M8 runs horizontally and M9 vertically. The straps are placed so that a
+bump array at 50 um per rail, with the VSS bumps offset from the VDD bumps by
+25 um in x and y, puts a VDD strap through the centre of every VDD bump and two
+or more straps of each rail under every 16 um pad. The block's own bump array,
+for which its IR drop was computed, has VDD bumps at x = 12.78 + 50i um and y =
+9.24 + 50j um from the die's lower left corner (i from 0 to 4, j from 0 to 3),
+and VSS bumps at x = 37.78 + 50i um and y = 34.24 + 50j um (i from 0 to 4, j
+from 0 to 2). Because the straps repeat every 5 um, a copy whose origin lies on
+a 5 um grid measured from the chip's bump array keeps a strap of each rail
+under every pad.
+
+At full load the sign-off power analysis of run s03 gives 68.9 mW, so the
+block draws about 98 mA from VDD, and 123 mA at 1.25 times full load. That
+figure counts every macro at the specification's power for an active macro
+on top of its own view, so it is an upper estimate. *Jacamar-DSRA power*
+gives standard-cell and macro power at full load, quarter load and idle, and
+*Jacamar-DSRA static IR drop* gives the drop maps of both rails with the
+worst drop and its place. With the bumps above as the only sources, the worst
+static drop at 1.25 times full load is 10.0 mV (1.42%) on VDD and 8.1 mV
+(1.16%) on VSS, against a limit of 3% of the supply. Both are estimates,
+because the macro power rests on the specification's figures and the macros'
+typical-only views.
+
+Scan
+----
+
+Every register but the two-register reset synchronizers is a scan register
+(ASAP7 ``SDFHx1``). The registers are stitched into 16 chains by location.
+
+=========  ==========================  ==========================================
+Chains     Length                      Clock tree
+=========  ==========================  ==========================================
+0 to 14    808 registers each          core
+15         806 registers               699 on the core tree, one lockup latch,
+                                       107 on the ring tree
+=========  ==========================  ==========================================
+
+Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. The scan register has
+only an inverted output and each register drives the next one's scan input from
+it, so a bit is inverted at every step along the chain. Your pattern tool must
+model this from the netlist. The chain order file
+``jacamar_dsra_scan_chains.txt`` among the views lists each chain's registers
+in shift order with their cell and clock tree, and is written by the layout
+flow. In shift and capture both trees run on ``scan_clk``, and the lockup latch
+(``scan_lockup_15``) holds the last core bit for half a cycle before the ring
+part of chain 15.
+
+Shift at up to 100 MHz with ``scan_en`` at 1, then capture with one pulse of
+``scan_clk`` and ``scan_en`` at 0. ``make own-checks`` simulates both on the
+final netlist. In run s03 the capture check compared 201,700 captured bits of
+16 patterns with none differing, and 5,100 bits that a disabled macro leaves
+unknown were not compared.
+
+Memory BIST
+-----------
+
+The memory BIST tests all 13 macros with a March C- at 800 MHz, every macro
+in parallel.
+
+1. Hold ``test_mode`` and ``scan_en`` at 0, release both resets, and set
+   ``bist_mode`` to 1. Send no descriptors or update messages from now on.
+2. Raise ``bist_start``. Its rising edge is synchronized into the core
+   domain, so it can come at any time.
+3. Wait for ``bist_done`` to rise. The test takes 2,565 core cycles from the
+   synchronized start (bench run ``bist``), about 3.2 us. *Jacamar-DSRA
+   interface* bounds it at 3,000 cycles.
+4. Read ``bist_fail``. If it is 1, read the ``BIST`` register over the ring
+   for the fail bit of each macro.
+5. Set ``bist_mode`` to 0. Every macro then holds zeros, so rewrite the
+   steering tables, bit loading and queue state before traffic.
+
+Known limits of this release
+----------------------------
+
+- The memory macros are the kit's fake SRAMs with typical timing views
+  only. Every path through them is timed with a 10% derate at every corner,
+  and their power, and with it the power and IR figures above, are
+  estimates.
+- The timing models describe mode ``func`` alone, and drop the bounds on
+  the asynchronous inputs (section Views).
+- Scan capture has been simulated with 16 pseudo-random patterns, not with
+  ATPG patterns, and no fault coverage has been computed. Registers behind a
+  clock gate that the pattern leaves closed keep their bit at the capture.
+- A core reset shorter than its minimum length has not been simulated.
+- Static IR drop is computed, dynamic drop and electromigration are not.
+- The scan chains are stitched by location, not by clock subtree, so about
+  two thirds of the hold buffers sit on shift paths. Reordering them would
+  recover area and is planned after release 1.0.
