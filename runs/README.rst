@@ -81,3 +81,30 @@ this file give the cause and the fix for each run.
      - 0
      - 21,331
      - whole sign-off run
+   * - r06
+     - whole sign-off (rebuilt failed: old views)
+     - +70.2
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 21,407
+     - timer sweep abort
+   * - r07
+     - measurement on the final layout
+     - -
+     - -
+     - +8.2 (shift, flow parasitics)
+     - -
+     - -
+     - 21,407
+     - hold buffers by path class
+   * - s03
+     - release run, SIGNOFF PASS
+     - +70.2
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 21,407
+     - release 1.0
