@@ -68,7 +68,10 @@ macros unknown), no unknown control output after reset, clock slew with
 11.2 ps to spare, skew 62.8 ps, utilization 53.0% at 3:2, SLVT 3.3%, 99.5%
 of flops gated, no macro clock at idle, idle power 5.6% and quarter-load
 power 32.2% of 10.98 mW, and IR drop 1.42% at 1.25 times full-load power.
-The floorplan check passed 9 of 9.
+The floorplan check passed 9 of 9. On the same build, ``make
+own-checks-bad`` saw every own check refuse its bad input (11 of 11, the
+netlist with a cut capture path among them), and ``make views-check-bad``
+saw the read-back refuse all five bad views.
 
 Not applicable in this run: frozen (no ECO), antenna (ASAP7 has no antenna
 rules) and levels (flat block). The record check compared the figures with
