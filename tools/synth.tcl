@@ -16,7 +16,9 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # Infer leaf clock gates
-set_clock_gating -cells ICGx1_ASAP7_75t_R
+# Registers with one enable share gates of at most 64 bits, and enables of
+# fewer than 4 bits keep their multiplexer.
+set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 4 -max_bits 64
 
 # Swap the root clock mux for its bypass
 set rtl_files [lsearch -all -inline -not -glob $rtl_files */dsra_clock_mux.sv]

@@ -8,7 +8,9 @@ EQUIVALENCE := eqcheck
 # Redo a stage only when the content of its inputs changed
 RUN_IF_CHANGED = scripts/run_if_changed $@ -- $^ --
 
-# Run one flow script in the router, from the repository root
+# Run one flow script in the router, from the repository root, with the
+# router's own options
+export ROUTER_SETTINGS := tools/router_settings.tcl
 PNR = $(RUN_IF_CHANGED) $(ROUTER) -threads 4 -no_splash -exit
 
 # Synthesis
