@@ -29,7 +29,7 @@ include scripts/hold.mk
   check-floorplan check-floorplan-fails early power-sources clean
 
 help:
-	@echo "make lint | sim | synth | floorplan | place | cts | route | finish | views | views-commit | signoff | own-checks | hold-report | handoff-docs | ci"
+	@echo "make lint | sim | synth | floorplan | place | cts | route | finish | views | views-commit | signoff | own-checks | hold-report | clock-report | handoff-docs | ci"
 
 # RTL lint, with a plain model of the kit's clock gate
 LINT_DIR := $(BUILD)/lint
@@ -43,8 +43,11 @@ lint:
 synth: $(BUILD)/synth.v
 
 # Placed design against the floorplan and scan targets
-check-floorplan: $(BUILD)/3_place.def $(BUILD)/scan_chains.txt
-	$(PYTHON) scripts/check_floorplan --def $(BUILD)/3_place.def --chains $(BUILD)/scan_chains.txt \
+# The chains of the placed design are the first ones, stitched by location.
+# Sign-off checks those of the clock tree stage, which the layout keeps.
+FLOORPLAN_CHAINS ?= $(BUILD)/3_scan_chains.txt
+check-floorplan: $(BUILD)/3_place.def $(FLOORPLAN_CHAINS)
+	$(PYTHON) scripts/check_floorplan --def $(BUILD)/3_place.def --chains $(FLOORPLAN_CHAINS) \
 	  --sources $(BUILD)/power_sources.toml --config $(CONFIG)
 
 # Copy the floorplan's bump points into the sign-off configuration, whose
@@ -93,7 +96,7 @@ signoff:
 	rm -rf $(BUILD) build/signoff/$(DESIGN)
 	$(MAKE) finish views
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS); status=$$?; \
-	$(MAKE) own-checks check-floorplan || status=1; \
+	$(MAKE) own-checks check-floorplan FLOORPLAN_CHAINS=$(BUILD)/scan_chains.txt || status=1; \
 	exit $$status
 
 clean:

@@ -2,6 +2,7 @@
 
 set previous_stage 3_place
 source flow/setup.tcl
+source flow/scan_chains.tcl
 
 set report_dir $build_dir/reports
 file mkdir $report_dir
@@ -17,6 +18,26 @@ clock_tree_synthesis -sink_clustering_size 24 {*}$router_options(clock_tree_synt
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
+
+# Stitch the chains again by clock subtree
+# Neighbours on a chain then share a leaf net or a nearby leaf, so shift
+# paths see little skew and need few hold buffers.
+unstitch_chains
+set domain [scan_domains]
+set first_stage [first_stages $domain]
+set order [concat [clock_tree_order clk $domain] [clock_tree_order ring_clk $domain]]
+if {[llength $order] != [dict size $domain]} {
+  error "cts: the clock trees reach [llength $order] of [dict size $domain] scan flops"
+}
+set arrivals [dict create]
+foreach pin [get_pins -hierarchical */CLK] {
+  set name [string range [get_full_name $pin] 0 end-4]
+  if {[dict exists $domain $name]} {
+    dict set arrivals $name [get_property $pin arrival_max_rise]
+  }
+}
+stitch_chains $order $domain $first_stage $build_dir/scan_chains.txt $arrivals
+estimate_parasitics -placement
 report_clock_skew -setup > $report_dir/4_cts_skew.rpt
 report_clock_skew -hold >> $report_dir/4_cts_skew.rpt
 report_clock_latency >> $report_dir/4_cts_skew.rpt
@@ -24,7 +45,7 @@ report_clock_latency >> $report_dir/4_cts_skew.rpt
 # Repair setup, then hold at the fast corner
 # A small hold margin covers the extraction after routing.
 repair_timing -setup
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 10 {*}$router_options(repair_timing_hold)
 buffer_inputs
 
 # Legalize

@@ -29,7 +29,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 repair_timing -setup
-repair_timing -hold -hold_margin 15
+repair_timing -hold -hold_margin 15 {*}$router_options(repair_timing_hold)
 buffer_inputs
 detailed_placement
 global_route -end_incremental

@@ -95,7 +95,7 @@ proc buffer_inputs {} {
 # The flow keeps to OpenROAD's commands. A file that the tools include
 # names may add options that only the router in use knows, command by
 # command.
-array set router_options {repair_design {} clock_tree_synthesis {}}
+array set router_options {repair_design {} clock_tree_synthesis {} repair_timing_hold {}}
 if {[info exists ::env(ROUTER_SETTINGS)]} {
   source $::env(ROUTER_SETTINGS)
 }

@@ -4,7 +4,7 @@ LAYOUT_DIR ?= build/jacamar_dsra
 OPENROAD ?= openroad
 PYTHON_EXE ?= python3
 LAYOUT_SDC := $(wildcard constraints/*.sdc)
-LAYOUT_SETUP := flow/setup.tcl $(LAYOUT_SDC)
+LAYOUT_SETUP := flow/setup.tcl $(LAYOUT_SDC) $(ROUTER_SETTINGS)
 
 # Run one stage with its log
 # $(1) is the stage script and $(2) the log name. PNR comes from the tools
@@ -20,13 +20,13 @@ endef
 $(LAYOUT_DIR)/2_floorplan.odb: $(LAYOUT_DIR)/synth.v $(LAYOUT_SETUP) flow/floorplan.tcl flow/pdn.tcl
 	$(call run_stage,flow/floorplan.tcl,2_floorplan)
 
-$(LAYOUT_DIR)/3_scan.odb: $(LAYOUT_DIR)/2_floorplan.odb $(LAYOUT_SETUP) flow/scan.tcl
+$(LAYOUT_DIR)/3_scan.odb: $(LAYOUT_DIR)/2_floorplan.odb $(LAYOUT_SETUP) flow/scan.tcl flow/scan_chains.tcl
 	$(call run_stage,flow/scan.tcl,3_scan)
 
 $(LAYOUT_DIR)/3_place.odb: $(LAYOUT_DIR)/3_scan.odb $(LAYOUT_SETUP) flow/place.tcl
 	$(call run_stage,flow/place.tcl,3_place)
 
-$(LAYOUT_DIR)/4_cts.odb: $(LAYOUT_DIR)/3_place.odb $(LAYOUT_SETUP) flow/cts.tcl
+$(LAYOUT_DIR)/4_cts.odb: $(LAYOUT_DIR)/3_place.odb $(LAYOUT_SETUP) flow/cts.tcl flow/scan_chains.tcl
 	$(call run_stage,flow/cts.tcl,4_cts)
 
 $(LAYOUT_DIR)/5_route.odb: $(LAYOUT_DIR)/4_cts.odb $(LAYOUT_SETUP) flow/route.tcl
@@ -41,9 +41,9 @@ $(LAYOUT_DIR)/7_eco.odb: $(LAYOUT_DIR)/6_final.odb $(LAYOUT_SETUP) flow/eco.tcl
 # The other outputs of a stage come with its database
 # The empty recipes make make look at their dates again after the stage.
 $(LAYOUT_DIR)/2_floorplan.def $(LAYOUT_DIR)/power_sources.toml: $(LAYOUT_DIR)/2_floorplan.odb ;
-$(LAYOUT_DIR)/3_scan.v $(LAYOUT_DIR)/scan_chains.txt: $(LAYOUT_DIR)/3_scan.odb ;
+$(LAYOUT_DIR)/3_scan.v $(LAYOUT_DIR)/3_scan_chains.txt: $(LAYOUT_DIR)/3_scan.odb ;
 $(LAYOUT_DIR)/3_place.def $(LAYOUT_DIR)/3_place.v: $(LAYOUT_DIR)/3_place.odb ;
-$(LAYOUT_DIR)/4_cts.def: $(LAYOUT_DIR)/4_cts.odb ;
+$(LAYOUT_DIR)/4_cts.def $(LAYOUT_DIR)/scan_chains.txt: $(LAYOUT_DIR)/4_cts.odb ;
 $(LAYOUT_DIR)/5_route.def: $(LAYOUT_DIR)/5_route.odb ;
 $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.v $(LAYOUT_DIR)/6_final.sdc $(LAYOUT_DIR)/6_final.spef: $(LAYOUT_DIR)/6_final.odb ;
 
