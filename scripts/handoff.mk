@@ -30,3 +30,12 @@ doc/power.rst: handoff-inputs scripts/power_table.py
 # Pins by edge and the supply straps
 doc/pins.rst: handoff-inputs scripts/pin_table.py
 	@$(PYTHON) scripts/pin_table.py $(CHECK_DEF) --out $@
+
+# Clock network, cell and power figures of the layout, for run records
+# It reads the reports of the power-ratio check, the clock tables and the
+# hold measurement as they stand, like the pages above.
+CLOCK_REPORT := $(CHECKS_DIR)/clock_report.tsv
+.PHONY: clock-report
+clock-report: handoff-inputs scripts/clock_report.py
+	@$(PYTHON) scripts/clock_report.py --def $(CHECK_DEF) --clock-dir $(CHECKS_DIR)/clock \
+	  --power-dir $(CHECKS_DIR)/power --hold-summary $(HOLD_DIR)/summary.txt --out $(CLOCK_REPORT)
