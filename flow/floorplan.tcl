@@ -5,8 +5,8 @@ source flow/setup.tcl
 # Outline the core at 3:2
 # The core is sized for 53% utilization of the routed block. Both sides
 # are multiples of 2.16 um, so rows and M4 tracks repeat at the core edges.
-set core_width 246.24
-set core_height 164.16
+set core_width 241.92
+set core_height 162.00
 set margin 2.16
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
@@ -78,9 +78,9 @@ foreach pair {2 1 0} {
 }
 set bitload_west $left_x
 
-# Place steering banks 2x2 in the northwest corner
+# Place steering banks 2x2 in the southwest corner
 # Bank 0 is the west column and bank 1 the east column, their pins facing a
-# channel that opens south towards the ingress. The lowest pin of a macro
+# channel that opens north towards the ingress. The lowest pin of a macro
 # sits 48 nm above its edge, so stacked macros keep a 0.96 um gap for the
 # router to reach it.
 set steering_width 16.72
@@ -88,12 +88,15 @@ set steering_height 42.0
 set steering_gap 0.96
 set steering_channel 20.52
 set steering_east [expr {2 * $steering_width + $steering_channel}]
-set steering_south [expr {$core_height - 2 * $steering_height - $steering_gap}]
+set steering_north [expr {2 * $steering_height + $steering_gap}]
+if {$steering_east > $bitload_west} {
+  error "floorplan: the steering banks overlap the bit-loading row"
+}
 foreach name $steering index {0 1 2 3} {
   set column [expr {$index / 2}]
   set row [expr {$index % 2}]
   set x [expr {$column * ($steering_width + $steering_channel)}]
-  set y [expr {$core_height - ($row + 1) * $steering_height - $row * $steering_gap}]
+  set y [expr {$row * ($steering_height + $steering_gap)}]
   place_in_core $name $x $y [expr {$column == 0 ? "MY" : "R0"}]
 }
 
@@ -131,22 +134,25 @@ tapcell -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
 
 # Constrain pins to their edges
 # West and east pins stay clear of the macros there, whose obstructions
-# cover M1 to M4.
+# cover M1 to M4. The test pins use the gap between the steering banks and
+# the bit-loading row, where no row is cut.
 set pin_low [expr {$margin + 2.0}]
-set desc_high [expr {$margin + $steering_south - 3.0}]
+set desc_low [expr {$margin + $steering_north + 3.0}]
+set desc_high [expr {$margin + $core_height - 2.0}]
 set grant_low [expr {$margin + $bitload_height + 3.0}]
 set grant_high [expr {$margin + $core_height - $queue_height - 3.0}]
-set north_low [expr {$margin + $steering_east + 4.0}]
+set north_low [expr {$margin + 4.0}]
 set north_high [expr {$margin + $capacity_x - 4.0}]
-set south_high [expr {$margin + $bitload_west - 4.0}]
-set_io_pin_constraint -pin_names [get_ports desc_*] -region left:$pin_low-$desc_high
+set south_low [expr {$margin + $steering_east + 1.0}]
+set south_high [expr {$margin + $bitload_west - 1.0}]
+set_io_pin_constraint -pin_names [get_ports desc_*] -region left:$desc_low-$desc_high
 set_io_pin_constraint -pin_names [get_ports gnt*] -region right:$grant_low-$grant_high
 set_io_pin_constraint \
   -pin_names [get_ports {upd_* ring_* clk rst_n}] \
   -region top:$north_low-$north_high
 set_io_pin_constraint \
   -pin_names [get_ports {scan_* bist_* test_mode}] \
-  -region bottom:$pin_low-$south_high
+  -region bottom:$south_low-$south_high
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2.0
 
 # Build the power grid

@@ -182,606 +182,606 @@ fails = "bench"
 # the strap. `make power-sources` copies them from the floorplan.
 [power]
 sources.VDD = [
-  ["M9", 7.780, 3.240],
-  ["M9", 7.780, 6.240],
-  ["M9", 7.780, 9.240],
-  ["M9", 7.780, 12.240],
-  ["M9", 7.780, 15.240],
-  ["M9", 12.780, 3.240],
-  ["M9", 12.780, 6.240],
-  ["M9", 12.780, 9.240],
-  ["M9", 12.780, 12.240],
-  ["M9", 12.780, 15.240],
-  ["M9", 17.780, 3.240],
-  ["M9", 17.780, 6.240],
-  ["M9", 17.780, 9.240],
-  ["M9", 17.780, 12.240],
-  ["M9", 17.780, 15.240],
-  ["M9", 7.780, 53.240],
-  ["M9", 7.780, 56.240],
-  ["M9", 7.780, 59.240],
-  ["M9", 7.780, 62.240],
-  ["M9", 7.780, 65.240],
-  ["M9", 12.780, 53.240],
-  ["M9", 12.780, 56.240],
-  ["M9", 12.780, 59.240],
-  ["M9", 12.780, 62.240],
-  ["M9", 12.780, 65.240],
-  ["M9", 17.780, 53.240],
-  ["M9", 17.780, 56.240],
-  ["M9", 17.780, 59.240],
-  ["M9", 17.780, 62.240],
-  ["M9", 17.780, 65.240],
-  ["M9", 7.780, 103.240],
-  ["M9", 7.780, 106.240],
-  ["M9", 7.780, 109.240],
-  ["M9", 7.780, 112.240],
-  ["M9", 7.780, 115.240],
-  ["M9", 12.780, 103.240],
-  ["M9", 12.780, 106.240],
-  ["M9", 12.780, 109.240],
-  ["M9", 12.780, 112.240],
-  ["M9", 12.780, 115.240],
-  ["M9", 17.780, 103.240],
-  ["M9", 17.780, 106.240],
-  ["M9", 17.780, 109.240],
-  ["M9", 17.780, 112.240],
-  ["M9", 17.780, 115.240],
-  ["M9", 7.780, 153.240],
-  ["M9", 7.780, 156.240],
-  ["M9", 7.780, 159.240],
-  ["M9", 7.780, 162.240],
-  ["M9", 7.780, 165.240],
-  ["M9", 12.780, 153.240],
-  ["M9", 12.780, 156.240],
-  ["M9", 12.780, 159.240],
-  ["M9", 12.780, 162.240],
-  ["M9", 12.780, 165.240],
-  ["M9", 17.780, 153.240],
-  ["M9", 17.780, 156.240],
-  ["M9", 17.780, 159.240],
-  ["M9", 17.780, 162.240],
-  ["M9", 17.780, 165.240],
-  ["M9", 57.780, 3.240],
-  ["M9", 57.780, 6.240],
-  ["M9", 57.780, 9.240],
-  ["M9", 57.780, 12.240],
-  ["M9", 57.780, 15.240],
-  ["M9", 62.780, 3.240],
-  ["M9", 62.780, 6.240],
-  ["M9", 62.780, 9.240],
-  ["M9", 62.780, 12.240],
-  ["M9", 62.780, 15.240],
-  ["M9", 67.780, 3.240],
-  ["M9", 67.780, 6.240],
-  ["M9", 67.780, 9.240],
-  ["M9", 67.780, 12.240],
-  ["M9", 67.780, 15.240],
-  ["M9", 57.780, 53.240],
-  ["M9", 57.780, 56.240],
-  ["M9", 57.780, 59.240],
-  ["M9", 57.780, 62.240],
-  ["M9", 57.780, 65.240],
-  ["M9", 62.780, 53.240],
-  ["M9", 62.780, 56.240],
-  ["M9", 62.780, 59.240],
-  ["M9", 62.780, 62.240],
-  ["M9", 62.780, 65.240],
-  ["M9", 67.780, 53.240],
-  ["M9", 67.780, 56.240],
-  ["M9", 67.780, 59.240],
-  ["M9", 67.780, 62.240],
-  ["M9", 67.780, 65.240],
-  ["M9", 57.780, 103.240],
-  ["M9", 57.780, 106.240],
-  ["M9", 57.780, 109.240],
-  ["M9", 57.780, 112.240],
-  ["M9", 57.780, 115.240],
-  ["M9", 62.780, 103.240],
-  ["M9", 62.780, 106.240],
-  ["M9", 62.780, 109.240],
-  ["M9", 62.780, 112.240],
-  ["M9", 62.780, 115.240],
-  ["M9", 67.780, 103.240],
-  ["M9", 67.780, 106.240],
-  ["M9", 67.780, 109.240],
-  ["M9", 67.780, 112.240],
-  ["M9", 67.780, 115.240],
-  ["M9", 57.780, 153.240],
-  ["M9", 57.780, 156.240],
-  ["M9", 57.780, 159.240],
-  ["M9", 57.780, 162.240],
-  ["M9", 57.780, 165.240],
-  ["M9", 62.780, 153.240],
-  ["M9", 62.780, 156.240],
-  ["M9", 62.780, 159.240],
-  ["M9", 62.780, 162.240],
-  ["M9", 62.780, 165.240],
-  ["M9", 67.780, 153.240],
-  ["M9", 67.780, 156.240],
-  ["M9", 67.780, 159.240],
-  ["M9", 67.780, 162.240],
-  ["M9", 67.780, 165.240],
-  ["M9", 107.780, 3.240],
-  ["M9", 107.780, 6.240],
-  ["M9", 107.780, 9.240],
-  ["M9", 107.780, 12.240],
-  ["M9", 107.780, 15.240],
-  ["M9", 112.780, 3.240],
-  ["M9", 112.780, 6.240],
-  ["M9", 112.780, 9.240],
-  ["M9", 112.780, 12.240],
-  ["M9", 112.780, 15.240],
-  ["M9", 117.780, 3.240],
-  ["M9", 117.780, 6.240],
-  ["M9", 117.780, 9.240],
-  ["M9", 117.780, 12.240],
-  ["M9", 117.780, 15.240],
-  ["M9", 107.780, 53.240],
-  ["M9", 107.780, 56.240],
-  ["M9", 107.780, 59.240],
-  ["M9", 107.780, 62.240],
-  ["M9", 107.780, 65.240],
-  ["M9", 112.780, 53.240],
-  ["M9", 112.780, 56.240],
-  ["M9", 112.780, 59.240],
-  ["M9", 112.780, 62.240],
-  ["M9", 112.780, 65.240],
-  ["M9", 117.780, 53.240],
-  ["M9", 117.780, 56.240],
-  ["M9", 117.780, 59.240],
-  ["M9", 117.780, 62.240],
-  ["M9", 117.780, 65.240],
-  ["M9", 107.780, 103.240],
-  ["M9", 107.780, 106.240],
-  ["M9", 107.780, 109.240],
-  ["M9", 107.780, 112.240],
-  ["M9", 107.780, 115.240],
-  ["M9", 112.780, 103.240],
-  ["M9", 112.780, 106.240],
-  ["M9", 112.780, 109.240],
-  ["M9", 112.780, 112.240],
-  ["M9", 112.780, 115.240],
-  ["M9", 117.780, 103.240],
-  ["M9", 117.780, 106.240],
-  ["M9", 117.780, 109.240],
-  ["M9", 117.780, 112.240],
-  ["M9", 117.780, 115.240],
-  ["M9", 107.780, 153.240],
-  ["M9", 107.780, 156.240],
-  ["M9", 107.780, 159.240],
-  ["M9", 107.780, 162.240],
-  ["M9", 107.780, 165.240],
-  ["M9", 112.780, 153.240],
-  ["M9", 112.780, 156.240],
-  ["M9", 112.780, 159.240],
-  ["M9", 112.780, 162.240],
-  ["M9", 112.780, 165.240],
-  ["M9", 117.780, 153.240],
-  ["M9", 117.780, 156.240],
-  ["M9", 117.780, 159.240],
-  ["M9", 117.780, 162.240],
-  ["M9", 117.780, 165.240],
-  ["M9", 157.780, 3.240],
-  ["M9", 157.780, 6.240],
-  ["M9", 157.780, 9.240],
-  ["M9", 157.780, 12.240],
-  ["M9", 157.780, 15.240],
-  ["M9", 162.780, 3.240],
-  ["M9", 162.780, 6.240],
-  ["M9", 162.780, 9.240],
-  ["M9", 162.780, 12.240],
-  ["M9", 162.780, 15.240],
-  ["M9", 167.780, 3.240],
-  ["M9", 167.780, 6.240],
-  ["M9", 167.780, 9.240],
-  ["M9", 167.780, 12.240],
-  ["M9", 167.780, 15.240],
-  ["M9", 157.780, 53.240],
-  ["M9", 157.780, 56.240],
-  ["M9", 157.780, 59.240],
-  ["M9", 157.780, 62.240],
-  ["M9", 157.780, 65.240],
-  ["M9", 162.780, 53.240],
-  ["M9", 162.780, 56.240],
-  ["M9", 162.780, 59.240],
-  ["M9", 162.780, 62.240],
-  ["M9", 162.780, 65.240],
-  ["M9", 167.780, 53.240],
-  ["M9", 167.780, 56.240],
-  ["M9", 167.780, 59.240],
-  ["M9", 167.780, 62.240],
-  ["M9", 167.780, 65.240],
-  ["M9", 157.780, 103.240],
-  ["M9", 157.780, 106.240],
-  ["M9", 157.780, 109.240],
-  ["M9", 157.780, 112.240],
-  ["M9", 157.780, 115.240],
-  ["M9", 162.780, 103.240],
-  ["M9", 162.780, 106.240],
-  ["M9", 162.780, 109.240],
-  ["M9", 162.780, 112.240],
-  ["M9", 162.780, 115.240],
-  ["M9", 167.780, 103.240],
-  ["M9", 167.780, 106.240],
-  ["M9", 167.780, 109.240],
-  ["M9", 167.780, 112.240],
-  ["M9", 167.780, 115.240],
-  ["M9", 157.780, 153.240],
-  ["M9", 157.780, 156.240],
-  ["M9", 157.780, 159.240],
-  ["M9", 157.780, 162.240],
-  ["M9", 157.780, 165.240],
-  ["M9", 162.780, 153.240],
-  ["M9", 162.780, 156.240],
-  ["M9", 162.780, 159.240],
-  ["M9", 162.780, 162.240],
-  ["M9", 162.780, 165.240],
-  ["M9", 167.780, 153.240],
-  ["M9", 167.780, 156.240],
-  ["M9", 167.780, 159.240],
-  ["M9", 167.780, 162.240],
-  ["M9", 167.780, 165.240],
-  ["M9", 207.780, 3.240],
-  ["M9", 207.780, 6.240],
-  ["M9", 207.780, 9.240],
-  ["M9", 207.780, 12.240],
-  ["M9", 207.780, 15.240],
-  ["M9", 212.780, 3.240],
-  ["M9", 212.780, 6.240],
-  ["M9", 212.780, 9.240],
-  ["M9", 212.780, 12.240],
-  ["M9", 212.780, 15.240],
-  ["M9", 217.780, 3.240],
-  ["M9", 217.780, 6.240],
-  ["M9", 217.780, 9.240],
-  ["M9", 217.780, 12.240],
-  ["M9", 217.780, 15.240],
-  ["M9", 207.780, 53.240],
-  ["M9", 207.780, 56.240],
-  ["M9", 207.780, 59.240],
-  ["M9", 207.780, 62.240],
-  ["M9", 207.780, 65.240],
-  ["M9", 212.780, 53.240],
-  ["M9", 212.780, 56.240],
-  ["M9", 212.780, 59.240],
-  ["M9", 212.780, 62.240],
-  ["M9", 212.780, 65.240],
-  ["M9", 217.780, 53.240],
-  ["M9", 217.780, 56.240],
-  ["M9", 217.780, 59.240],
-  ["M9", 217.780, 62.240],
-  ["M9", 217.780, 65.240],
-  ["M9", 207.780, 103.240],
-  ["M9", 207.780, 106.240],
-  ["M9", 207.780, 109.240],
-  ["M9", 207.780, 112.240],
-  ["M9", 207.780, 115.240],
-  ["M9", 212.780, 103.240],
-  ["M9", 212.780, 106.240],
-  ["M9", 212.780, 109.240],
-  ["M9", 212.780, 112.240],
-  ["M9", 212.780, 115.240],
-  ["M9", 217.780, 103.240],
-  ["M9", 217.780, 106.240],
-  ["M9", 217.780, 109.240],
-  ["M9", 217.780, 112.240],
-  ["M9", 217.780, 115.240],
-  ["M9", 207.780, 153.240],
-  ["M9", 207.780, 156.240],
-  ["M9", 207.780, 159.240],
-  ["M9", 207.780, 162.240],
-  ["M9", 207.780, 165.240],
-  ["M9", 212.780, 153.240],
-  ["M9", 212.780, 156.240],
-  ["M9", 212.780, 159.240],
-  ["M9", 212.780, 162.240],
-  ["M9", 212.780, 165.240],
-  ["M9", 217.780, 153.240],
-  ["M9", 217.780, 156.240],
-  ["M9", 217.780, 159.240],
-  ["M9", 217.780, 162.240],
-  ["M9", 217.780, 165.240]
+  ["M9", 5.620, 2.160],
+  ["M9", 5.620, 5.160],
+  ["M9", 5.620, 8.160],
+  ["M9", 5.620, 11.160],
+  ["M9", 5.620, 14.160],
+  ["M9", 10.620, 2.160],
+  ["M9", 10.620, 5.160],
+  ["M9", 10.620, 8.160],
+  ["M9", 10.620, 11.160],
+  ["M9", 10.620, 14.160],
+  ["M9", 15.620, 2.160],
+  ["M9", 15.620, 5.160],
+  ["M9", 15.620, 8.160],
+  ["M9", 15.620, 11.160],
+  ["M9", 15.620, 14.160],
+  ["M9", 5.620, 52.160],
+  ["M9", 5.620, 55.160],
+  ["M9", 5.620, 58.160],
+  ["M9", 5.620, 61.160],
+  ["M9", 5.620, 64.160],
+  ["M9", 10.620, 52.160],
+  ["M9", 10.620, 55.160],
+  ["M9", 10.620, 58.160],
+  ["M9", 10.620, 61.160],
+  ["M9", 10.620, 64.160],
+  ["M9", 15.620, 52.160],
+  ["M9", 15.620, 55.160],
+  ["M9", 15.620, 58.160],
+  ["M9", 15.620, 61.160],
+  ["M9", 15.620, 64.160],
+  ["M9", 5.620, 102.160],
+  ["M9", 5.620, 105.160],
+  ["M9", 5.620, 108.160],
+  ["M9", 5.620, 111.160],
+  ["M9", 5.620, 114.160],
+  ["M9", 10.620, 102.160],
+  ["M9", 10.620, 105.160],
+  ["M9", 10.620, 108.160],
+  ["M9", 10.620, 111.160],
+  ["M9", 10.620, 114.160],
+  ["M9", 15.620, 102.160],
+  ["M9", 15.620, 105.160],
+  ["M9", 15.620, 108.160],
+  ["M9", 15.620, 111.160],
+  ["M9", 15.620, 114.160],
+  ["M9", 5.620, 152.160],
+  ["M9", 5.620, 155.160],
+  ["M9", 5.620, 158.160],
+  ["M9", 5.620, 161.160],
+  ["M9", 5.620, 164.160],
+  ["M9", 10.620, 152.160],
+  ["M9", 10.620, 155.160],
+  ["M9", 10.620, 158.160],
+  ["M9", 10.620, 161.160],
+  ["M9", 10.620, 164.160],
+  ["M9", 15.620, 152.160],
+  ["M9", 15.620, 155.160],
+  ["M9", 15.620, 158.160],
+  ["M9", 15.620, 161.160],
+  ["M9", 15.620, 164.160],
+  ["M9", 55.620, 2.160],
+  ["M9", 55.620, 5.160],
+  ["M9", 55.620, 8.160],
+  ["M9", 55.620, 11.160],
+  ["M9", 55.620, 14.160],
+  ["M9", 60.620, 2.160],
+  ["M9", 60.620, 5.160],
+  ["M9", 60.620, 8.160],
+  ["M9", 60.620, 11.160],
+  ["M9", 60.620, 14.160],
+  ["M9", 65.620, 2.160],
+  ["M9", 65.620, 5.160],
+  ["M9", 65.620, 8.160],
+  ["M9", 65.620, 11.160],
+  ["M9", 65.620, 14.160],
+  ["M9", 55.620, 52.160],
+  ["M9", 55.620, 55.160],
+  ["M9", 55.620, 58.160],
+  ["M9", 55.620, 61.160],
+  ["M9", 55.620, 64.160],
+  ["M9", 60.620, 52.160],
+  ["M9", 60.620, 55.160],
+  ["M9", 60.620, 58.160],
+  ["M9", 60.620, 61.160],
+  ["M9", 60.620, 64.160],
+  ["M9", 65.620, 52.160],
+  ["M9", 65.620, 55.160],
+  ["M9", 65.620, 58.160],
+  ["M9", 65.620, 61.160],
+  ["M9", 65.620, 64.160],
+  ["M9", 55.620, 102.160],
+  ["M9", 55.620, 105.160],
+  ["M9", 55.620, 108.160],
+  ["M9", 55.620, 111.160],
+  ["M9", 55.620, 114.160],
+  ["M9", 60.620, 102.160],
+  ["M9", 60.620, 105.160],
+  ["M9", 60.620, 108.160],
+  ["M9", 60.620, 111.160],
+  ["M9", 60.620, 114.160],
+  ["M9", 65.620, 102.160],
+  ["M9", 65.620, 105.160],
+  ["M9", 65.620, 108.160],
+  ["M9", 65.620, 111.160],
+  ["M9", 65.620, 114.160],
+  ["M9", 55.620, 152.160],
+  ["M9", 55.620, 155.160],
+  ["M9", 55.620, 158.160],
+  ["M9", 55.620, 161.160],
+  ["M9", 55.620, 164.160],
+  ["M9", 60.620, 152.160],
+  ["M9", 60.620, 155.160],
+  ["M9", 60.620, 158.160],
+  ["M9", 60.620, 161.160],
+  ["M9", 60.620, 164.160],
+  ["M9", 65.620, 152.160],
+  ["M9", 65.620, 155.160],
+  ["M9", 65.620, 158.160],
+  ["M9", 65.620, 161.160],
+  ["M9", 65.620, 164.160],
+  ["M9", 105.620, 2.160],
+  ["M9", 105.620, 5.160],
+  ["M9", 105.620, 8.160],
+  ["M9", 105.620, 11.160],
+  ["M9", 105.620, 14.160],
+  ["M9", 110.620, 2.160],
+  ["M9", 110.620, 5.160],
+  ["M9", 110.620, 8.160],
+  ["M9", 110.620, 11.160],
+  ["M9", 110.620, 14.160],
+  ["M9", 115.620, 2.160],
+  ["M9", 115.620, 5.160],
+  ["M9", 115.620, 8.160],
+  ["M9", 115.620, 11.160],
+  ["M9", 115.620, 14.160],
+  ["M9", 105.620, 52.160],
+  ["M9", 105.620, 55.160],
+  ["M9", 105.620, 58.160],
+  ["M9", 105.620, 61.160],
+  ["M9", 105.620, 64.160],
+  ["M9", 110.620, 52.160],
+  ["M9", 110.620, 55.160],
+  ["M9", 110.620, 58.160],
+  ["M9", 110.620, 61.160],
+  ["M9", 110.620, 64.160],
+  ["M9", 115.620, 52.160],
+  ["M9", 115.620, 55.160],
+  ["M9", 115.620, 58.160],
+  ["M9", 115.620, 61.160],
+  ["M9", 115.620, 64.160],
+  ["M9", 105.620, 102.160],
+  ["M9", 105.620, 105.160],
+  ["M9", 105.620, 108.160],
+  ["M9", 105.620, 111.160],
+  ["M9", 105.620, 114.160],
+  ["M9", 110.620, 102.160],
+  ["M9", 110.620, 105.160],
+  ["M9", 110.620, 108.160],
+  ["M9", 110.620, 111.160],
+  ["M9", 110.620, 114.160],
+  ["M9", 115.620, 102.160],
+  ["M9", 115.620, 105.160],
+  ["M9", 115.620, 108.160],
+  ["M9", 115.620, 111.160],
+  ["M9", 115.620, 114.160],
+  ["M9", 105.620, 152.160],
+  ["M9", 105.620, 155.160],
+  ["M9", 105.620, 158.160],
+  ["M9", 105.620, 161.160],
+  ["M9", 105.620, 164.160],
+  ["M9", 110.620, 152.160],
+  ["M9", 110.620, 155.160],
+  ["M9", 110.620, 158.160],
+  ["M9", 110.620, 161.160],
+  ["M9", 110.620, 164.160],
+  ["M9", 115.620, 152.160],
+  ["M9", 115.620, 155.160],
+  ["M9", 115.620, 158.160],
+  ["M9", 115.620, 161.160],
+  ["M9", 115.620, 164.160],
+  ["M9", 155.620, 2.160],
+  ["M9", 155.620, 5.160],
+  ["M9", 155.620, 8.160],
+  ["M9", 155.620, 11.160],
+  ["M9", 155.620, 14.160],
+  ["M9", 160.620, 2.160],
+  ["M9", 160.620, 5.160],
+  ["M9", 160.620, 8.160],
+  ["M9", 160.620, 11.160],
+  ["M9", 160.620, 14.160],
+  ["M9", 165.620, 2.160],
+  ["M9", 165.620, 5.160],
+  ["M9", 165.620, 8.160],
+  ["M9", 165.620, 11.160],
+  ["M9", 165.620, 14.160],
+  ["M9", 155.620, 52.160],
+  ["M9", 155.620, 55.160],
+  ["M9", 155.620, 58.160],
+  ["M9", 155.620, 61.160],
+  ["M9", 155.620, 64.160],
+  ["M9", 160.620, 52.160],
+  ["M9", 160.620, 55.160],
+  ["M9", 160.620, 58.160],
+  ["M9", 160.620, 61.160],
+  ["M9", 160.620, 64.160],
+  ["M9", 165.620, 52.160],
+  ["M9", 165.620, 55.160],
+  ["M9", 165.620, 58.160],
+  ["M9", 165.620, 61.160],
+  ["M9", 165.620, 64.160],
+  ["M9", 155.620, 102.160],
+  ["M9", 155.620, 105.160],
+  ["M9", 155.620, 108.160],
+  ["M9", 155.620, 111.160],
+  ["M9", 155.620, 114.160],
+  ["M9", 160.620, 102.160],
+  ["M9", 160.620, 105.160],
+  ["M9", 160.620, 108.160],
+  ["M9", 160.620, 111.160],
+  ["M9", 160.620, 114.160],
+  ["M9", 165.620, 102.160],
+  ["M9", 165.620, 105.160],
+  ["M9", 165.620, 108.160],
+  ["M9", 165.620, 111.160],
+  ["M9", 165.620, 114.160],
+  ["M9", 155.620, 152.160],
+  ["M9", 155.620, 155.160],
+  ["M9", 155.620, 158.160],
+  ["M9", 155.620, 161.160],
+  ["M9", 155.620, 164.160],
+  ["M9", 160.620, 152.160],
+  ["M9", 160.620, 155.160],
+  ["M9", 160.620, 158.160],
+  ["M9", 160.620, 161.160],
+  ["M9", 160.620, 164.160],
+  ["M9", 165.620, 152.160],
+  ["M9", 165.620, 155.160],
+  ["M9", 165.620, 158.160],
+  ["M9", 165.620, 161.160],
+  ["M9", 165.620, 164.160],
+  ["M9", 205.620, 2.160],
+  ["M9", 205.620, 5.160],
+  ["M9", 205.620, 8.160],
+  ["M9", 205.620, 11.160],
+  ["M9", 205.620, 14.160],
+  ["M9", 210.620, 2.160],
+  ["M9", 210.620, 5.160],
+  ["M9", 210.620, 8.160],
+  ["M9", 210.620, 11.160],
+  ["M9", 210.620, 14.160],
+  ["M9", 215.620, 2.160],
+  ["M9", 215.620, 5.160],
+  ["M9", 215.620, 8.160],
+  ["M9", 215.620, 11.160],
+  ["M9", 215.620, 14.160],
+  ["M9", 205.620, 52.160],
+  ["M9", 205.620, 55.160],
+  ["M9", 205.620, 58.160],
+  ["M9", 205.620, 61.160],
+  ["M9", 205.620, 64.160],
+  ["M9", 210.620, 52.160],
+  ["M9", 210.620, 55.160],
+  ["M9", 210.620, 58.160],
+  ["M9", 210.620, 61.160],
+  ["M9", 210.620, 64.160],
+  ["M9", 215.620, 52.160],
+  ["M9", 215.620, 55.160],
+  ["M9", 215.620, 58.160],
+  ["M9", 215.620, 61.160],
+  ["M9", 215.620, 64.160],
+  ["M9", 205.620, 102.160],
+  ["M9", 205.620, 105.160],
+  ["M9", 205.620, 108.160],
+  ["M9", 205.620, 111.160],
+  ["M9", 205.620, 114.160],
+  ["M9", 210.620, 102.160],
+  ["M9", 210.620, 105.160],
+  ["M9", 210.620, 108.160],
+  ["M9", 210.620, 111.160],
+  ["M9", 210.620, 114.160],
+  ["M9", 215.620, 102.160],
+  ["M9", 215.620, 105.160],
+  ["M9", 215.620, 108.160],
+  ["M9", 215.620, 111.160],
+  ["M9", 215.620, 114.160],
+  ["M9", 205.620, 152.160],
+  ["M9", 205.620, 155.160],
+  ["M9", 205.620, 158.160],
+  ["M9", 205.620, 161.160],
+  ["M9", 205.620, 164.160],
+  ["M9", 210.620, 152.160],
+  ["M9", 210.620, 155.160],
+  ["M9", 210.620, 158.160],
+  ["M9", 210.620, 161.160],
+  ["M9", 210.620, 164.160],
+  ["M9", 215.620, 152.160],
+  ["M9", 215.620, 155.160],
+  ["M9", 215.620, 158.160],
+  ["M9", 215.620, 161.160],
+  ["M9", 215.620, 164.160]
 ]
 sources.VSS = [
-  ["M9", 30.280, 28.240],
-  ["M9", 30.280, 31.240],
-  ["M9", 30.280, 34.240],
-  ["M9", 30.280, 37.240],
-  ["M9", 30.280, 40.240],
-  ["M9", 35.280, 28.240],
-  ["M9", 35.280, 31.240],
-  ["M9", 35.280, 34.240],
-  ["M9", 35.280, 37.240],
-  ["M9", 35.280, 40.240],
-  ["M9", 40.280, 28.240],
-  ["M9", 40.280, 31.240],
-  ["M9", 40.280, 34.240],
-  ["M9", 40.280, 37.240],
-  ["M9", 40.280, 40.240],
-  ["M9", 45.280, 28.240],
-  ["M9", 45.280, 31.240],
-  ["M9", 45.280, 34.240],
-  ["M9", 45.280, 37.240],
-  ["M9", 45.280, 40.240],
-  ["M9", 30.280, 78.240],
-  ["M9", 30.280, 81.240],
-  ["M9", 30.280, 84.240],
-  ["M9", 30.280, 87.240],
-  ["M9", 30.280, 90.240],
-  ["M9", 35.280, 78.240],
-  ["M9", 35.280, 81.240],
-  ["M9", 35.280, 84.240],
-  ["M9", 35.280, 87.240],
-  ["M9", 35.280, 90.240],
-  ["M9", 40.280, 78.240],
-  ["M9", 40.280, 81.240],
-  ["M9", 40.280, 84.240],
-  ["M9", 40.280, 87.240],
-  ["M9", 40.280, 90.240],
-  ["M9", 45.280, 78.240],
-  ["M9", 45.280, 81.240],
-  ["M9", 45.280, 84.240],
-  ["M9", 45.280, 87.240],
-  ["M9", 45.280, 90.240],
-  ["M9", 30.280, 128.240],
-  ["M9", 30.280, 131.240],
-  ["M9", 30.280, 134.240],
-  ["M9", 30.280, 137.240],
-  ["M9", 30.280, 140.240],
-  ["M9", 35.280, 128.240],
-  ["M9", 35.280, 131.240],
-  ["M9", 35.280, 134.240],
-  ["M9", 35.280, 137.240],
-  ["M9", 35.280, 140.240],
-  ["M9", 40.280, 128.240],
-  ["M9", 40.280, 131.240],
-  ["M9", 40.280, 134.240],
-  ["M9", 40.280, 137.240],
-  ["M9", 40.280, 140.240],
-  ["M9", 45.280, 128.240],
-  ["M9", 45.280, 131.240],
-  ["M9", 45.280, 134.240],
-  ["M9", 45.280, 137.240],
-  ["M9", 45.280, 140.240],
-  ["M9", 80.280, 28.240],
-  ["M9", 80.280, 31.240],
-  ["M9", 80.280, 34.240],
-  ["M9", 80.280, 37.240],
-  ["M9", 80.280, 40.240],
-  ["M9", 85.280, 28.240],
-  ["M9", 85.280, 31.240],
-  ["M9", 85.280, 34.240],
-  ["M9", 85.280, 37.240],
-  ["M9", 85.280, 40.240],
-  ["M9", 90.280, 28.240],
-  ["M9", 90.280, 31.240],
-  ["M9", 90.280, 34.240],
-  ["M9", 90.280, 37.240],
-  ["M9", 90.280, 40.240],
-  ["M9", 95.280, 28.240],
-  ["M9", 95.280, 31.240],
-  ["M9", 95.280, 34.240],
-  ["M9", 95.280, 37.240],
-  ["M9", 95.280, 40.240],
-  ["M9", 80.280, 78.240],
-  ["M9", 80.280, 81.240],
-  ["M9", 80.280, 84.240],
-  ["M9", 80.280, 87.240],
-  ["M9", 80.280, 90.240],
-  ["M9", 85.280, 78.240],
-  ["M9", 85.280, 81.240],
-  ["M9", 85.280, 84.240],
-  ["M9", 85.280, 87.240],
-  ["M9", 85.280, 90.240],
-  ["M9", 90.280, 78.240],
-  ["M9", 90.280, 81.240],
-  ["M9", 90.280, 84.240],
-  ["M9", 90.280, 87.240],
-  ["M9", 90.280, 90.240],
-  ["M9", 95.280, 78.240],
-  ["M9", 95.280, 81.240],
-  ["M9", 95.280, 84.240],
-  ["M9", 95.280, 87.240],
-  ["M9", 95.280, 90.240],
-  ["M9", 80.280, 128.240],
-  ["M9", 80.280, 131.240],
-  ["M9", 80.280, 134.240],
-  ["M9", 80.280, 137.240],
-  ["M9", 80.280, 140.240],
-  ["M9", 85.280, 128.240],
-  ["M9", 85.280, 131.240],
-  ["M9", 85.280, 134.240],
-  ["M9", 85.280, 137.240],
-  ["M9", 85.280, 140.240],
-  ["M9", 90.280, 128.240],
-  ["M9", 90.280, 131.240],
-  ["M9", 90.280, 134.240],
-  ["M9", 90.280, 137.240],
-  ["M9", 90.280, 140.240],
-  ["M9", 95.280, 128.240],
-  ["M9", 95.280, 131.240],
-  ["M9", 95.280, 134.240],
-  ["M9", 95.280, 137.240],
-  ["M9", 95.280, 140.240],
-  ["M9", 130.280, 28.240],
-  ["M9", 130.280, 31.240],
-  ["M9", 130.280, 34.240],
-  ["M9", 130.280, 37.240],
-  ["M9", 130.280, 40.240],
-  ["M9", 135.280, 28.240],
-  ["M9", 135.280, 31.240],
-  ["M9", 135.280, 34.240],
-  ["M9", 135.280, 37.240],
-  ["M9", 135.280, 40.240],
-  ["M9", 140.280, 28.240],
-  ["M9", 140.280, 31.240],
-  ["M9", 140.280, 34.240],
-  ["M9", 140.280, 37.240],
-  ["M9", 140.280, 40.240],
-  ["M9", 145.280, 28.240],
-  ["M9", 145.280, 31.240],
-  ["M9", 145.280, 34.240],
-  ["M9", 145.280, 37.240],
-  ["M9", 145.280, 40.240],
-  ["M9", 130.280, 78.240],
-  ["M9", 130.280, 81.240],
-  ["M9", 130.280, 84.240],
-  ["M9", 130.280, 87.240],
-  ["M9", 130.280, 90.240],
-  ["M9", 135.280, 78.240],
-  ["M9", 135.280, 81.240],
-  ["M9", 135.280, 84.240],
-  ["M9", 135.280, 87.240],
-  ["M9", 135.280, 90.240],
-  ["M9", 140.280, 78.240],
-  ["M9", 140.280, 81.240],
-  ["M9", 140.280, 84.240],
-  ["M9", 140.280, 87.240],
-  ["M9", 140.280, 90.240],
-  ["M9", 145.280, 78.240],
-  ["M9", 145.280, 81.240],
-  ["M9", 145.280, 84.240],
-  ["M9", 145.280, 87.240],
-  ["M9", 145.280, 90.240],
-  ["M9", 130.280, 128.240],
-  ["M9", 130.280, 131.240],
-  ["M9", 130.280, 134.240],
-  ["M9", 130.280, 137.240],
-  ["M9", 130.280, 140.240],
-  ["M9", 135.280, 128.240],
-  ["M9", 135.280, 131.240],
-  ["M9", 135.280, 134.240],
-  ["M9", 135.280, 137.240],
-  ["M9", 135.280, 140.240],
-  ["M9", 140.280, 128.240],
-  ["M9", 140.280, 131.240],
-  ["M9", 140.280, 134.240],
-  ["M9", 140.280, 137.240],
-  ["M9", 140.280, 140.240],
-  ["M9", 145.280, 128.240],
-  ["M9", 145.280, 131.240],
-  ["M9", 145.280, 134.240],
-  ["M9", 145.280, 137.240],
-  ["M9", 145.280, 140.240],
-  ["M9", 180.280, 28.240],
-  ["M9", 180.280, 31.240],
-  ["M9", 180.280, 34.240],
-  ["M9", 180.280, 37.240],
-  ["M9", 180.280, 40.240],
-  ["M9", 185.280, 28.240],
-  ["M9", 185.280, 31.240],
-  ["M9", 185.280, 34.240],
-  ["M9", 185.280, 37.240],
-  ["M9", 185.280, 40.240],
-  ["M9", 190.280, 28.240],
-  ["M9", 190.280, 31.240],
-  ["M9", 190.280, 34.240],
-  ["M9", 190.280, 37.240],
-  ["M9", 190.280, 40.240],
-  ["M9", 195.280, 28.240],
-  ["M9", 195.280, 31.240],
-  ["M9", 195.280, 34.240],
-  ["M9", 195.280, 37.240],
-  ["M9", 195.280, 40.240],
-  ["M9", 180.280, 78.240],
-  ["M9", 180.280, 81.240],
-  ["M9", 180.280, 84.240],
-  ["M9", 180.280, 87.240],
-  ["M9", 180.280, 90.240],
-  ["M9", 185.280, 78.240],
-  ["M9", 185.280, 81.240],
-  ["M9", 185.280, 84.240],
-  ["M9", 185.280, 87.240],
-  ["M9", 185.280, 90.240],
-  ["M9", 190.280, 78.240],
-  ["M9", 190.280, 81.240],
-  ["M9", 190.280, 84.240],
-  ["M9", 190.280, 87.240],
-  ["M9", 190.280, 90.240],
-  ["M9", 195.280, 78.240],
-  ["M9", 195.280, 81.240],
-  ["M9", 195.280, 84.240],
-  ["M9", 195.280, 87.240],
-  ["M9", 195.280, 90.240],
-  ["M9", 180.280, 128.240],
-  ["M9", 180.280, 131.240],
-  ["M9", 180.280, 134.240],
-  ["M9", 180.280, 137.240],
-  ["M9", 180.280, 140.240],
-  ["M9", 185.280, 128.240],
-  ["M9", 185.280, 131.240],
-  ["M9", 185.280, 134.240],
-  ["M9", 185.280, 137.240],
-  ["M9", 185.280, 140.240],
-  ["M9", 190.280, 128.240],
-  ["M9", 190.280, 131.240],
-  ["M9", 190.280, 134.240],
-  ["M9", 190.280, 137.240],
-  ["M9", 190.280, 140.240],
-  ["M9", 195.280, 128.240],
-  ["M9", 195.280, 131.240],
-  ["M9", 195.280, 134.240],
-  ["M9", 195.280, 137.240],
-  ["M9", 195.280, 140.240],
-  ["M9", 230.280, 28.240],
-  ["M9", 230.280, 31.240],
-  ["M9", 230.280, 34.240],
-  ["M9", 230.280, 37.240],
-  ["M9", 230.280, 40.240],
-  ["M9", 235.280, 28.240],
-  ["M9", 235.280, 31.240],
-  ["M9", 235.280, 34.240],
-  ["M9", 235.280, 37.240],
-  ["M9", 235.280, 40.240],
-  ["M9", 240.280, 28.240],
-  ["M9", 240.280, 31.240],
-  ["M9", 240.280, 34.240],
-  ["M9", 240.280, 37.240],
-  ["M9", 240.280, 40.240],
-  ["M9", 245.280, 28.240],
-  ["M9", 245.280, 31.240],
-  ["M9", 245.280, 34.240],
-  ["M9", 245.280, 37.240],
-  ["M9", 245.280, 40.240],
-  ["M9", 230.280, 78.240],
-  ["M9", 230.280, 81.240],
-  ["M9", 230.280, 84.240],
-  ["M9", 230.280, 87.240],
-  ["M9", 230.280, 90.240],
-  ["M9", 235.280, 78.240],
-  ["M9", 235.280, 81.240],
-  ["M9", 235.280, 84.240],
-  ["M9", 235.280, 87.240],
-  ["M9", 235.280, 90.240],
-  ["M9", 240.280, 78.240],
-  ["M9", 240.280, 81.240],
-  ["M9", 240.280, 84.240],
-  ["M9", 240.280, 87.240],
-  ["M9", 240.280, 90.240],
-  ["M9", 245.280, 78.240],
-  ["M9", 245.280, 81.240],
-  ["M9", 245.280, 84.240],
-  ["M9", 245.280, 87.240],
-  ["M9", 245.280, 90.240],
-  ["M9", 230.280, 128.240],
-  ["M9", 230.280, 131.240],
-  ["M9", 230.280, 134.240],
-  ["M9", 230.280, 137.240],
-  ["M9", 230.280, 140.240],
-  ["M9", 235.280, 128.240],
-  ["M9", 235.280, 131.240],
-  ["M9", 235.280, 134.240],
-  ["M9", 235.280, 137.240],
-  ["M9", 235.280, 140.240],
-  ["M9", 240.280, 128.240],
-  ["M9", 240.280, 131.240],
-  ["M9", 240.280, 134.240],
-  ["M9", 240.280, 137.240],
-  ["M9", 240.280, 140.240],
-  ["M9", 245.280, 128.240],
-  ["M9", 245.280, 131.240],
-  ["M9", 245.280, 134.240],
-  ["M9", 245.280, 137.240],
-  ["M9", 245.280, 140.240]
+  ["M9", 28.120, 27.160],
+  ["M9", 28.120, 30.160],
+  ["M9", 28.120, 33.160],
+  ["M9", 28.120, 36.160],
+  ["M9", 28.120, 39.160],
+  ["M9", 33.120, 27.160],
+  ["M9", 33.120, 30.160],
+  ["M9", 33.120, 33.160],
+  ["M9", 33.120, 36.160],
+  ["M9", 33.120, 39.160],
+  ["M9", 38.120, 27.160],
+  ["M9", 38.120, 30.160],
+  ["M9", 38.120, 33.160],
+  ["M9", 38.120, 36.160],
+  ["M9", 38.120, 39.160],
+  ["M9", 43.120, 27.160],
+  ["M9", 43.120, 30.160],
+  ["M9", 43.120, 33.160],
+  ["M9", 43.120, 36.160],
+  ["M9", 43.120, 39.160],
+  ["M9", 28.120, 77.160],
+  ["M9", 28.120, 80.160],
+  ["M9", 28.120, 83.160],
+  ["M9", 28.120, 86.160],
+  ["M9", 28.120, 89.160],
+  ["M9", 33.120, 77.160],
+  ["M9", 33.120, 80.160],
+  ["M9", 33.120, 83.160],
+  ["M9", 33.120, 86.160],
+  ["M9", 33.120, 89.160],
+  ["M9", 38.120, 77.160],
+  ["M9", 38.120, 80.160],
+  ["M9", 38.120, 83.160],
+  ["M9", 38.120, 86.160],
+  ["M9", 38.120, 89.160],
+  ["M9", 43.120, 77.160],
+  ["M9", 43.120, 80.160],
+  ["M9", 43.120, 83.160],
+  ["M9", 43.120, 86.160],
+  ["M9", 43.120, 89.160],
+  ["M9", 28.120, 127.160],
+  ["M9", 28.120, 130.160],
+  ["M9", 28.120, 133.160],
+  ["M9", 28.120, 136.160],
+  ["M9", 28.120, 139.160],
+  ["M9", 33.120, 127.160],
+  ["M9", 33.120, 130.160],
+  ["M9", 33.120, 133.160],
+  ["M9", 33.120, 136.160],
+  ["M9", 33.120, 139.160],
+  ["M9", 38.120, 127.160],
+  ["M9", 38.120, 130.160],
+  ["M9", 38.120, 133.160],
+  ["M9", 38.120, 136.160],
+  ["M9", 38.120, 139.160],
+  ["M9", 43.120, 127.160],
+  ["M9", 43.120, 130.160],
+  ["M9", 43.120, 133.160],
+  ["M9", 43.120, 136.160],
+  ["M9", 43.120, 139.160],
+  ["M9", 78.120, 27.160],
+  ["M9", 78.120, 30.160],
+  ["M9", 78.120, 33.160],
+  ["M9", 78.120, 36.160],
+  ["M9", 78.120, 39.160],
+  ["M9", 83.120, 27.160],
+  ["M9", 83.120, 30.160],
+  ["M9", 83.120, 33.160],
+  ["M9", 83.120, 36.160],
+  ["M9", 83.120, 39.160],
+  ["M9", 88.120, 27.160],
+  ["M9", 88.120, 30.160],
+  ["M9", 88.120, 33.160],
+  ["M9", 88.120, 36.160],
+  ["M9", 88.120, 39.160],
+  ["M9", 93.120, 27.160],
+  ["M9", 93.120, 30.160],
+  ["M9", 93.120, 33.160],
+  ["M9", 93.120, 36.160],
+  ["M9", 93.120, 39.160],
+  ["M9", 78.120, 77.160],
+  ["M9", 78.120, 80.160],
+  ["M9", 78.120, 83.160],
+  ["M9", 78.120, 86.160],
+  ["M9", 78.120, 89.160],
+  ["M9", 83.120, 77.160],
+  ["M9", 83.120, 80.160],
+  ["M9", 83.120, 83.160],
+  ["M9", 83.120, 86.160],
+  ["M9", 83.120, 89.160],
+  ["M9", 88.120, 77.160],
+  ["M9", 88.120, 80.160],
+  ["M9", 88.120, 83.160],
+  ["M9", 88.120, 86.160],
+  ["M9", 88.120, 89.160],
+  ["M9", 93.120, 77.160],
+  ["M9", 93.120, 80.160],
+  ["M9", 93.120, 83.160],
+  ["M9", 93.120, 86.160],
+  ["M9", 93.120, 89.160],
+  ["M9", 78.120, 127.160],
+  ["M9", 78.120, 130.160],
+  ["M9", 78.120, 133.160],
+  ["M9", 78.120, 136.160],
+  ["M9", 78.120, 139.160],
+  ["M9", 83.120, 127.160],
+  ["M9", 83.120, 130.160],
+  ["M9", 83.120, 133.160],
+  ["M9", 83.120, 136.160],
+  ["M9", 83.120, 139.160],
+  ["M9", 88.120, 127.160],
+  ["M9", 88.120, 130.160],
+  ["M9", 88.120, 133.160],
+  ["M9", 88.120, 136.160],
+  ["M9", 88.120, 139.160],
+  ["M9", 93.120, 127.160],
+  ["M9", 93.120, 130.160],
+  ["M9", 93.120, 133.160],
+  ["M9", 93.120, 136.160],
+  ["M9", 93.120, 139.160],
+  ["M9", 128.120, 27.160],
+  ["M9", 128.120, 30.160],
+  ["M9", 128.120, 33.160],
+  ["M9", 128.120, 36.160],
+  ["M9", 128.120, 39.160],
+  ["M9", 133.120, 27.160],
+  ["M9", 133.120, 30.160],
+  ["M9", 133.120, 33.160],
+  ["M9", 133.120, 36.160],
+  ["M9", 133.120, 39.160],
+  ["M9", 138.120, 27.160],
+  ["M9", 138.120, 30.160],
+  ["M9", 138.120, 33.160],
+  ["M9", 138.120, 36.160],
+  ["M9", 138.120, 39.160],
+  ["M9", 143.120, 27.160],
+  ["M9", 143.120, 30.160],
+  ["M9", 143.120, 33.160],
+  ["M9", 143.120, 36.160],
+  ["M9", 143.120, 39.160],
+  ["M9", 128.120, 77.160],
+  ["M9", 128.120, 80.160],
+  ["M9", 128.120, 83.160],
+  ["M9", 128.120, 86.160],
+  ["M9", 128.120, 89.160],
+  ["M9", 133.120, 77.160],
+  ["M9", 133.120, 80.160],
+  ["M9", 133.120, 83.160],
+  ["M9", 133.120, 86.160],
+  ["M9", 133.120, 89.160],
+  ["M9", 138.120, 77.160],
+  ["M9", 138.120, 80.160],
+  ["M9", 138.120, 83.160],
+  ["M9", 138.120, 86.160],
+  ["M9", 138.120, 89.160],
+  ["M9", 143.120, 77.160],
+  ["M9", 143.120, 80.160],
+  ["M9", 143.120, 83.160],
+  ["M9", 143.120, 86.160],
+  ["M9", 143.120, 89.160],
+  ["M9", 128.120, 127.160],
+  ["M9", 128.120, 130.160],
+  ["M9", 128.120, 133.160],
+  ["M9", 128.120, 136.160],
+  ["M9", 128.120, 139.160],
+  ["M9", 133.120, 127.160],
+  ["M9", 133.120, 130.160],
+  ["M9", 133.120, 133.160],
+  ["M9", 133.120, 136.160],
+  ["M9", 133.120, 139.160],
+  ["M9", 138.120, 127.160],
+  ["M9", 138.120, 130.160],
+  ["M9", 138.120, 133.160],
+  ["M9", 138.120, 136.160],
+  ["M9", 138.120, 139.160],
+  ["M9", 143.120, 127.160],
+  ["M9", 143.120, 130.160],
+  ["M9", 143.120, 133.160],
+  ["M9", 143.120, 136.160],
+  ["M9", 143.120, 139.160],
+  ["M9", 178.120, 27.160],
+  ["M9", 178.120, 30.160],
+  ["M9", 178.120, 33.160],
+  ["M9", 178.120, 36.160],
+  ["M9", 178.120, 39.160],
+  ["M9", 183.120, 27.160],
+  ["M9", 183.120, 30.160],
+  ["M9", 183.120, 33.160],
+  ["M9", 183.120, 36.160],
+  ["M9", 183.120, 39.160],
+  ["M9", 188.120, 27.160],
+  ["M9", 188.120, 30.160],
+  ["M9", 188.120, 33.160],
+  ["M9", 188.120, 36.160],
+  ["M9", 188.120, 39.160],
+  ["M9", 193.120, 27.160],
+  ["M9", 193.120, 30.160],
+  ["M9", 193.120, 33.160],
+  ["M9", 193.120, 36.160],
+  ["M9", 193.120, 39.160],
+  ["M9", 178.120, 77.160],
+  ["M9", 178.120, 80.160],
+  ["M9", 178.120, 83.160],
+  ["M9", 178.120, 86.160],
+  ["M9", 178.120, 89.160],
+  ["M9", 183.120, 77.160],
+  ["M9", 183.120, 80.160],
+  ["M9", 183.120, 83.160],
+  ["M9", 183.120, 86.160],
+  ["M9", 183.120, 89.160],
+  ["M9", 188.120, 77.160],
+  ["M9", 188.120, 80.160],
+  ["M9", 188.120, 83.160],
+  ["M9", 188.120, 86.160],
+  ["M9", 188.120, 89.160],
+  ["M9", 193.120, 77.160],
+  ["M9", 193.120, 80.160],
+  ["M9", 193.120, 83.160],
+  ["M9", 193.120, 86.160],
+  ["M9", 193.120, 89.160],
+  ["M9", 178.120, 127.160],
+  ["M9", 178.120, 130.160],
+  ["M9", 178.120, 133.160],
+  ["M9", 178.120, 136.160],
+  ["M9", 178.120, 139.160],
+  ["M9", 183.120, 127.160],
+  ["M9", 183.120, 130.160],
+  ["M9", 183.120, 133.160],
+  ["M9", 183.120, 136.160],
+  ["M9", 183.120, 139.160],
+  ["M9", 188.120, 127.160],
+  ["M9", 188.120, 130.160],
+  ["M9", 188.120, 133.160],
+  ["M9", 188.120, 136.160],
+  ["M9", 188.120, 139.160],
+  ["M9", 193.120, 127.160],
+  ["M9", 193.120, 130.160],
+  ["M9", 193.120, 133.160],
+  ["M9", 193.120, 136.160],
+  ["M9", 193.120, 139.160],
+  ["M9", 228.120, 27.160],
+  ["M9", 228.120, 30.160],
+  ["M9", 228.120, 33.160],
+  ["M9", 228.120, 36.160],
+  ["M9", 228.120, 39.160],
+  ["M9", 233.120, 27.160],
+  ["M9", 233.120, 30.160],
+  ["M9", 233.120, 33.160],
+  ["M9", 233.120, 36.160],
+  ["M9", 233.120, 39.160],
+  ["M9", 238.120, 27.160],
+  ["M9", 238.120, 30.160],
+  ["M9", 238.120, 33.160],
+  ["M9", 238.120, 36.160],
+  ["M9", 238.120, 39.160],
+  ["M9", 243.120, 27.160],
+  ["M9", 243.120, 30.160],
+  ["M9", 243.120, 33.160],
+  ["M9", 243.120, 36.160],
+  ["M9", 243.120, 39.160],
+  ["M9", 228.120, 77.160],
+  ["M9", 228.120, 80.160],
+  ["M9", 228.120, 83.160],
+  ["M9", 228.120, 86.160],
+  ["M9", 228.120, 89.160],
+  ["M9", 233.120, 77.160],
+  ["M9", 233.120, 80.160],
+  ["M9", 233.120, 83.160],
+  ["M9", 233.120, 86.160],
+  ["M9", 233.120, 89.160],
+  ["M9", 238.120, 77.160],
+  ["M9", 238.120, 80.160],
+  ["M9", 238.120, 83.160],
+  ["M9", 238.120, 86.160],
+  ["M9", 238.120, 89.160],
+  ["M9", 243.120, 77.160],
+  ["M9", 243.120, 80.160],
+  ["M9", 243.120, 83.160],
+  ["M9", 243.120, 86.160],
+  ["M9", 243.120, 89.160],
+  ["M9", 228.120, 127.160],
+  ["M9", 228.120, 130.160],
+  ["M9", 228.120, 133.160],
+  ["M9", 228.120, 136.160],
+  ["M9", 228.120, 139.160],
+  ["M9", 233.120, 127.160],
+  ["M9", 233.120, 130.160],
+  ["M9", 233.120, 133.160],
+  ["M9", 233.120, 136.160],
+  ["M9", 233.120, 139.160],
+  ["M9", 238.120, 127.160],
+  ["M9", 238.120, 130.160],
+  ["M9", 238.120, 133.160],
+  ["M9", 238.120, 136.160],
+  ["M9", 238.120, 139.160],
+  ["M9", 243.120, 127.160],
+  ["M9", 243.120, 130.160],
+  ["M9", 243.120, 133.160],
+  ["M9", 243.120, 136.160],
+  ["M9", 243.120, 139.160]
 ]
