@@ -31,10 +31,7 @@ if {[llength $order] != [dict size $domain]} {
 }
 set arrivals [dict create]
 foreach pin [get_pins -hierarchical */CLK] {
-  set name [string range [get_full_name $pin] 0 end-4]
-  if {[dict exists $domain $name]} {
-    dict set arrivals $name [get_property $pin arrival_max_rise]
-  }
+  dict set arrivals [string range [get_full_name $pin] 0 end-4] [get_property $pin arrival_max_rise]
 }
 stitch_chains $order $domain $first_stage $build_dir/scan_chains.txt $arrivals
 estimate_parasitics -placement

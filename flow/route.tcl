@@ -29,7 +29,18 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 repair_timing -setup
+
+# Hold the scan inputs 20 ps earlier for the hold repair
+# The long wires from the scan input pins to the chain heads came out up to
+# 15 ps faster after detailed routing than on global routes, so these ends
+# get a margin of their own. The constraints are read again afterwards.
+foreach {mode clock} {func clk shift scan_clk bist clk} {
+  set_mode $mode
+  set_input_delay {*}[at_mean_arrival $clock] -min -20 [get_ports {scan_in[*]}]
+}
+set_mode func
 repair_timing -hold -hold_margin 15 {*}$router_options(repair_timing_hold)
+read_constraints
 buffer_inputs
 detailed_placement
 global_route -end_incremental

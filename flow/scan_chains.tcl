@@ -193,7 +193,8 @@ proc stitch_chains {order domain first_stage chain_file_name {arrivals {}}} {
   }
 
   # Start each chain at its earliest clocked core flop
-  # A scan input is timed from the mean clock arrival, so a chain that
+  # Timing names the flops without the escapes of the database. A scan
+  # input is timed from the mean clock arrival, so a chain that
   # starts on a late leaf needs hold delay on a long port wire, which the
   # router's estimate of that wire can miss. The core part of a chain turns
   # round, at the cost of one more step between leaves.
@@ -211,9 +212,9 @@ proc stitch_chains {order domain first_stage chain_file_name {arrivals {}}} {
       set head 0
       set earliest {}
       for {set index 0} {$index < [llength $core_part]} {incr index} {
-        set name [[lindex $core_part $index] getName]
+        set name [string map {\\ {}} [[lindex $core_part $index] getName]]
         if {![dict exists $arrivals $name]} {
-          continue
+          error "scan: no clock arrival at $name"
         }
         set arrival [dict get $arrivals $name]
         if {$earliest eq "" || $arrival < $earliest} {
