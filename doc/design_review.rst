@@ -3,7 +3,9 @@ Design review
 
 The plan was reviewed twice before design work, each time by reviewers who
 had only the requirements and the plan, and the signed-off block once more
-from its documents, constraints, scripts and sign-off records. They worked concrete cases through it
+from its documents, constraints, scripts and sign-off records. The clock plan
+of release 1.1 was reviewed by two more reviewers, again from the
+requirements and the plan alone. They worked concrete cases through it
 and reported faults that they could show. The table keeps each failing case,
 its severity, the fix now in the specification, and the bench run or sign-off
 run that covers it. Bench runs are named by their ``+test=`` plusarg.
@@ -278,3 +280,123 @@ Review of the signed-off block
      - ``switch``: commands that meet the count at ``A - 1`` to ``A + 3`` and
        the sweep's first and last writes; sign-off fault
        ``sweep_start_kept`` fails the bench
+
+Review of the release 1.1 clock plan
+------------------------------------
+
+Both reviewers reported the first four cases. Run s04 is the release 1.1
+sign-off run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The plan said that the reset is ORed into the enable of every clock
+       gate. The response register has no reset, so it would reload from the
+       read multiplexer during a core reset, and the ring could answer
+       error 0 with data 0.
+     - high (wording)
+     - None in the design. The reset is ORed into the unit gates only, and a
+       leaf gate takes the load enable of its registers, which holds the
+       reset only where the registers have one. The response register's gate
+       opens only as the acknowledge rises. The plan now says so.
+     - ``resets``: ring reads of ``INFO`` across a core reset, on the RTL and
+       in sign-off's gate-level runs; equivalence of the placed netlist
+   * - D2
+     - The hold margins of 10 and 15 ps are below the 18 ps that 5% OCV costs
+       on a path whose clock paths share only the root, for example from a
+       port register into a register behind a leaf buffer.
+     - medium
+     - The repair times every mode with the constraints' derates, clock
+       reconvergence pessimism removal and the 8 ps uncertainty, so the
+       margins cover the wire estimate alone. The chains are stitched again
+       before the repair. The plan now says so.
+     - s04: hold at SS, TT and FF in func, shift and bist
+   * - D3
+     - No step was named that connects the test enable of the inferred leaf
+       gates to ``scan_en``, so the chains could stop shifting.
+     - medium (wording)
+     - None in the design. Scan insertion moves the test enable of every
+       inferred gate from its tie cell to ``scan_en``. The plan now says so.
+     - ``make own-checks`` (scan shift, 16 chains, and scan capture) on the
+       final netlist, run s04
+   * - D4
+     - The plan gave the macro gates no place in the tree. Under the unit
+       gates BIST would get no clock, and on the root 15 gate clock pins
+       would toggle at idle.
+     - medium (wording)
+     - None in the design. Each macro gate hangs under its unit's gate, and
+       the enables of the three units with macros take the BIST controller's
+       running flag. The plan's gate table now says so.
+     - ``bist`` on the RTL and in sign-off's gate-level runs; macro idle and
+       power ratio in ``make own-checks``, run s04
+   * - D5
+     - A leaf gate of up to 24 registers drives its pins itself, no step
+       sizes it, and a larger gate has a larger clock pin than the 2.3 fF
+       counted in the plan.
+     - medium
+     - The tree builder and the repair size the gates, and the clock slew
+       check reads every gate output. The power figure in the plan is a
+       motivation, and the clock power is measured on the final layout.
+     - ``make own-checks`` (clock slew at every tree pin, every mode and
+       corner) and ``make clock-report``, run s04
+   * - D6
+     - With ``TIMER`` other than 0 the re-credit timer keeps the capacity
+       engine's unit gate open in every cycle, which the idle list left out.
+     - low
+     - None in the design. The plan now lists it. The idle and quarter-load
+       benches leave ``TIMER`` at 0, as after reset.
+     - ``idle`` and ``quarter`` through the power-ratio check, run s04
+   * - D7
+     - The idle ratio rises, because the rework lowers full-load power and
+       leaves idle power as it was. At quarter load the 256 gates of the
+       queue configuration still see every edge of the credit engine's gate.
+     - medium
+     - Measured, and both ratios stay within the specification. A gate of
+       its own for the queue configuration would save more, but needs an
+       RTL change, which the targets do not call for.
+     - power-ratio check, run s04
+   * - D8
+     - The ring tree has no insertion target. In shift mode the capture
+       paths from ring registers into core registers see the whole
+       difference between the two trees, and need hold padding.
+     - medium
+     - None. The repair pads those paths, which are asynchronous in the
+       functional modes. The hold measurement counts their buffers.
+     - s04 hold in mode shift; ``make hold-report`` (class crossing)
+   * - D9
+     - The port budgets did not say what they count from. Counted from the
+       clock pin, a grant output would keep only 62 ps for clock-to-output
+       and wire.
+     - medium (wording)
+     - The constraints count every port delay from the mean clock arrival at
+       the registers, and port registers are held within 50 ps of it. The
+       plan now says so.
+     - s04: port budgets and port register skew
+   * - D10
+     - An enable into a gate that drives leaf buffers has one cell less of
+       time than before.
+     - low
+     - None. The gating checks are setup checks of every mode, which the
+       repair and sign-off time.
+     - s04: setup at SS in func, shift and bist
+   * - D11
+     - Sixteen chains of 12,925 registers cannot be equal, and a cut can land
+       on a synchronizer first stage.
+     - low
+     - None in the design. Chains differ by at most one register, and the
+       stitch moves a first stage away from a chain end.
+     - sign-off floorplan check (scan chains) on the final order, run s04
+   * - D12
+     - Capture loads the outputs of the disabled macros, so registers fed by
+       them capture unknown values.
+     - low
+     - Not fixed. A bypass needs an RTL change. The scan capture check counts
+       these bits as unknown, and the README lists the weakness.
+     - ``make own-checks`` (scan capture), run s04

@@ -161,20 +161,54 @@ The three clocks are asynchronous to one another. A multiplexer at the root of
 the core tree and another at the root of the ring tree select ``scan_clk``
 while ``test_mode`` is 1, so scan shift and capture both run on one clock.
 
-Each unit has a clock gate at its root: ingress and steering, capacity engine
-(with the update decoder), credit engine, and configuration registers. Each
-macro has its own gate, open only for an access. Synthesis infers leaf gates
-for registers with a load enable. At idle only the port registers, the
-synchronizers, the memory BIST controller, the ring node and the gate enables
-are clocked.
+Clock gating
+~~~~~~~~~~~~
+
+The core clock is gated at two levels below the root multiplexer, and each
+macro has a gate of its own.
+
+============  =====  ============================================  ===========================================
+Gate          Count  Registers behind it                           Open while
+============  =====  ============================================  ===========================================
+unit gate     4      one unit each: ingress and steering,          the unit has work, the memory BIST runs
+                     capacity engine with the update decoder,      (all but the configuration registers), or
+                     credit engine, configuration registers        the core reset is in force
+leaf gate     about  4 to 64 register bits that share one enable   the registers load (reset included where
+              430                                                  they have one)
+macro gate    15     one macro's clock pins, under the gate of     the macro is accessed
+                     its unit
+============  =====  ============================================  ===========================================
+
+The port registers, the synchronizers, the memory BIST controller and the
+gate enables hang on the root without a gate, so at idle only they and the
+ring node are clocked. While ``TIMER`` is not 0, the re-credit timer keeps
+the capacity engine's unit gate open in every cycle.
+
+Synthesis infers the leaf gates. Registers whose load enable is the same
+signal share their gates, and a gate takes at most 64 of them, so a larger
+set gets several gates side by side. An enable of fewer than 4 bits keeps its
+load multiplexer, because a gate costs more than the clock pins it stops.
+Nearly every register behind a unit gate then sits behind a leaf gate as well
+(12,121 of 12,925 scan registers in synthesis).
+
+The limits follow from the load on the tree. A leaf gate's clock pin is about
+2.3 fF and toggles at 800 MHz whenever its unit gate is open, whether the leaf
+gate is open or not. With the limits of release 1.0, synthesis gave each
+enable gates of five or six bits, 1,910 in all, whose clock pins were half of
+the load that the tree drives at full rate. A queue's configuration word (22
+bits) now takes one gate instead of four, and the tree has about 430 leaf
+gates to drive instead of 1,910.
 
 Resets
 ------
 
 Each reset is asserted asynchronously at its pin, synchronized into its own
 domain by two registers, and used as a synchronous reset. The synchronized
-reset is ORed into the enable of every clock gate, so every register sees
-edges while the reset is in force. The minimum lengths and the effect of each
+reset is ORed into the enable of every unit gate, and a leaf gate opens
+whenever its registers load, which includes the reset for registers that
+have one. Every register with a reset therefore sees edges while the reset
+is in force. The response register has no reset, so its gate opens only as
+the acknowledge rises. The minimum lengths and the effect of each
 reset alone are given in *Jacamar-DSRA interface*, section Resets. The core
 reset must last 64 core cycles because it has to clear the synchronizer (2),
 the gate latch (1), the sweep pipeline (16), and be seen by the ring node
@@ -185,10 +219,20 @@ Test
 
 The scan ports are declared in the RTL, and the scan outputs read 0 there.
 After the floorplan, registers are swapped for scan registers and stitched into
-16 chains by location after a first global placement. The reset synchronizer
-registers keep their asynchronous clear and stay out of the chains. No chain
-ends on the first stage of a synchronizer. While ``test_mode`` is 1 every macro
-is disabled.
+16 chains by location after a first global placement, so that placement and
+the checks before the clock tree see a complete scan netlist. Once the tree is
+built, the chains are stitched again by clock subtree. The tree is walked from
+the root, depth first. The registers on one leaf net form a group, ordered by
+location, and the branches under a net follow in the location order of their
+drivers. The core registers in this order, then the ring registers, are cut
+into 16 chains of equal length, so consecutive registers share a leaf net
+except where the order passes to the next leaf. The core part of each chain
+is turned round to start at its earliest clocked register, so that a scan
+input never has to be held back for a late leaf. A lockup latch stands only
+where the last chain passes from the core tree to the ring tree. The reset
+synchronizer registers keep their asynchronous clear and stay out of the
+chains. No chain ends on the first stage of a synchronizer. While
+``test_mode`` is 1 every macro is disabled.
 
 With ``bist_mode`` at 1 the memory BIST owns all 13 macros and runs a March C-
 at 800 MHz on every macro in parallel. Each macro wrapper compares its own
@@ -213,29 +257,41 @@ Floorplan
 ---------
 
 The block is a 3:2 rectangle sized so that the routed block fills 53% of its
-core with standard cells, taps and macros (fill excluded). The routed
-standard-cell area of the first full layout was 9,030 um2 and the macros take
-12,159 um2, so the core needs about 40,100 um2.
+core with standard cells, taps and macros (fill excluded). Both sides are
+multiples of 2.16 um, so that rows (0.27 um) and M4 tracks (0.048 um) repeat
+at the core edges.
+
+Release 1.1 derives the outline again from the clock plan's netlist. Its
+routed standard-cell area in trial run r09 was 8,614 um2, taps included, and
+the macros take 12,159 um2, so the core needs (8,614 + 12,159) / 0.53 =
+39,194 um2. On the 2.16 um grid, 112 by 75 steps come nearest to that area at
+3:2 (ratio 1.493).
 
 =====================  ==============================  ============
 Item                   Size                            Area
 =====================  ==============================  ============
-core                   246.24 x 164.16 um              40,423 um2
-die                    250.56 x 168.48 um              42,214 um2
+core                   241.92 x 162.00 um              39,191 um2
+die                    246.24 x 166.32 um              40,955 um2
 core to die margin     2.16 um on every side
 macros                 13                              12,159 um2
 =====================  ==============================  ============
 
+Release 1.0 had a core of 246.24 x 164.16 um (die 250.56 x 168.48 um, 42,214
+um2), derived from 9,030 um2 of standard cells.
+
 The macros have their pins on M4 along their left edge, so each is placed R0
 (pins west) or MY (pins east), flush with the core edge.
 
-- The six bit-loading macros stand along the south edge as three pairs. In
-  each pair an MY macro and an R0 macro face one 25.92 um channel, which holds
-  the row-sum trees and the registers on their 256 outputs. The accumulation
-  and masks sit above the pairs.
-- The four steering macros form a 2 x 2 block in the north-west corner around
-  a 20.52 um channel that opens south towards the descriptor port on the west
-  edge.
+- The six bit-loading macros stand along the south edge as three pairs, from
+  the east edge westwards. In each pair an MY macro and an R0 macro face one
+  25.92 um channel, which holds the row-sum trees and the registers on their
+  256 outputs. The accumulation and masks sit above the pairs.
+- The four steering macros form a 2 x 2 block in the south-west corner around
+  a 20.52 um channel that opens north towards the descriptor port on the west
+  edge. The row of bit-loading macros is 178.08 um long, so it leaves 63.84 um
+  at the west end of the south edge. The steering block is 53.96 um wide and
+  fills that corner. In release 1.0 it stood in the north-west corner, and
+  the corner west of the bit-loading row held almost no cells.
 - The two queue-state register files face each other across a 19.44 um
   channel in the north-east corner, next to the grant ports on the east edge.
   The channel holds the credit loop.
@@ -244,9 +300,15 @@ The macros have their pins on M4 along their left edge, so each is placed R0
 - Each macro has a halo of 2.16 um in x and 1.08 um in y for the hold buffers
   on its pins.
 
-Pins follow the data flow: descriptors on the west edge, grants on the east,
-the update port, the ring, the clocks and the resets on the north, and the test
-access in the west part of the south edge.
+The macros then fill the south band of the core up to 85 um, and the logic
+lies in one band above them, with the channels between the macros. The free
+area that 53% utilization leaves lies in that band, next to the logic that
+may need it, most of it in the north-west above the descriptor pins.
+
+Pins follow the data flow: descriptors on the west edge above the steering
+block, grants on the east, the update port, the ring, the clocks and the
+resets on the north, and the test access on the south edge in the 9.88 um gap
+between the steering block and the bit-loading row, where no row is cut.
 
 Signals are routed on M1 to M7. The grid has M1 and M2 rails, M5, M6 and M7
 straps at 5.4 um pitch with finer M5 straps over the macros, and an M8 and M9
@@ -257,20 +319,54 @@ pitch, VSS offset from VDD by 25 um, each modeled as the M9 straps under a
 Clock trees
 -----------
 
-The core tree is built from the root multiplexer through the four unit root
-gates to every register and every macro clock pin, and is balanced to a skew
-within 80 ps over all of them. The macro clock gates are placed next to their
-macro's clock pin. Port registers are held within 50 ps of the mean arrival,
-which is tighter than sign-off's 62.5 ps. Hold is repaired at the fast corner
-after the tree in all three modes.
+The tree builder builds the core tree from the root multiplexer through the
+unit gates and leaf gates to every register clock pin and macro clock pin, and
+the ring tree from its own multiplexer. Clock wires are estimated on M5, whose
+resistance is a third of the average.
+
+- A leaf net drives at most 24 clock pins and aims at a 37.5 ps slew at the
+  slow corner. A leaf gate with more than 24 registers drives a level of leaf
+  buffers of its own.
+- The tree uses the regular-Vt buffers of the family of ``BUFx10``, from
+  ``BUFx2`` to ``BUFx24``. The upper half of the levels is routed at double
+  spacing.
+- The unit gates stand where placement puts them, in the middle of their
+  units. Leaf gates stand beside their registers. Each macro gate is moved
+  next to its macro's clock pin and sized up to ``ICGx5``, because the pin
+  alone is 25 fF.
+- The deepest path from the multiplexer to a register passes about 12 cells:
+  buffers down to the unit gate, buffers down to the leaf gate, and a leaf
+  buffer behind the larger leaf gates.
+
+The tree is balanced to a skew within 80 ps over all registers and macro clock
+pins, and port registers are held within 50 ps of the mean arrival, which is
+tighter than sign-off's 62.5 ps. Every port delay counts from that mean
+arrival. The insertion delay that follows is about 450 ps at the slow corner
+and about 200 ps at the fast corner. Hold is repaired after the tree in all
+three modes at both corners, with the constraints' derates, clock
+reconvergence pessimism removal and the 8 ps uncertainty. The margin of 10 ps
+on placement wires and 15 ps on global routes covers the wire estimate, and
+only ends that miss it get hold buffers. The scan inputs get 20 ps more on
+global routes, because their long wires to the chain heads came out up to
+15 ps faster after detailed routing. The chains are stitched again before the
+first repair.
+
+In shift mode ``scan_en`` opens every unit and leaf gate, so the whole tree
+runs on ``scan_clk``. Synthesis ties the test enable of the leaf gates low,
+and scan insertion moves it to ``scan_en``. The chains are stitched again once the tree exists
+(section Test), so that a shift path joins registers on one leaf net or on
+neighbouring leaves.
 
 RTL freeze
 ----------
 
-The RTL is frozen as of the routed block of this release. The outline below
-is derived from that block at 53% utilization and a 3:2 aspect, and is a goal
-on die area in the limits. From here on, an RTL change needs a reason from a
-sign-off report, a review finding or a failing test.
+The RTL is frozen as of the routed block of release 1.0. The outline below
+was derived from that block at 53% utilization and a 3:2 aspect, and is a
+goal on die area in the limits: no later outline may be larger. From here on,
+an RTL change needs a reason from a sign-off report, a review finding or a
+failing test. Release 1.1 changes no RTL. Its clock plan changes synthesis
+and layout settings only, and its outline (section Floorplan) is smaller
+than the frozen one.
 
 One change has been made since the freeze. The sweep now lets a command
 abandon a timer sweep whose start pulse it meets (*Design review*, finding
@@ -280,8 +376,8 @@ with 2 um2 more cell area, and the block still fits the frozen outline.
 ===========  ===========  ===========  ==============
 Outline      Width (um)   Height (um)  Area (um2)
 ===========  ===========  ===========  ==============
-die          250.56       168.48       42,214
-core         246.24       164.16       40,423
+frozen die   250.56       168.48       42,214
+frozen core  246.24       164.16       40,423
 ===========  ===========  ===========  ==============
 
 The block is flat, so no timing across a hierarchy of hardened blocks is

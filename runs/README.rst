@@ -108,3 +108,30 @@ this file give the cause and the fix for each run.
      - 0
      - 21,407
      - release 1.0
+   * - r08
+     - GDS, power-ratio check
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 21,067
+     - leaf gate limits
+   * - r09
+     - GDS, sign-off timing
+     - +55.3
+     - 0
+     - -2.4 (shift SS)
+     - -
+     - -
+     - 20,773
+     - chain order and hold padding
+   * - r10
+     - GDS, sign-off timing
+     - +72.5
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 20,720
+     - outline and scan input hold
