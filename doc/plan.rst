@@ -264,14 +264,15 @@ at the core edges.
 Release 1.1 derives the outline again from the clock plan's netlist. Its
 routed standard-cell area in trial run r09 was 8,614 um2, taps included, and
 the macros take 12,159 um2, so the core needs (8,614 + 12,159) / 0.53 =
-39,194 um2. On the 2.16 um grid, 112 by 75 steps come nearest to that area at
-3:2 (ratio 1.493).
+39,194 um2. The core is the smallest on the 2.16 um grid with that area whose
+core and die are both within 1% of 3:2. That is 113 by 75 steps (core 1.507,
+die 1.494). The nearest area, 112 by 75 steps, would give a die of 1.481.
 
 =====================  ==============================  ============
 Item                   Size                            Area
 =====================  ==============================  ============
-core                   241.92 x 162.00 um              39,191 um2
-die                    246.24 x 166.32 um              40,955 um2
+core                   244.08 x 162.00 um              39,541 um2
+die                    248.40 x 166.32 um              41,314 um2
 core to die margin     2.16 um on every side
 macros                 13                              12,159 um2
 =====================  ==============================  ============
@@ -288,7 +289,7 @@ The macros have their pins on M4 along their left edge, so each is placed R0
   256 outputs. The accumulation and masks sit above the pairs.
 - The four steering macros form a 2 x 2 block in the south-west corner around
   a 20.52 um channel that opens north towards the descriptor port on the west
-  edge. The row of bit-loading macros is 178.08 um long, so it leaves 63.84 um
+  edge. The row of bit-loading macros is 178.08 um long, so it leaves 66.00 um
   at the west end of the south edge. The steering block is 53.96 um wide and
   fills that corner. In release 1.0 it stood in the north-west corner, and
   the corner west of the bit-loading row held almost no cells.
@@ -307,7 +308,7 @@ may need it, most of it in the north-west above the descriptor pins.
 
 Pins follow the data flow: descriptors on the west edge above the steering
 block, grants on the east, the update port, the ring, the clocks and the
-resets on the north, and the test access on the south edge in the 9.88 um gap
+resets on the north, and the test access on the south edge in the 12.04 um gap
 between the steering block and the bit-loading row, where no row is cut.
 
 Signals are routed on M1 to M7. The grid has M1 and M2 rails, M5, M6 and M7

@@ -5,7 +5,7 @@ source flow/setup.tcl
 # Outline the core at 3:2
 # The core is sized for 53% utilization of the routed block. Both sides
 # are multiples of 2.16 um, so rows and M4 tracks repeat at the core edges.
-set core_width 241.92
+set core_width 244.08
 set core_height 162.00
 set margin 2.16
 set die_width [expr {$core_width + 2 * $margin}]
