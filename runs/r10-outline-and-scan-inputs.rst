@@ -3,8 +3,16 @@ r10: smaller outline, steering banks in the south-west, scan input hold
 
 The clock plan's netlist routed to 8,614 um2 of standard cells in r09, so
 the outline was derived again at 53% and 3:2 (*Jacamar-DSRA specification*,
-section Floorplan): a core of 241.92 x 162.00 um and a die of 246.24 x
-166.32 um, 40,955 um2 against the frozen 42,214 um2. On the release 1.0
+section Floorplan). The layouts below had a core of 241.92 x 162.00 um, the
+grid size nearest to the derived area. The own utilization check then failed
+on them, because their die was 1.481 and the check holds core and die within
+1% of 3:2::
+
+  check_utilization: FAIL utilization 52.9% (limit 53%), aspect 1.493 (aspect out of bounds)
+
+The outline was therefore widened by one grid step to a core of 244.08 x
+162.00 um and a die of 248.40 x 166.32 um (41,314 um2 against the frozen
+42,214 um2), which the release run s04 uses. On the release 1.0
 layout the corner west of the bit-loading row held almost no cells. A trial
 that only moved the descriptor pins down into that corner left it as empty,
 because the ingress is small. The steering banks now fill that corner, with

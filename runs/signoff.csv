@@ -9,17 +9,17 @@ jacamar_dsra,bench_quarter_load_end_ns,4971.4
 jacamar_dsra,bench_quarter_load_start_ns,3471.3
 jacamar_dsra,bench_queues,256
 jacamar_dsra,bench_recalc_sweep_cycles,535
-jacamar_dsra,cell_area_um2,9092.04
-jacamar_dsra,core_area_um2,40422.8
-jacamar_dsra,die_area_um2,42214.3
+jacamar_dsra,cell_area_um2,8427.37
+jacamar_dsra,core_area_um2,39541
+jacamar_dsra,die_area_um2,41313.9
 jacamar_dsra,excepted_endpoints,378
 jacamar_dsra,exceptions,16
-jacamar_dsra,hold_slack_ns,0.007297
+jacamar_dsra,hold_slack_ns,0.009066
 jacamar_dsra,max_delays_ns,1.25
 jacamar_dsra,period_ns,1.25
-jacamar_dsra,power_mw,68.8704
+jacamar_dsra,power_mw,64.5135
 jacamar_dsra,recalc_sweep_overhead_cycles,279
-jacamar_dsra,setup_slack_ns,0.070197
-jacamar_dsra,synth_cells,40712
-jacamar_dsra,timed_endpoints,102687
-jacamar_dsra,wire_length_um,415751
+jacamar_dsra,setup_slack_ns,0.052476
+jacamar_dsra,synth_cells,39124
+jacamar_dsra,timed_endpoints,96759
+jacamar_dsra,wire_length_um,426877

@@ -182,606 +182,606 @@ fails = "bench"
 # the strap. `make power-sources` copies them from the floorplan.
 [power]
 sources.VDD = [
-  ["M9", 5.620, 2.160],
-  ["M9", 5.620, 5.160],
-  ["M9", 5.620, 8.160],
-  ["M9", 5.620, 11.160],
-  ["M9", 5.620, 14.160],
-  ["M9", 10.620, 2.160],
-  ["M9", 10.620, 5.160],
-  ["M9", 10.620, 8.160],
-  ["M9", 10.620, 11.160],
-  ["M9", 10.620, 14.160],
-  ["M9", 15.620, 2.160],
-  ["M9", 15.620, 5.160],
-  ["M9", 15.620, 8.160],
-  ["M9", 15.620, 11.160],
-  ["M9", 15.620, 14.160],
-  ["M9", 5.620, 52.160],
-  ["M9", 5.620, 55.160],
-  ["M9", 5.620, 58.160],
-  ["M9", 5.620, 61.160],
-  ["M9", 5.620, 64.160],
-  ["M9", 10.620, 52.160],
-  ["M9", 10.620, 55.160],
-  ["M9", 10.620, 58.160],
-  ["M9", 10.620, 61.160],
-  ["M9", 10.620, 64.160],
-  ["M9", 15.620, 52.160],
-  ["M9", 15.620, 55.160],
-  ["M9", 15.620, 58.160],
-  ["M9", 15.620, 61.160],
-  ["M9", 15.620, 64.160],
-  ["M9", 5.620, 102.160],
-  ["M9", 5.620, 105.160],
-  ["M9", 5.620, 108.160],
-  ["M9", 5.620, 111.160],
-  ["M9", 5.620, 114.160],
-  ["M9", 10.620, 102.160],
-  ["M9", 10.620, 105.160],
-  ["M9", 10.620, 108.160],
-  ["M9", 10.620, 111.160],
-  ["M9", 10.620, 114.160],
-  ["M9", 15.620, 102.160],
-  ["M9", 15.620, 105.160],
-  ["M9", 15.620, 108.160],
-  ["M9", 15.620, 111.160],
-  ["M9", 15.620, 114.160],
-  ["M9", 5.620, 152.160],
-  ["M9", 5.620, 155.160],
-  ["M9", 5.620, 158.160],
-  ["M9", 5.620, 161.160],
-  ["M9", 5.620, 164.160],
-  ["M9", 10.620, 152.160],
-  ["M9", 10.620, 155.160],
-  ["M9", 10.620, 158.160],
-  ["M9", 10.620, 161.160],
-  ["M9", 10.620, 164.160],
-  ["M9", 15.620, 152.160],
-  ["M9", 15.620, 155.160],
-  ["M9", 15.620, 158.160],
-  ["M9", 15.620, 161.160],
-  ["M9", 15.620, 164.160],
-  ["M9", 55.620, 2.160],
-  ["M9", 55.620, 5.160],
-  ["M9", 55.620, 8.160],
-  ["M9", 55.620, 11.160],
-  ["M9", 55.620, 14.160],
-  ["M9", 60.620, 2.160],
-  ["M9", 60.620, 5.160],
-  ["M9", 60.620, 8.160],
-  ["M9", 60.620, 11.160],
-  ["M9", 60.620, 14.160],
-  ["M9", 65.620, 2.160],
-  ["M9", 65.620, 5.160],
-  ["M9", 65.620, 8.160],
-  ["M9", 65.620, 11.160],
-  ["M9", 65.620, 14.160],
-  ["M9", 55.620, 52.160],
-  ["M9", 55.620, 55.160],
-  ["M9", 55.620, 58.160],
-  ["M9", 55.620, 61.160],
-  ["M9", 55.620, 64.160],
-  ["M9", 60.620, 52.160],
-  ["M9", 60.620, 55.160],
-  ["M9", 60.620, 58.160],
-  ["M9", 60.620, 61.160],
-  ["M9", 60.620, 64.160],
-  ["M9", 65.620, 52.160],
-  ["M9", 65.620, 55.160],
-  ["M9", 65.620, 58.160],
-  ["M9", 65.620, 61.160],
-  ["M9", 65.620, 64.160],
-  ["M9", 55.620, 102.160],
-  ["M9", 55.620, 105.160],
-  ["M9", 55.620, 108.160],
-  ["M9", 55.620, 111.160],
-  ["M9", 55.620, 114.160],
-  ["M9", 60.620, 102.160],
-  ["M9", 60.620, 105.160],
-  ["M9", 60.620, 108.160],
-  ["M9", 60.620, 111.160],
-  ["M9", 60.620, 114.160],
-  ["M9", 65.620, 102.160],
-  ["M9", 65.620, 105.160],
-  ["M9", 65.620, 108.160],
-  ["M9", 65.620, 111.160],
-  ["M9", 65.620, 114.160],
-  ["M9", 55.620, 152.160],
-  ["M9", 55.620, 155.160],
-  ["M9", 55.620, 158.160],
-  ["M9", 55.620, 161.160],
-  ["M9", 55.620, 164.160],
-  ["M9", 60.620, 152.160],
-  ["M9", 60.620, 155.160],
-  ["M9", 60.620, 158.160],
-  ["M9", 60.620, 161.160],
-  ["M9", 60.620, 164.160],
-  ["M9", 65.620, 152.160],
-  ["M9", 65.620, 155.160],
-  ["M9", 65.620, 158.160],
-  ["M9", 65.620, 161.160],
-  ["M9", 65.620, 164.160],
-  ["M9", 105.620, 2.160],
-  ["M9", 105.620, 5.160],
-  ["M9", 105.620, 8.160],
-  ["M9", 105.620, 11.160],
-  ["M9", 105.620, 14.160],
-  ["M9", 110.620, 2.160],
-  ["M9", 110.620, 5.160],
-  ["M9", 110.620, 8.160],
-  ["M9", 110.620, 11.160],
-  ["M9", 110.620, 14.160],
-  ["M9", 115.620, 2.160],
-  ["M9", 115.620, 5.160],
-  ["M9", 115.620, 8.160],
-  ["M9", 115.620, 11.160],
-  ["M9", 115.620, 14.160],
-  ["M9", 105.620, 52.160],
-  ["M9", 105.620, 55.160],
-  ["M9", 105.620, 58.160],
-  ["M9", 105.620, 61.160],
-  ["M9", 105.620, 64.160],
-  ["M9", 110.620, 52.160],
-  ["M9", 110.620, 55.160],
-  ["M9", 110.620, 58.160],
-  ["M9", 110.620, 61.160],
-  ["M9", 110.620, 64.160],
-  ["M9", 115.620, 52.160],
-  ["M9", 115.620, 55.160],
-  ["M9", 115.620, 58.160],
-  ["M9", 115.620, 61.160],
-  ["M9", 115.620, 64.160],
-  ["M9", 105.620, 102.160],
-  ["M9", 105.620, 105.160],
-  ["M9", 105.620, 108.160],
-  ["M9", 105.620, 111.160],
-  ["M9", 105.620, 114.160],
-  ["M9", 110.620, 102.160],
-  ["M9", 110.620, 105.160],
-  ["M9", 110.620, 108.160],
-  ["M9", 110.620, 111.160],
-  ["M9", 110.620, 114.160],
-  ["M9", 115.620, 102.160],
-  ["M9", 115.620, 105.160],
-  ["M9", 115.620, 108.160],
-  ["M9", 115.620, 111.160],
-  ["M9", 115.620, 114.160],
-  ["M9", 105.620, 152.160],
-  ["M9", 105.620, 155.160],
-  ["M9", 105.620, 158.160],
-  ["M9", 105.620, 161.160],
-  ["M9", 105.620, 164.160],
-  ["M9", 110.620, 152.160],
-  ["M9", 110.620, 155.160],
-  ["M9", 110.620, 158.160],
-  ["M9", 110.620, 161.160],
-  ["M9", 110.620, 164.160],
-  ["M9", 115.620, 152.160],
-  ["M9", 115.620, 155.160],
-  ["M9", 115.620, 158.160],
-  ["M9", 115.620, 161.160],
-  ["M9", 115.620, 164.160],
-  ["M9", 155.620, 2.160],
-  ["M9", 155.620, 5.160],
-  ["M9", 155.620, 8.160],
-  ["M9", 155.620, 11.160],
-  ["M9", 155.620, 14.160],
-  ["M9", 160.620, 2.160],
-  ["M9", 160.620, 5.160],
-  ["M9", 160.620, 8.160],
-  ["M9", 160.620, 11.160],
-  ["M9", 160.620, 14.160],
-  ["M9", 165.620, 2.160],
-  ["M9", 165.620, 5.160],
-  ["M9", 165.620, 8.160],
-  ["M9", 165.620, 11.160],
-  ["M9", 165.620, 14.160],
-  ["M9", 155.620, 52.160],
-  ["M9", 155.620, 55.160],
-  ["M9", 155.620, 58.160],
-  ["M9", 155.620, 61.160],
-  ["M9", 155.620, 64.160],
-  ["M9", 160.620, 52.160],
-  ["M9", 160.620, 55.160],
-  ["M9", 160.620, 58.160],
-  ["M9", 160.620, 61.160],
-  ["M9", 160.620, 64.160],
-  ["M9", 165.620, 52.160],
-  ["M9", 165.620, 55.160],
-  ["M9", 165.620, 58.160],
-  ["M9", 165.620, 61.160],
-  ["M9", 165.620, 64.160],
-  ["M9", 155.620, 102.160],
-  ["M9", 155.620, 105.160],
-  ["M9", 155.620, 108.160],
-  ["M9", 155.620, 111.160],
-  ["M9", 155.620, 114.160],
-  ["M9", 160.620, 102.160],
-  ["M9", 160.620, 105.160],
-  ["M9", 160.620, 108.160],
-  ["M9", 160.620, 111.160],
-  ["M9", 160.620, 114.160],
-  ["M9", 165.620, 102.160],
-  ["M9", 165.620, 105.160],
-  ["M9", 165.620, 108.160],
-  ["M9", 165.620, 111.160],
-  ["M9", 165.620, 114.160],
-  ["M9", 155.620, 152.160],
-  ["M9", 155.620, 155.160],
-  ["M9", 155.620, 158.160],
-  ["M9", 155.620, 161.160],
-  ["M9", 155.620, 164.160],
-  ["M9", 160.620, 152.160],
-  ["M9", 160.620, 155.160],
-  ["M9", 160.620, 158.160],
-  ["M9", 160.620, 161.160],
-  ["M9", 160.620, 164.160],
-  ["M9", 165.620, 152.160],
-  ["M9", 165.620, 155.160],
-  ["M9", 165.620, 158.160],
-  ["M9", 165.620, 161.160],
-  ["M9", 165.620, 164.160],
-  ["M9", 205.620, 2.160],
-  ["M9", 205.620, 5.160],
-  ["M9", 205.620, 8.160],
-  ["M9", 205.620, 11.160],
-  ["M9", 205.620, 14.160],
-  ["M9", 210.620, 2.160],
-  ["M9", 210.620, 5.160],
-  ["M9", 210.620, 8.160],
-  ["M9", 210.620, 11.160],
-  ["M9", 210.620, 14.160],
-  ["M9", 215.620, 2.160],
-  ["M9", 215.620, 5.160],
-  ["M9", 215.620, 8.160],
-  ["M9", 215.620, 11.160],
-  ["M9", 215.620, 14.160],
-  ["M9", 205.620, 52.160],
-  ["M9", 205.620, 55.160],
-  ["M9", 205.620, 58.160],
-  ["M9", 205.620, 61.160],
-  ["M9", 205.620, 64.160],
-  ["M9", 210.620, 52.160],
-  ["M9", 210.620, 55.160],
-  ["M9", 210.620, 58.160],
-  ["M9", 210.620, 61.160],
-  ["M9", 210.620, 64.160],
-  ["M9", 215.620, 52.160],
-  ["M9", 215.620, 55.160],
-  ["M9", 215.620, 58.160],
-  ["M9", 215.620, 61.160],
-  ["M9", 215.620, 64.160],
-  ["M9", 205.620, 102.160],
-  ["M9", 205.620, 105.160],
-  ["M9", 205.620, 108.160],
-  ["M9", 205.620, 111.160],
-  ["M9", 205.620, 114.160],
-  ["M9", 210.620, 102.160],
-  ["M9", 210.620, 105.160],
-  ["M9", 210.620, 108.160],
-  ["M9", 210.620, 111.160],
-  ["M9", 210.620, 114.160],
-  ["M9", 215.620, 102.160],
-  ["M9", 215.620, 105.160],
-  ["M9", 215.620, 108.160],
-  ["M9", 215.620, 111.160],
-  ["M9", 215.620, 114.160],
-  ["M9", 205.620, 152.160],
-  ["M9", 205.620, 155.160],
-  ["M9", 205.620, 158.160],
-  ["M9", 205.620, 161.160],
-  ["M9", 205.620, 164.160],
-  ["M9", 210.620, 152.160],
-  ["M9", 210.620, 155.160],
-  ["M9", 210.620, 158.160],
-  ["M9", 210.620, 161.160],
-  ["M9", 210.620, 164.160],
-  ["M9", 215.620, 152.160],
-  ["M9", 215.620, 155.160],
-  ["M9", 215.620, 158.160],
-  ["M9", 215.620, 161.160],
-  ["M9", 215.620, 164.160]
+  ["M9", 6.700, 2.160],
+  ["M9", 6.700, 5.160],
+  ["M9", 6.700, 8.160],
+  ["M9", 6.700, 11.160],
+  ["M9", 6.700, 14.160],
+  ["M9", 11.700, 2.160],
+  ["M9", 11.700, 5.160],
+  ["M9", 11.700, 8.160],
+  ["M9", 11.700, 11.160],
+  ["M9", 11.700, 14.160],
+  ["M9", 16.700, 2.160],
+  ["M9", 16.700, 5.160],
+  ["M9", 16.700, 8.160],
+  ["M9", 16.700, 11.160],
+  ["M9", 16.700, 14.160],
+  ["M9", 6.700, 52.160],
+  ["M9", 6.700, 55.160],
+  ["M9", 6.700, 58.160],
+  ["M9", 6.700, 61.160],
+  ["M9", 6.700, 64.160],
+  ["M9", 11.700, 52.160],
+  ["M9", 11.700, 55.160],
+  ["M9", 11.700, 58.160],
+  ["M9", 11.700, 61.160],
+  ["M9", 11.700, 64.160],
+  ["M9", 16.700, 52.160],
+  ["M9", 16.700, 55.160],
+  ["M9", 16.700, 58.160],
+  ["M9", 16.700, 61.160],
+  ["M9", 16.700, 64.160],
+  ["M9", 6.700, 102.160],
+  ["M9", 6.700, 105.160],
+  ["M9", 6.700, 108.160],
+  ["M9", 6.700, 111.160],
+  ["M9", 6.700, 114.160],
+  ["M9", 11.700, 102.160],
+  ["M9", 11.700, 105.160],
+  ["M9", 11.700, 108.160],
+  ["M9", 11.700, 111.160],
+  ["M9", 11.700, 114.160],
+  ["M9", 16.700, 102.160],
+  ["M9", 16.700, 105.160],
+  ["M9", 16.700, 108.160],
+  ["M9", 16.700, 111.160],
+  ["M9", 16.700, 114.160],
+  ["M9", 6.700, 152.160],
+  ["M9", 6.700, 155.160],
+  ["M9", 6.700, 158.160],
+  ["M9", 6.700, 161.160],
+  ["M9", 6.700, 164.160],
+  ["M9", 11.700, 152.160],
+  ["M9", 11.700, 155.160],
+  ["M9", 11.700, 158.160],
+  ["M9", 11.700, 161.160],
+  ["M9", 11.700, 164.160],
+  ["M9", 16.700, 152.160],
+  ["M9", 16.700, 155.160],
+  ["M9", 16.700, 158.160],
+  ["M9", 16.700, 161.160],
+  ["M9", 16.700, 164.160],
+  ["M9", 56.700, 2.160],
+  ["M9", 56.700, 5.160],
+  ["M9", 56.700, 8.160],
+  ["M9", 56.700, 11.160],
+  ["M9", 56.700, 14.160],
+  ["M9", 61.700, 2.160],
+  ["M9", 61.700, 5.160],
+  ["M9", 61.700, 8.160],
+  ["M9", 61.700, 11.160],
+  ["M9", 61.700, 14.160],
+  ["M9", 66.700, 2.160],
+  ["M9", 66.700, 5.160],
+  ["M9", 66.700, 8.160],
+  ["M9", 66.700, 11.160],
+  ["M9", 66.700, 14.160],
+  ["M9", 56.700, 52.160],
+  ["M9", 56.700, 55.160],
+  ["M9", 56.700, 58.160],
+  ["M9", 56.700, 61.160],
+  ["M9", 56.700, 64.160],
+  ["M9", 61.700, 52.160],
+  ["M9", 61.700, 55.160],
+  ["M9", 61.700, 58.160],
+  ["M9", 61.700, 61.160],
+  ["M9", 61.700, 64.160],
+  ["M9", 66.700, 52.160],
+  ["M9", 66.700, 55.160],
+  ["M9", 66.700, 58.160],
+  ["M9", 66.700, 61.160],
+  ["M9", 66.700, 64.160],
+  ["M9", 56.700, 102.160],
+  ["M9", 56.700, 105.160],
+  ["M9", 56.700, 108.160],
+  ["M9", 56.700, 111.160],
+  ["M9", 56.700, 114.160],
+  ["M9", 61.700, 102.160],
+  ["M9", 61.700, 105.160],
+  ["M9", 61.700, 108.160],
+  ["M9", 61.700, 111.160],
+  ["M9", 61.700, 114.160],
+  ["M9", 66.700, 102.160],
+  ["M9", 66.700, 105.160],
+  ["M9", 66.700, 108.160],
+  ["M9", 66.700, 111.160],
+  ["M9", 66.700, 114.160],
+  ["M9", 56.700, 152.160],
+  ["M9", 56.700, 155.160],
+  ["M9", 56.700, 158.160],
+  ["M9", 56.700, 161.160],
+  ["M9", 56.700, 164.160],
+  ["M9", 61.700, 152.160],
+  ["M9", 61.700, 155.160],
+  ["M9", 61.700, 158.160],
+  ["M9", 61.700, 161.160],
+  ["M9", 61.700, 164.160],
+  ["M9", 66.700, 152.160],
+  ["M9", 66.700, 155.160],
+  ["M9", 66.700, 158.160],
+  ["M9", 66.700, 161.160],
+  ["M9", 66.700, 164.160],
+  ["M9", 106.700, 2.160],
+  ["M9", 106.700, 5.160],
+  ["M9", 106.700, 8.160],
+  ["M9", 106.700, 11.160],
+  ["M9", 106.700, 14.160],
+  ["M9", 111.700, 2.160],
+  ["M9", 111.700, 5.160],
+  ["M9", 111.700, 8.160],
+  ["M9", 111.700, 11.160],
+  ["M9", 111.700, 14.160],
+  ["M9", 116.700, 2.160],
+  ["M9", 116.700, 5.160],
+  ["M9", 116.700, 8.160],
+  ["M9", 116.700, 11.160],
+  ["M9", 116.700, 14.160],
+  ["M9", 106.700, 52.160],
+  ["M9", 106.700, 55.160],
+  ["M9", 106.700, 58.160],
+  ["M9", 106.700, 61.160],
+  ["M9", 106.700, 64.160],
+  ["M9", 111.700, 52.160],
+  ["M9", 111.700, 55.160],
+  ["M9", 111.700, 58.160],
+  ["M9", 111.700, 61.160],
+  ["M9", 111.700, 64.160],
+  ["M9", 116.700, 52.160],
+  ["M9", 116.700, 55.160],
+  ["M9", 116.700, 58.160],
+  ["M9", 116.700, 61.160],
+  ["M9", 116.700, 64.160],
+  ["M9", 106.700, 102.160],
+  ["M9", 106.700, 105.160],
+  ["M9", 106.700, 108.160],
+  ["M9", 106.700, 111.160],
+  ["M9", 106.700, 114.160],
+  ["M9", 111.700, 102.160],
+  ["M9", 111.700, 105.160],
+  ["M9", 111.700, 108.160],
+  ["M9", 111.700, 111.160],
+  ["M9", 111.700, 114.160],
+  ["M9", 116.700, 102.160],
+  ["M9", 116.700, 105.160],
+  ["M9", 116.700, 108.160],
+  ["M9", 116.700, 111.160],
+  ["M9", 116.700, 114.160],
+  ["M9", 106.700, 152.160],
+  ["M9", 106.700, 155.160],
+  ["M9", 106.700, 158.160],
+  ["M9", 106.700, 161.160],
+  ["M9", 106.700, 164.160],
+  ["M9", 111.700, 152.160],
+  ["M9", 111.700, 155.160],
+  ["M9", 111.700, 158.160],
+  ["M9", 111.700, 161.160],
+  ["M9", 111.700, 164.160],
+  ["M9", 116.700, 152.160],
+  ["M9", 116.700, 155.160],
+  ["M9", 116.700, 158.160],
+  ["M9", 116.700, 161.160],
+  ["M9", 116.700, 164.160],
+  ["M9", 156.700, 2.160],
+  ["M9", 156.700, 5.160],
+  ["M9", 156.700, 8.160],
+  ["M9", 156.700, 11.160],
+  ["M9", 156.700, 14.160],
+  ["M9", 161.700, 2.160],
+  ["M9", 161.700, 5.160],
+  ["M9", 161.700, 8.160],
+  ["M9", 161.700, 11.160],
+  ["M9", 161.700, 14.160],
+  ["M9", 166.700, 2.160],
+  ["M9", 166.700, 5.160],
+  ["M9", 166.700, 8.160],
+  ["M9", 166.700, 11.160],
+  ["M9", 166.700, 14.160],
+  ["M9", 156.700, 52.160],
+  ["M9", 156.700, 55.160],
+  ["M9", 156.700, 58.160],
+  ["M9", 156.700, 61.160],
+  ["M9", 156.700, 64.160],
+  ["M9", 161.700, 52.160],
+  ["M9", 161.700, 55.160],
+  ["M9", 161.700, 58.160],
+  ["M9", 161.700, 61.160],
+  ["M9", 161.700, 64.160],
+  ["M9", 166.700, 52.160],
+  ["M9", 166.700, 55.160],
+  ["M9", 166.700, 58.160],
+  ["M9", 166.700, 61.160],
+  ["M9", 166.700, 64.160],
+  ["M9", 156.700, 102.160],
+  ["M9", 156.700, 105.160],
+  ["M9", 156.700, 108.160],
+  ["M9", 156.700, 111.160],
+  ["M9", 156.700, 114.160],
+  ["M9", 161.700, 102.160],
+  ["M9", 161.700, 105.160],
+  ["M9", 161.700, 108.160],
+  ["M9", 161.700, 111.160],
+  ["M9", 161.700, 114.160],
+  ["M9", 166.700, 102.160],
+  ["M9", 166.700, 105.160],
+  ["M9", 166.700, 108.160],
+  ["M9", 166.700, 111.160],
+  ["M9", 166.700, 114.160],
+  ["M9", 156.700, 152.160],
+  ["M9", 156.700, 155.160],
+  ["M9", 156.700, 158.160],
+  ["M9", 156.700, 161.160],
+  ["M9", 156.700, 164.160],
+  ["M9", 161.700, 152.160],
+  ["M9", 161.700, 155.160],
+  ["M9", 161.700, 158.160],
+  ["M9", 161.700, 161.160],
+  ["M9", 161.700, 164.160],
+  ["M9", 166.700, 152.160],
+  ["M9", 166.700, 155.160],
+  ["M9", 166.700, 158.160],
+  ["M9", 166.700, 161.160],
+  ["M9", 166.700, 164.160],
+  ["M9", 206.700, 2.160],
+  ["M9", 206.700, 5.160],
+  ["M9", 206.700, 8.160],
+  ["M9", 206.700, 11.160],
+  ["M9", 206.700, 14.160],
+  ["M9", 211.700, 2.160],
+  ["M9", 211.700, 5.160],
+  ["M9", 211.700, 8.160],
+  ["M9", 211.700, 11.160],
+  ["M9", 211.700, 14.160],
+  ["M9", 216.700, 2.160],
+  ["M9", 216.700, 5.160],
+  ["M9", 216.700, 8.160],
+  ["M9", 216.700, 11.160],
+  ["M9", 216.700, 14.160],
+  ["M9", 206.700, 52.160],
+  ["M9", 206.700, 55.160],
+  ["M9", 206.700, 58.160],
+  ["M9", 206.700, 61.160],
+  ["M9", 206.700, 64.160],
+  ["M9", 211.700, 52.160],
+  ["M9", 211.700, 55.160],
+  ["M9", 211.700, 58.160],
+  ["M9", 211.700, 61.160],
+  ["M9", 211.700, 64.160],
+  ["M9", 216.700, 52.160],
+  ["M9", 216.700, 55.160],
+  ["M9", 216.700, 58.160],
+  ["M9", 216.700, 61.160],
+  ["M9", 216.700, 64.160],
+  ["M9", 206.700, 102.160],
+  ["M9", 206.700, 105.160],
+  ["M9", 206.700, 108.160],
+  ["M9", 206.700, 111.160],
+  ["M9", 206.700, 114.160],
+  ["M9", 211.700, 102.160],
+  ["M9", 211.700, 105.160],
+  ["M9", 211.700, 108.160],
+  ["M9", 211.700, 111.160],
+  ["M9", 211.700, 114.160],
+  ["M9", 216.700, 102.160],
+  ["M9", 216.700, 105.160],
+  ["M9", 216.700, 108.160],
+  ["M9", 216.700, 111.160],
+  ["M9", 216.700, 114.160],
+  ["M9", 206.700, 152.160],
+  ["M9", 206.700, 155.160],
+  ["M9", 206.700, 158.160],
+  ["M9", 206.700, 161.160],
+  ["M9", 206.700, 164.160],
+  ["M9", 211.700, 152.160],
+  ["M9", 211.700, 155.160],
+  ["M9", 211.700, 158.160],
+  ["M9", 211.700, 161.160],
+  ["M9", 211.700, 164.160],
+  ["M9", 216.700, 152.160],
+  ["M9", 216.700, 155.160],
+  ["M9", 216.700, 158.160],
+  ["M9", 216.700, 161.160],
+  ["M9", 216.700, 164.160]
 ]
 sources.VSS = [
-  ["M9", 28.120, 27.160],
-  ["M9", 28.120, 30.160],
-  ["M9", 28.120, 33.160],
-  ["M9", 28.120, 36.160],
-  ["M9", 28.120, 39.160],
-  ["M9", 33.120, 27.160],
-  ["M9", 33.120, 30.160],
-  ["M9", 33.120, 33.160],
-  ["M9", 33.120, 36.160],
-  ["M9", 33.120, 39.160],
-  ["M9", 38.120, 27.160],
-  ["M9", 38.120, 30.160],
-  ["M9", 38.120, 33.160],
-  ["M9", 38.120, 36.160],
-  ["M9", 38.120, 39.160],
-  ["M9", 43.120, 27.160],
-  ["M9", 43.120, 30.160],
-  ["M9", 43.120, 33.160],
-  ["M9", 43.120, 36.160],
-  ["M9", 43.120, 39.160],
-  ["M9", 28.120, 77.160],
-  ["M9", 28.120, 80.160],
-  ["M9", 28.120, 83.160],
-  ["M9", 28.120, 86.160],
-  ["M9", 28.120, 89.160],
-  ["M9", 33.120, 77.160],
-  ["M9", 33.120, 80.160],
-  ["M9", 33.120, 83.160],
-  ["M9", 33.120, 86.160],
-  ["M9", 33.120, 89.160],
-  ["M9", 38.120, 77.160],
-  ["M9", 38.120, 80.160],
-  ["M9", 38.120, 83.160],
-  ["M9", 38.120, 86.160],
-  ["M9", 38.120, 89.160],
-  ["M9", 43.120, 77.160],
-  ["M9", 43.120, 80.160],
-  ["M9", 43.120, 83.160],
-  ["M9", 43.120, 86.160],
-  ["M9", 43.120, 89.160],
-  ["M9", 28.120, 127.160],
-  ["M9", 28.120, 130.160],
-  ["M9", 28.120, 133.160],
-  ["M9", 28.120, 136.160],
-  ["M9", 28.120, 139.160],
-  ["M9", 33.120, 127.160],
-  ["M9", 33.120, 130.160],
-  ["M9", 33.120, 133.160],
-  ["M9", 33.120, 136.160],
-  ["M9", 33.120, 139.160],
-  ["M9", 38.120, 127.160],
-  ["M9", 38.120, 130.160],
-  ["M9", 38.120, 133.160],
-  ["M9", 38.120, 136.160],
-  ["M9", 38.120, 139.160],
-  ["M9", 43.120, 127.160],
-  ["M9", 43.120, 130.160],
-  ["M9", 43.120, 133.160],
-  ["M9", 43.120, 136.160],
-  ["M9", 43.120, 139.160],
-  ["M9", 78.120, 27.160],
-  ["M9", 78.120, 30.160],
-  ["M9", 78.120, 33.160],
-  ["M9", 78.120, 36.160],
-  ["M9", 78.120, 39.160],
-  ["M9", 83.120, 27.160],
-  ["M9", 83.120, 30.160],
-  ["M9", 83.120, 33.160],
-  ["M9", 83.120, 36.160],
-  ["M9", 83.120, 39.160],
-  ["M9", 88.120, 27.160],
-  ["M9", 88.120, 30.160],
-  ["M9", 88.120, 33.160],
-  ["M9", 88.120, 36.160],
-  ["M9", 88.120, 39.160],
-  ["M9", 93.120, 27.160],
-  ["M9", 93.120, 30.160],
-  ["M9", 93.120, 33.160],
-  ["M9", 93.120, 36.160],
-  ["M9", 93.120, 39.160],
-  ["M9", 78.120, 77.160],
-  ["M9", 78.120, 80.160],
-  ["M9", 78.120, 83.160],
-  ["M9", 78.120, 86.160],
-  ["M9", 78.120, 89.160],
-  ["M9", 83.120, 77.160],
-  ["M9", 83.120, 80.160],
-  ["M9", 83.120, 83.160],
-  ["M9", 83.120, 86.160],
-  ["M9", 83.120, 89.160],
-  ["M9", 88.120, 77.160],
-  ["M9", 88.120, 80.160],
-  ["M9", 88.120, 83.160],
-  ["M9", 88.120, 86.160],
-  ["M9", 88.120, 89.160],
-  ["M9", 93.120, 77.160],
-  ["M9", 93.120, 80.160],
-  ["M9", 93.120, 83.160],
-  ["M9", 93.120, 86.160],
-  ["M9", 93.120, 89.160],
-  ["M9", 78.120, 127.160],
-  ["M9", 78.120, 130.160],
-  ["M9", 78.120, 133.160],
-  ["M9", 78.120, 136.160],
-  ["M9", 78.120, 139.160],
-  ["M9", 83.120, 127.160],
-  ["M9", 83.120, 130.160],
-  ["M9", 83.120, 133.160],
-  ["M9", 83.120, 136.160],
-  ["M9", 83.120, 139.160],
-  ["M9", 88.120, 127.160],
-  ["M9", 88.120, 130.160],
-  ["M9", 88.120, 133.160],
-  ["M9", 88.120, 136.160],
-  ["M9", 88.120, 139.160],
-  ["M9", 93.120, 127.160],
-  ["M9", 93.120, 130.160],
-  ["M9", 93.120, 133.160],
-  ["M9", 93.120, 136.160],
-  ["M9", 93.120, 139.160],
-  ["M9", 128.120, 27.160],
-  ["M9", 128.120, 30.160],
-  ["M9", 128.120, 33.160],
-  ["M9", 128.120, 36.160],
-  ["M9", 128.120, 39.160],
-  ["M9", 133.120, 27.160],
-  ["M9", 133.120, 30.160],
-  ["M9", 133.120, 33.160],
-  ["M9", 133.120, 36.160],
-  ["M9", 133.120, 39.160],
-  ["M9", 138.120, 27.160],
-  ["M9", 138.120, 30.160],
-  ["M9", 138.120, 33.160],
-  ["M9", 138.120, 36.160],
-  ["M9", 138.120, 39.160],
-  ["M9", 143.120, 27.160],
-  ["M9", 143.120, 30.160],
-  ["M9", 143.120, 33.160],
-  ["M9", 143.120, 36.160],
-  ["M9", 143.120, 39.160],
-  ["M9", 128.120, 77.160],
-  ["M9", 128.120, 80.160],
-  ["M9", 128.120, 83.160],
-  ["M9", 128.120, 86.160],
-  ["M9", 128.120, 89.160],
-  ["M9", 133.120, 77.160],
-  ["M9", 133.120, 80.160],
-  ["M9", 133.120, 83.160],
-  ["M9", 133.120, 86.160],
-  ["M9", 133.120, 89.160],
-  ["M9", 138.120, 77.160],
-  ["M9", 138.120, 80.160],
-  ["M9", 138.120, 83.160],
-  ["M9", 138.120, 86.160],
-  ["M9", 138.120, 89.160],
-  ["M9", 143.120, 77.160],
-  ["M9", 143.120, 80.160],
-  ["M9", 143.120, 83.160],
-  ["M9", 143.120, 86.160],
-  ["M9", 143.120, 89.160],
-  ["M9", 128.120, 127.160],
-  ["M9", 128.120, 130.160],
-  ["M9", 128.120, 133.160],
-  ["M9", 128.120, 136.160],
-  ["M9", 128.120, 139.160],
-  ["M9", 133.120, 127.160],
-  ["M9", 133.120, 130.160],
-  ["M9", 133.120, 133.160],
-  ["M9", 133.120, 136.160],
-  ["M9", 133.120, 139.160],
-  ["M9", 138.120, 127.160],
-  ["M9", 138.120, 130.160],
-  ["M9", 138.120, 133.160],
-  ["M9", 138.120, 136.160],
-  ["M9", 138.120, 139.160],
-  ["M9", 143.120, 127.160],
-  ["M9", 143.120, 130.160],
-  ["M9", 143.120, 133.160],
-  ["M9", 143.120, 136.160],
-  ["M9", 143.120, 139.160],
-  ["M9", 178.120, 27.160],
-  ["M9", 178.120, 30.160],
-  ["M9", 178.120, 33.160],
-  ["M9", 178.120, 36.160],
-  ["M9", 178.120, 39.160],
-  ["M9", 183.120, 27.160],
-  ["M9", 183.120, 30.160],
-  ["M9", 183.120, 33.160],
-  ["M9", 183.120, 36.160],
-  ["M9", 183.120, 39.160],
-  ["M9", 188.120, 27.160],
-  ["M9", 188.120, 30.160],
-  ["M9", 188.120, 33.160],
-  ["M9", 188.120, 36.160],
-  ["M9", 188.120, 39.160],
-  ["M9", 193.120, 27.160],
-  ["M9", 193.120, 30.160],
-  ["M9", 193.120, 33.160],
-  ["M9", 193.120, 36.160],
-  ["M9", 193.120, 39.160],
-  ["M9", 178.120, 77.160],
-  ["M9", 178.120, 80.160],
-  ["M9", 178.120, 83.160],
-  ["M9", 178.120, 86.160],
-  ["M9", 178.120, 89.160],
-  ["M9", 183.120, 77.160],
-  ["M9", 183.120, 80.160],
-  ["M9", 183.120, 83.160],
-  ["M9", 183.120, 86.160],
-  ["M9", 183.120, 89.160],
-  ["M9", 188.120, 77.160],
-  ["M9", 188.120, 80.160],
-  ["M9", 188.120, 83.160],
-  ["M9", 188.120, 86.160],
-  ["M9", 188.120, 89.160],
-  ["M9", 193.120, 77.160],
-  ["M9", 193.120, 80.160],
-  ["M9", 193.120, 83.160],
-  ["M9", 193.120, 86.160],
-  ["M9", 193.120, 89.160],
-  ["M9", 178.120, 127.160],
-  ["M9", 178.120, 130.160],
-  ["M9", 178.120, 133.160],
-  ["M9", 178.120, 136.160],
-  ["M9", 178.120, 139.160],
-  ["M9", 183.120, 127.160],
-  ["M9", 183.120, 130.160],
-  ["M9", 183.120, 133.160],
-  ["M9", 183.120, 136.160],
-  ["M9", 183.120, 139.160],
-  ["M9", 188.120, 127.160],
-  ["M9", 188.120, 130.160],
-  ["M9", 188.120, 133.160],
-  ["M9", 188.120, 136.160],
-  ["M9", 188.120, 139.160],
-  ["M9", 193.120, 127.160],
-  ["M9", 193.120, 130.160],
-  ["M9", 193.120, 133.160],
-  ["M9", 193.120, 136.160],
-  ["M9", 193.120, 139.160],
-  ["M9", 228.120, 27.160],
-  ["M9", 228.120, 30.160],
-  ["M9", 228.120, 33.160],
-  ["M9", 228.120, 36.160],
-  ["M9", 228.120, 39.160],
-  ["M9", 233.120, 27.160],
-  ["M9", 233.120, 30.160],
-  ["M9", 233.120, 33.160],
-  ["M9", 233.120, 36.160],
-  ["M9", 233.120, 39.160],
-  ["M9", 238.120, 27.160],
-  ["M9", 238.120, 30.160],
-  ["M9", 238.120, 33.160],
-  ["M9", 238.120, 36.160],
-  ["M9", 238.120, 39.160],
-  ["M9", 243.120, 27.160],
-  ["M9", 243.120, 30.160],
-  ["M9", 243.120, 33.160],
-  ["M9", 243.120, 36.160],
-  ["M9", 243.120, 39.160],
-  ["M9", 228.120, 77.160],
-  ["M9", 228.120, 80.160],
-  ["M9", 228.120, 83.160],
-  ["M9", 228.120, 86.160],
-  ["M9", 228.120, 89.160],
-  ["M9", 233.120, 77.160],
-  ["M9", 233.120, 80.160],
-  ["M9", 233.120, 83.160],
-  ["M9", 233.120, 86.160],
-  ["M9", 233.120, 89.160],
-  ["M9", 238.120, 77.160],
-  ["M9", 238.120, 80.160],
-  ["M9", 238.120, 83.160],
-  ["M9", 238.120, 86.160],
-  ["M9", 238.120, 89.160],
-  ["M9", 243.120, 77.160],
-  ["M9", 243.120, 80.160],
-  ["M9", 243.120, 83.160],
-  ["M9", 243.120, 86.160],
-  ["M9", 243.120, 89.160],
-  ["M9", 228.120, 127.160],
-  ["M9", 228.120, 130.160],
-  ["M9", 228.120, 133.160],
-  ["M9", 228.120, 136.160],
-  ["M9", 228.120, 139.160],
-  ["M9", 233.120, 127.160],
-  ["M9", 233.120, 130.160],
-  ["M9", 233.120, 133.160],
-  ["M9", 233.120, 136.160],
-  ["M9", 233.120, 139.160],
-  ["M9", 238.120, 127.160],
-  ["M9", 238.120, 130.160],
-  ["M9", 238.120, 133.160],
-  ["M9", 238.120, 136.160],
-  ["M9", 238.120, 139.160],
-  ["M9", 243.120, 127.160],
-  ["M9", 243.120, 130.160],
-  ["M9", 243.120, 133.160],
-  ["M9", 243.120, 136.160],
-  ["M9", 243.120, 139.160]
+  ["M9", 29.200, 27.160],
+  ["M9", 29.200, 30.160],
+  ["M9", 29.200, 33.160],
+  ["M9", 29.200, 36.160],
+  ["M9", 29.200, 39.160],
+  ["M9", 34.200, 27.160],
+  ["M9", 34.200, 30.160],
+  ["M9", 34.200, 33.160],
+  ["M9", 34.200, 36.160],
+  ["M9", 34.200, 39.160],
+  ["M9", 39.200, 27.160],
+  ["M9", 39.200, 30.160],
+  ["M9", 39.200, 33.160],
+  ["M9", 39.200, 36.160],
+  ["M9", 39.200, 39.160],
+  ["M9", 44.200, 27.160],
+  ["M9", 44.200, 30.160],
+  ["M9", 44.200, 33.160],
+  ["M9", 44.200, 36.160],
+  ["M9", 44.200, 39.160],
+  ["M9", 29.200, 77.160],
+  ["M9", 29.200, 80.160],
+  ["M9", 29.200, 83.160],
+  ["M9", 29.200, 86.160],
+  ["M9", 29.200, 89.160],
+  ["M9", 34.200, 77.160],
+  ["M9", 34.200, 80.160],
+  ["M9", 34.200, 83.160],
+  ["M9", 34.200, 86.160],
+  ["M9", 34.200, 89.160],
+  ["M9", 39.200, 77.160],
+  ["M9", 39.200, 80.160],
+  ["M9", 39.200, 83.160],
+  ["M9", 39.200, 86.160],
+  ["M9", 39.200, 89.160],
+  ["M9", 44.200, 77.160],
+  ["M9", 44.200, 80.160],
+  ["M9", 44.200, 83.160],
+  ["M9", 44.200, 86.160],
+  ["M9", 44.200, 89.160],
+  ["M9", 29.200, 127.160],
+  ["M9", 29.200, 130.160],
+  ["M9", 29.200, 133.160],
+  ["M9", 29.200, 136.160],
+  ["M9", 29.200, 139.160],
+  ["M9", 34.200, 127.160],
+  ["M9", 34.200, 130.160],
+  ["M9", 34.200, 133.160],
+  ["M9", 34.200, 136.160],
+  ["M9", 34.200, 139.160],
+  ["M9", 39.200, 127.160],
+  ["M9", 39.200, 130.160],
+  ["M9", 39.200, 133.160],
+  ["M9", 39.200, 136.160],
+  ["M9", 39.200, 139.160],
+  ["M9", 44.200, 127.160],
+  ["M9", 44.200, 130.160],
+  ["M9", 44.200, 133.160],
+  ["M9", 44.200, 136.160],
+  ["M9", 44.200, 139.160],
+  ["M9", 79.200, 27.160],
+  ["M9", 79.200, 30.160],
+  ["M9", 79.200, 33.160],
+  ["M9", 79.200, 36.160],
+  ["M9", 79.200, 39.160],
+  ["M9", 84.200, 27.160],
+  ["M9", 84.200, 30.160],
+  ["M9", 84.200, 33.160],
+  ["M9", 84.200, 36.160],
+  ["M9", 84.200, 39.160],
+  ["M9", 89.200, 27.160],
+  ["M9", 89.200, 30.160],
+  ["M9", 89.200, 33.160],
+  ["M9", 89.200, 36.160],
+  ["M9", 89.200, 39.160],
+  ["M9", 94.200, 27.160],
+  ["M9", 94.200, 30.160],
+  ["M9", 94.200, 33.160],
+  ["M9", 94.200, 36.160],
+  ["M9", 94.200, 39.160],
+  ["M9", 79.200, 77.160],
+  ["M9", 79.200, 80.160],
+  ["M9", 79.200, 83.160],
+  ["M9", 79.200, 86.160],
+  ["M9", 79.200, 89.160],
+  ["M9", 84.200, 77.160],
+  ["M9", 84.200, 80.160],
+  ["M9", 84.200, 83.160],
+  ["M9", 84.200, 86.160],
+  ["M9", 84.200, 89.160],
+  ["M9", 89.200, 77.160],
+  ["M9", 89.200, 80.160],
+  ["M9", 89.200, 83.160],
+  ["M9", 89.200, 86.160],
+  ["M9", 89.200, 89.160],
+  ["M9", 94.200, 77.160],
+  ["M9", 94.200, 80.160],
+  ["M9", 94.200, 83.160],
+  ["M9", 94.200, 86.160],
+  ["M9", 94.200, 89.160],
+  ["M9", 79.200, 127.160],
+  ["M9", 79.200, 130.160],
+  ["M9", 79.200, 133.160],
+  ["M9", 79.200, 136.160],
+  ["M9", 79.200, 139.160],
+  ["M9", 84.200, 127.160],
+  ["M9", 84.200, 130.160],
+  ["M9", 84.200, 133.160],
+  ["M9", 84.200, 136.160],
+  ["M9", 84.200, 139.160],
+  ["M9", 89.200, 127.160],
+  ["M9", 89.200, 130.160],
+  ["M9", 89.200, 133.160],
+  ["M9", 89.200, 136.160],
+  ["M9", 89.200, 139.160],
+  ["M9", 94.200, 127.160],
+  ["M9", 94.200, 130.160],
+  ["M9", 94.200, 133.160],
+  ["M9", 94.200, 136.160],
+  ["M9", 94.200, 139.160],
+  ["M9", 129.200, 27.160],
+  ["M9", 129.200, 30.160],
+  ["M9", 129.200, 33.160],
+  ["M9", 129.200, 36.160],
+  ["M9", 129.200, 39.160],
+  ["M9", 134.200, 27.160],
+  ["M9", 134.200, 30.160],
+  ["M9", 134.200, 33.160],
+  ["M9", 134.200, 36.160],
+  ["M9", 134.200, 39.160],
+  ["M9", 139.200, 27.160],
+  ["M9", 139.200, 30.160],
+  ["M9", 139.200, 33.160],
+  ["M9", 139.200, 36.160],
+  ["M9", 139.200, 39.160],
+  ["M9", 144.200, 27.160],
+  ["M9", 144.200, 30.160],
+  ["M9", 144.200, 33.160],
+  ["M9", 144.200, 36.160],
+  ["M9", 144.200, 39.160],
+  ["M9", 129.200, 77.160],
+  ["M9", 129.200, 80.160],
+  ["M9", 129.200, 83.160],
+  ["M9", 129.200, 86.160],
+  ["M9", 129.200, 89.160],
+  ["M9", 134.200, 77.160],
+  ["M9", 134.200, 80.160],
+  ["M9", 134.200, 83.160],
+  ["M9", 134.200, 86.160],
+  ["M9", 134.200, 89.160],
+  ["M9", 139.200, 77.160],
+  ["M9", 139.200, 80.160],
+  ["M9", 139.200, 83.160],
+  ["M9", 139.200, 86.160],
+  ["M9", 139.200, 89.160],
+  ["M9", 144.200, 77.160],
+  ["M9", 144.200, 80.160],
+  ["M9", 144.200, 83.160],
+  ["M9", 144.200, 86.160],
+  ["M9", 144.200, 89.160],
+  ["M9", 129.200, 127.160],
+  ["M9", 129.200, 130.160],
+  ["M9", 129.200, 133.160],
+  ["M9", 129.200, 136.160],
+  ["M9", 129.200, 139.160],
+  ["M9", 134.200, 127.160],
+  ["M9", 134.200, 130.160],
+  ["M9", 134.200, 133.160],
+  ["M9", 134.200, 136.160],
+  ["M9", 134.200, 139.160],
+  ["M9", 139.200, 127.160],
+  ["M9", 139.200, 130.160],
+  ["M9", 139.200, 133.160],
+  ["M9", 139.200, 136.160],
+  ["M9", 139.200, 139.160],
+  ["M9", 144.200, 127.160],
+  ["M9", 144.200, 130.160],
+  ["M9", 144.200, 133.160],
+  ["M9", 144.200, 136.160],
+  ["M9", 144.200, 139.160],
+  ["M9", 179.200, 27.160],
+  ["M9", 179.200, 30.160],
+  ["M9", 179.200, 33.160],
+  ["M9", 179.200, 36.160],
+  ["M9", 179.200, 39.160],
+  ["M9", 184.200, 27.160],
+  ["M9", 184.200, 30.160],
+  ["M9", 184.200, 33.160],
+  ["M9", 184.200, 36.160],
+  ["M9", 184.200, 39.160],
+  ["M9", 189.200, 27.160],
+  ["M9", 189.200, 30.160],
+  ["M9", 189.200, 33.160],
+  ["M9", 189.200, 36.160],
+  ["M9", 189.200, 39.160],
+  ["M9", 194.200, 27.160],
+  ["M9", 194.200, 30.160],
+  ["M9", 194.200, 33.160],
+  ["M9", 194.200, 36.160],
+  ["M9", 194.200, 39.160],
+  ["M9", 179.200, 77.160],
+  ["M9", 179.200, 80.160],
+  ["M9", 179.200, 83.160],
+  ["M9", 179.200, 86.160],
+  ["M9", 179.200, 89.160],
+  ["M9", 184.200, 77.160],
+  ["M9", 184.200, 80.160],
+  ["M9", 184.200, 83.160],
+  ["M9", 184.200, 86.160],
+  ["M9", 184.200, 89.160],
+  ["M9", 189.200, 77.160],
+  ["M9", 189.200, 80.160],
+  ["M9", 189.200, 83.160],
+  ["M9", 189.200, 86.160],
+  ["M9", 189.200, 89.160],
+  ["M9", 194.200, 77.160],
+  ["M9", 194.200, 80.160],
+  ["M9", 194.200, 83.160],
+  ["M9", 194.200, 86.160],
+  ["M9", 194.200, 89.160],
+  ["M9", 179.200, 127.160],
+  ["M9", 179.200, 130.160],
+  ["M9", 179.200, 133.160],
+  ["M9", 179.200, 136.160],
+  ["M9", 179.200, 139.160],
+  ["M9", 184.200, 127.160],
+  ["M9", 184.200, 130.160],
+  ["M9", 184.200, 133.160],
+  ["M9", 184.200, 136.160],
+  ["M9", 184.200, 139.160],
+  ["M9", 189.200, 127.160],
+  ["M9", 189.200, 130.160],
+  ["M9", 189.200, 133.160],
+  ["M9", 189.200, 136.160],
+  ["M9", 189.200, 139.160],
+  ["M9", 194.200, 127.160],
+  ["M9", 194.200, 130.160],
+  ["M9", 194.200, 133.160],
+  ["M9", 194.200, 136.160],
+  ["M9", 194.200, 139.160],
+  ["M9", 229.200, 27.160],
+  ["M9", 229.200, 30.160],
+  ["M9", 229.200, 33.160],
+  ["M9", 229.200, 36.160],
+  ["M9", 229.200, 39.160],
+  ["M9", 234.200, 27.160],
+  ["M9", 234.200, 30.160],
+  ["M9", 234.200, 33.160],
+  ["M9", 234.200, 36.160],
+  ["M9", 234.200, 39.160],
+  ["M9", 239.200, 27.160],
+  ["M9", 239.200, 30.160],
+  ["M9", 239.200, 33.160],
+  ["M9", 239.200, 36.160],
+  ["M9", 239.200, 39.160],
+  ["M9", 244.200, 27.160],
+  ["M9", 244.200, 30.160],
+  ["M9", 244.200, 33.160],
+  ["M9", 244.200, 36.160],
+  ["M9", 244.200, 39.160],
+  ["M9", 229.200, 77.160],
+  ["M9", 229.200, 80.160],
+  ["M9", 229.200, 83.160],
+  ["M9", 229.200, 86.160],
+  ["M9", 229.200, 89.160],
+  ["M9", 234.200, 77.160],
+  ["M9", 234.200, 80.160],
+  ["M9", 234.200, 83.160],
+  ["M9", 234.200, 86.160],
+  ["M9", 234.200, 89.160],
+  ["M9", 239.200, 77.160],
+  ["M9", 239.200, 80.160],
+  ["M9", 239.200, 83.160],
+  ["M9", 239.200, 86.160],
+  ["M9", 239.200, 89.160],
+  ["M9", 244.200, 77.160],
+  ["M9", 244.200, 80.160],
+  ["M9", 244.200, 83.160],
+  ["M9", 244.200, 86.160],
+  ["M9", 244.200, 89.160],
+  ["M9", 229.200, 127.160],
+  ["M9", 229.200, 130.160],
+  ["M9", 229.200, 133.160],
+  ["M9", 229.200, 136.160],
+  ["M9", 229.200, 139.160],
+  ["M9", 234.200, 127.160],
+  ["M9", 234.200, 130.160],
+  ["M9", 234.200, 133.160],
+  ["M9", 234.200, 136.160],
+  ["M9", 234.200, 139.160],
+  ["M9", 239.200, 127.160],
+  ["M9", 239.200, 130.160],
+  ["M9", 239.200, 133.160],
+  ["M9", 239.200, 136.160],
+  ["M9", 239.200, 139.160],
+  ["M9", 244.200, 127.160],
+  ["M9", 244.200, 130.160],
+  ["M9", 244.200, 133.160],
+  ["M9", 244.200, 136.160],
+  ["M9", 244.200, 139.160]
 ]
