@@ -13,9 +13,9 @@ The block
 ============================  ==========================================
 Item                          Value
 ============================  ==========================================
-Die (outline)                 250.56 x 168.48 um, 42,214 um2
-Core                          246.24 x 164.16 um, 2.16 um inside the die
-Cells after routing           51,297 (40,712 synthesized), 13 macros
+Die (outline)                 248.40 x 166.32 um, 41,314 um2
+Core                          244.08 x 162.00 um, 2.16 um inside the die
+Cells after routing           46,239 (39,124 synthesized), 13 macros
 Signal layers                 M2 to M7
 Supply layers                 M1 and M2 rails, M5 to M9 straps
 Top layers offered to you     M8 and M9 (supply straps only)
@@ -86,9 +86,10 @@ macros' views are typical only, so every corner carries a 10% derate on them.
 Pins
 ----
 
-The pins follow the data flow: descriptors on the west edge, grants on the
-east edge, the update port, the ring, the clocks and the resets on the north
-edge, and the test access in the west part of the south edge. Horizontal pins
+The pins follow the data flow: descriptors on the upper half of the west
+edge, grants on the east edge, the update port, the ring, the clocks and the
+resets on the north edge, and the test access on the south edge in the gap
+between the steering macros and the bit-loading row. Horizontal pins
 are on M4 and vertical pins on M5. The abutting classifier drives the
 descriptor port, so place each copy with its west edge towards it.
 
@@ -115,10 +116,11 @@ four-phase handshake of the ring node, so you need no timing between the two
 clocks at the chip level beyond the bound of one core cycle that the block's
 SDC sets.
 
-The core tree's insertion delay from the ``clk`` pin to the registers is
-about 335 to 420 ps at SS, 240 to 300 ps at TT and 185 to 235 ps at FF, as the
-timing models give it for a sharp clock edge. The Liberty models carry it in their arcs, so time the
-chip's paths to the block with the models and a propagated chip clock.
+The core tree's insertion delay from the ``clk`` pin to the registers is 367
+to 417 ps at SS, 259 to 297 ps at TT and 195 to 230 ps at FF (the clock
+tables of ``make own-checks`` in run s04). The Liberty models carry it in
+their arcs, so time the chip's paths to the block with the models and a
+propagated chip clock.
 
 Each mode needs the test pins held as follows.
 
@@ -185,7 +187,7 @@ Ports                                          Clock         Budget  Neighbour
 =============================================  ============  ======  ===========================
 
 The port registers are held within 50 ps of the mean arrival of the core tree
-(29.3 ps in sign-off run s03). ``gntN_ready`` and ``ring_out_ready``
+(35.0 ps in sign-off run s04). ``gntN_ready`` and ``ring_out_ready``
 are used in the cycle in which they arrive, so their budgets are the tightest to meet on the
 chip's side. ``rst_n``, ``ring_rst_n`` and ``bist_start`` are asynchronous and
 bounded only to one core cycle of wire delay.
@@ -199,15 +201,15 @@ core. M8 runs horizontally and M9 vertically. The straps are placed so that a
 bump array at 50 um per rail, with the VSS bumps offset from the VDD bumps by
 25 um in x and y, puts a VDD strap through the centre of every VDD bump and two
 or more straps of each rail under every 16 um pad. The block's own bump array,
-for which its IR drop was computed, has VDD bumps at x = 12.78 + 50i um and y =
-9.24 + 50j um from the die's lower left corner (i from 0 to 4, j from 0 to 3),
-and VSS bumps at x = 37.78 + 50i um and y = 34.24 + 50j um (i from 0 to 4, j
+for which its IR drop was computed, has VDD bumps at x = 10.62 + 50i um and y =
+8.16 + 50j um from the die's lower left corner (i from 0 to 4, j from 0 to 3),
+and VSS bumps at x = 35.62 + 50i um and y = 33.16 + 50j um (i from 0 to 4, j
 from 0 to 2). Because the straps repeat every 5 um, a copy whose origin lies on
 a 5 um grid measured from the chip's bump array keeps a strap of each rail
 under every pad.
 
-At full load the sign-off power analysis of run s03 gives 68.9 mW, so the
-block draws about 98 mA from VDD, and 123 mA at 1.25 times full load. That
+At full load the sign-off power analysis of run s04 gives 64.5 mW, so the
+block draws about 92 mA from VDD, and 115 mA at 1.25 times full load. That
 figure counts every macro at the specification's power for an active macro
 on top of its own view, so it is an upper estimate. *Jacamar-DSRA power*
 gives standard-cell and macro power at full load, quarter load and idle, and
@@ -222,7 +224,8 @@ Scan
 ----
 
 Every register but the two-register reset synchronizers is a scan register
-(ASAP7 ``SDFHx1``). The registers are stitched into 16 chains by location.
+(ASAP7 ``SDFHx1``). The registers are stitched into 16 chains in the order
+of the clock tree, so that neighbours on a chain share a leaf of the tree.
 
 =========  ==========================  ==========================================
 Chains     Length                      Clock tree
@@ -244,8 +247,8 @@ part of chain 15.
 
 Shift at up to 100 MHz with ``scan_en`` at 1, then capture with one pulse of
 ``scan_clk`` and ``scan_en`` at 0. ``make own-checks`` simulates both on the
-final netlist. In run s03 the capture check compared 201,700 captured bits of
-16 patterns with none differing, and 5,100 bits that a disabled macro leaves
+final netlist. In run s04 the capture check compared 200,077 captured bits of
+16 patterns with none differing, and 6,723 bits that a disabled macro leaves
 unknown were not compared.
 
 Memory BIST

@@ -335,15 +335,16 @@ resistance is a third of the average.
   units. Leaf gates stand beside their registers. Each macro gate is moved
   next to its macro's clock pin and sized up to ``ICGx5``, because the pin
   alone is 25 fF.
-- The deepest path from the multiplexer to a register passes about 12 cells:
-  buffers down to the unit gate, buffers down to the leaf gate, and a leaf
-  buffer behind the larger leaf gates.
+- The deepest path from the multiplexer to a register passes 11 cells
+  (run s04): buffers down to the unit gate, buffers down to the leaf gate,
+  and a leaf buffer behind the larger leaf gates.
 
 The tree is balanced to a skew within 80 ps over all registers and macro clock
 pins, and port registers are held within 50 ps of the mean arrival, which is
 tighter than sign-off's 62.5 ps. Every port delay counts from that mean
-arrival. The insertion delay that follows is about 450 ps at the slow corner
-and about 200 ps at the fast corner. Hold is repaired after the tree in all
+arrival. The insertion delay that follows is 367 to 417 ps at the slow corner
+and 195 to 230 ps at the fast corner, and the registers' arrivals spread over
+49.4 ps at the slow corner (run s04). Hold is repaired after the tree in all
 three modes at both corners, with the constraints' derates, clock
 reconvergence pessimism removal and the 8 ps uncertainty. The margin of 10 ps
 on placement wires and 15 ps on global routes covers the wire estimate, and

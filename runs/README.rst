@@ -135,3 +135,12 @@ this file give the cause and the fix for each run.
      - 0
      - 20,720
      - outline and scan input hold
+   * - s04
+     - release run, SIGNOFF PASS
+     - +52.5
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 20,724
+     - release 1.1
