@@ -105,8 +105,8 @@ max = 450
 figure = "bench_grant_latency_cycles"
 max = 6
 
-# Outline at RTL freeze: 250.56 x 168.48 um die, 3:2, sized for 53%
+# Outline of release 1.1: 248.40 x 166.32 um die, 3:2, sized for 53%
 # utilization of the routed block
 [[goal]]
 figure = "die_area_um2"
-max = 42215
+max = 41314
