@@ -77,9 +77,12 @@ Each accepted descriptor either gets exactly one grant on one channel or is
 dropped and counted. It is dropped for the first of these causes that holds:
 
 1. a parity error (the XOR of all 128 bits is 1), counted in ``DROP_PARITY``;
-2. an invalid steering entry, counted in ``DROP_INVALID``. An entry is invalid
-   when its valid bit is 0, its reserved bits are not all 0, or its queue is
-   ``QUEUES`` or more;
+2. an invalid steering entry or a length of 0, counted in ``DROP_INVALID``.
+   An entry is invalid when its valid bit is 0, its reserved bits are not
+   all 0, or its queue is ``QUEUES`` or more. A descriptor of length 0 is
+   dropped whatever its entry holds, and counted once. This holds from
+   release 1.2; releases 1.0 and 1.1 grant a descriptor of length 0 like
+   any other;
 3. no usable channel, counted in ``DROP_UNUSABLE``.
 
 Every accepted descriptor is counted in ``ACCEPTED``.

@@ -370,7 +370,11 @@ failing test. Release 1.1 changes no RTL. Its clock plan changes synthesis
 and layout settings only, and its outline (section Floorplan) is smaller
 than the frozen one.
 
-One change has been made since the freeze. The sweep now lets a command
+Release 1.2 changes the RTL once more, as an engineering change order on the
+routed block of release 1.1 (section Engineering change 1). The frozen RTL
+and bench stay as they are, and the change is kept as a patch against them.
+
+One change was made between the freeze and release 1.0. The sweep now lets a command
 abandon a timer sweep whose start pulse it meets (*Design review*, finding
 C6). Synthesis then gives 40,725 cells, against 40,441 before,
 with 2 um2 more cell area, and the block still fits the frozen outline.
@@ -384,3 +388,75 @@ frozen core  246.24       164.16       40,423
 
 The block is flat, so no timing across a hierarchy of hardened blocks is
 needed, and the project has no script for it.
+
+Engineering change 1
+--------------------
+
+From release 1.2 a descriptor whose length is 0 is dropped and counted in
+``DROP_INVALID``, so that the channel schedulers never receive a grant of
+length 0. *Jacamar-DSRA interface*, section Descriptors, gives the rule.
+Releases 1.0 and 1.1 grant such a descriptor like any other.
+
+Where the test is made. The steering unit makes it in descriptor cycle 2,
+from the length that its lookup register holds beside the flow's bank,
+half and row, while the entry is read out of the macro. A length of 0 joins
+the three tests of the entry (valid bit, reserved bits, queue range) in the
+entry-invalid flag of the steering result, which is loaded at edge ``D+3``.
+From cycle 3 on, a descriptor of length 0 is handled exactly as one with an
+invalid entry, and its entry is never used. Whether that entry was ever
+written does not matter.
+
+Changed registers. One register's next state changes: the entry-invalid flag
+of the steering result (bit 37 of the steering unit's pipeline register, in
+the netlists ``u_steering.r[37]``). Its next state becomes the old one OR
+(lookup length = 0), under the same load enable (the lookup valid bit) and
+behind the same clock gate. No register is added or removed, and every other
+register keeps its next-state function. Other registers take other values
+in a run only because this flag does.
+
+What follows from the flag, with the units as they stand:
+
+- Order of the causes. The credit engine sorts the drops in cycle 3 with
+  parity first, so a descriptor of length 0 with a parity error counts in
+  ``DROP_PARITY``. One with an invalid entry as well counts once in
+  ``DROP_INVALID``, and one with no usable channel counts in
+  ``DROP_INVALID`` and not in ``DROP_UNUSABLE``, since the invalid flag
+  comes before the usable channels.
+- ``ACCEPTED`` counts the descriptor in cycle 1, as before.
+- Credit loop. The descriptor is no candidate: the queue-state macros are not
+  read for it, no count is written, and the charge register keeps the fields
+  of the descriptor before it, with its grant bit at 0. The next
+  descriptor's row forwarding therefore compares with a row that was not
+  written, and forwards nothing, which is right since nothing was written.
+- Window flags. A clear needs a candidate, so the queue's flag is left as it
+  was, set or clear. A sweep write of the same queue's row at the descriptor's
+  cycle 3 sets the flag as always.
+- Channel choice. The group's pointer does not move, no grant is pushed into
+  any output queue, and no channel's sequence number advances: the next grant
+  on that channel takes the number that it would have had without the
+  descriptor.
+- ``desc_ready``. The look-ahead counts one descriptor for each edge at which
+  ready was offered, granted or not. A drop makes that count too high for
+  five cycles at most, which is the same as for any other drop, so the
+  readiness rule and the throughput are as before.
+- Bank switch. The test reads no bank. A descriptor of length 0 is dropped
+  whether it looked up the old bank or the new one, around edge ``A + 1``
+  of a switch as anywhere else.
+- Core reset. The lookup and result registers clear on a core reset, as
+  before, so a descriptor of length 0 in flight is lost with the rest of the
+  pipeline and its counts, and none is counted twice.
+- Timing. The fourteen length bits come from a register at ``D+2`` and are
+  reduced to one bit early in the cycle. That bit enters the OR at the end of
+  the entry decode, whose inputs come late, from the macro's read data. The
+  credit loop in cycle 4 does not change.
+- Clocking, scan and outline. The flag stays behind its clock gate, in its
+  place and in its scan chain. No cell of the clock tree, no pin and no
+  boundary changes.
+
+How the change is made. The routed database of release 1.1 is the start.
+The patched RTL is synthesized with the release settings. The fan-in cone of
+the changed register is copied from that netlist into the database, where the
+register names match, and the old cone's gates that no longer drive anything
+are removed. The new cells are placed with every start cell locked, and
+only the nets whose pins changed are routed again. The run record of release
+1.2 gives the cells and nets that changed.
