@@ -24,6 +24,7 @@ include scripts/checks.mk
 include flow/views.mk
 include scripts/handoff.mk
 include scripts/hold.mk
+include eco/eco.mk
 
 .PHONY: help lint sim synth floorplan place cts route finish views signoff ci \
   check-floorplan check-floorplan-fails early power-sources clean
