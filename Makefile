@@ -3,6 +3,8 @@
 DESIGN := jacamar_dsra
 BUILD := build/$(DESIGN)
 LAYOUT_DIR := $(BUILD)
+# Layout that the views and own checks read: the block, or its ECO
+LAYOUT_BUILD ?= $(BUILD)
 CONFIG := signoff/$(DESIGN).toml
 PYTHON ?= python3
 

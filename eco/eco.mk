@@ -37,3 +37,82 @@ $(ECO_BUILD)/synth.v: $(filter-out $(RTL),$(SYNTH_INPUTS)) $(ECO_RTL)
 	@$(RUN_IF_CHANGED) tools/synth.sh $(ECO_BUILD) constraints/func.sdc $(ECO_RTL) > $(ECO_BUILD)/logs/synth.log 2>&1 || \
 	  { grep -E 'ERROR' $(ECO_BUILD)/logs/synth.log | head -20; echo "eco: synthesis failed"; exit 1; }
 	@grep -E '^synth:' $(ECO_BUILD)/logs/synth.log
+
+# ECO layout from the routed release 1.1 block
+ECO_SETTINGS := eco/eco1.tcl
+ECO_REGISTERS = $(shell echo 'source $(ECO_SETTINGS); puts $$eco_registers' | tclsh)
+ECO_PREFIX = $(shell echo 'source $(ECO_SETTINGS); puts $$eco_prefix' | tclsh)
+
+.PHONY: eco eco-cone
+eco: $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final.gds
+eco-cone: $(ECO_BUILD)/cone.tcl
+
+# Cones of the changed registers in the patched netlist
+# Logic that the start layout already has is used where it stands, and
+# the new cells join the copy of each input nearest the registers.
+$(ECO_BUILD)/cone.tcl: $(ECO_BUILD)/synth.v $(BUILD)/synth.v $(BUILD)/6_final.v $(BUILD)/6_final.def $(ECO_SETTINGS) \
+    scripts/eco_cone.py scripts/netlist.py
+	@$(PYTHON) scripts/eco_cone.py $(ECO_BUILD)/synth.v --registers $(ECO_BUILD)/synth/synth_registers.tsv \
+	  --start $(BUILD)/6_final.v --start-def $(BUILD)/6_final.def --start-registers $(BUILD)/synth/synth_registers.tsv \
+	  --changed $(foreach r,$(ECO_REGISTERS),'$(r)') --prefix $(ECO_PREFIX) --out $@
+
+# Start from a copy of the routed block
+$(ECO_BUILD)/start.odb: $(BUILD)/6_final.odb
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/start.odb $(ECO_BUILD)/cone.tcl $(LAYOUT_SETUP) flow/eco_change.tcl $(ECO_SETTINGS)
+	@mkdir -p $(ECO_BUILD)/logs
+	@echo "eco: ECO stage, log in $(ECO_BUILD)/logs/6_final.log"
+	@ECO_SETTINGS=$(ECO_SETTINGS) BUILD_DIR=$(ECO_BUILD) $(PNR) flow/eco_change.tcl > $(ECO_BUILD)/logs/6_final.log 2>&1 || \
+	  { tail -n 30 $(ECO_BUILD)/logs/6_final.log; echo "eco: ECO stage failed"; exit 1; }
+	@grep -E '^(eco:|worst slack|tns)' $(ECO_BUILD)/logs/6_final.log
+
+$(ECO_BUILD)/6_final.def $(ECO_BUILD)/6_final.v $(ECO_BUILD)/6_final.sdc $(ECO_BUILD)/6_final.spef: $(ECO_BUILD)/6_final.odb ;
+
+$(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/6_final.odb flow/merge_gds.py
+	$(PYTHON_EXE) flow/merge_gds.py $(ECO_BUILD)/6_final.def $@
+
+# The chains stay as they were
+$(ECO_BUILD)/scan_chains.txt: $(BUILD)/scan_chains.txt
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Equivalence with the routed release 1.1 netlist, which must differ at
+# exactly the changed registers
+.PHONY: eco-equiv eco-equiv-bad
+eco-equiv: $(ECO_BUILD)/equiv/changed.txt
+
+$(ECO_BUILD)/equiv/changed.txt: $(BUILD)/6_final.v $(ECO_BUILD)/6_final.v $(BUILD)/synth/synth_registers.tsv \
+    tools/eco_equiv.sh tools/cut_data.py $(ECO_SETTINGS)
+	@tools/eco_equiv.sh $(ECO_BUILD)/equiv $(BUILD)/6_final.v $(ECO_BUILD)/6_final.v \
+	  $(BUILD)/synth/synth_registers.tsv $(foreach r,$(ECO_REGISTERS),'$(r)') > $(ECO_BUILD)/logs/equiv.log 2>&1; \
+	  status=$$?; cat $(ECO_BUILD)/logs/equiv.log; exit $$status
+
+# The same comparison with a wrong register named, which it must refuse
+eco-equiv-bad: $(ECO_BUILD)/6_final.v
+	@tools/eco_equiv.sh $(ECO_BUILD)/equiv_bad $(BUILD)/6_final.v $(ECO_BUILD)/6_final.v \
+	  $(BUILD)/synth/synth_registers.tsv 'u_steering.r[38]' > $(ECO_BUILD)/logs/equiv_bad.log 2>&1; status=$$?; \
+	  tail -n 3 $(ECO_BUILD)/logs/equiv_bad.log; \
+	  if [ $$status -eq 1 ]; then echo "eco-equiv-bad: refused, as it must"; \
+	  else echo "eco-equiv-bad: exit code $$status where 1 was due"; exit 1; fi
+
+# Views, own checks and floorplan check of the ECO layout
+ECO_MAKE = $(MAKE) --no-print-directory LAYOUT_BUILD=$(ECO_BUILD) CHECK_IR_DIR=build/signoff/$(ECO)/ir \
+  ACTIVITY_DESIGN=$(ECO_DESIGN) ACTIVITY_BENCH="$(ECO_BENCH)"
+.PHONY: eco-views eco-own-checks eco-check-floorplan eco-hold-report eco-clock-report
+eco-views: eco $(ECO_BUILD)/scan_chains.txt
+	$(ECO_MAKE) views
+
+eco-own-checks: eco $(ECO_BUILD)/scan_chains.txt eco-sources
+	$(ECO_MAKE) own-checks
+
+eco-hold-report: eco $(ECO_BUILD)/scan_chains.txt
+	$(ECO_MAKE) hold-report
+
+eco-clock-report:
+	$(ECO_MAKE) clock-report
+
+eco-check-floorplan: eco $(ECO_BUILD)/scan_chains.txt $(BUILD)/power_sources.toml
+	$(PYTHON) scripts/check_floorplan --def $(ECO_BUILD)/6_final.def --chains $(ECO_BUILD)/scan_chains.txt \
+	  --sources $(BUILD)/power_sources.toml --config $(ECO_CONFIG)

@@ -35,8 +35,8 @@ $(LAYOUT_DIR)/5_route.odb: $(LAYOUT_DIR)/4_cts.odb $(LAYOUT_SETUP) flow/route.tc
 $(LAYOUT_DIR)/6_final.odb: $(LAYOUT_DIR)/5_route.odb $(LAYOUT_SETUP) flow/finish.tcl
 	$(call run_stage,flow/finish.tcl,6_final)
 
-$(LAYOUT_DIR)/7_eco.odb: $(LAYOUT_DIR)/6_final.odb $(LAYOUT_SETUP) flow/eco.tcl
-	$(call run_stage,flow/eco.tcl,7_eco)
+$(LAYOUT_DIR)/7_eco.odb: $(LAYOUT_DIR)/6_final.odb $(LAYOUT_SETUP) flow/timing_eco.tcl
+	$(call run_stage,flow/timing_eco.tcl,7_eco)
 
 # The other outputs of a stage come with its database
 # The empty recipes make make look at their dates again after the stage.
@@ -59,12 +59,12 @@ $(LAYOUT_DIR)/%.png: $(LAYOUT_DIR)/%.def flow/picture.tcl
 	LAYOUT_DEF=$< LAYOUT_PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -exit -no_splash flow/picture.tcl > $(LAYOUT_DIR)/logs/picture_$*.log 2>&1
 
-.PHONY: floorplan scan place cts route finish eco layout-picture
+.PHONY: floorplan scan place cts route finish timing-eco layout-picture
 floorplan: $(LAYOUT_DIR)/2_floorplan.odb
 scan: $(LAYOUT_DIR)/3_scan.odb
 place: $(LAYOUT_DIR)/3_place.odb
 cts: $(LAYOUT_DIR)/4_cts.odb
 route: $(LAYOUT_DIR)/5_route.odb
 finish: $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.gds
-eco: $(LAYOUT_DIR)/7_eco.odb
+timing-eco: $(LAYOUT_DIR)/7_eco.odb
 layout-picture: $(LAYOUT_DIR)/6_final.png

@@ -1,6 +1,6 @@
 # Hand-off views
 
-VIEWS := $(BUILD)/views
+VIEWS := $(LAYOUT_BUILD)/views
 VIEW_LOGS := $(VIEWS)/logs
 READ_BACK := $(VIEWS)/read_back
 VIEW_MODES := func shift bist
@@ -19,19 +19,19 @@ COMMITTED_VIEWS := views/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),views/$(
 views: $(addprefix $(VIEWS)/$(DESIGN),.gds .lef .v .spef _scan_chains.txt) $(VIEW_MODELS) $(VIEW_CONSTRAINTS) $(READ_BACK)/passed
 
 # Copy the layout, netlist and parasitics
-$(VIEWS)/$(DESIGN).gds: $(BUILD)/6_final.gds
+$(VIEWS)/$(DESIGN).gds: $(LAYOUT_BUILD)/6_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS)/$(DESIGN).v: $(BUILD)/6_final.v
+$(VIEWS)/$(DESIGN).v: $(LAYOUT_BUILD)/6_final.v
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS)/$(DESIGN).spef: $(BUILD)/6_final.spef
+$(VIEWS)/$(DESIGN).spef: $(LAYOUT_BUILD)/6_final.spef
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS)/$(DESIGN)_scan_chains.txt: $(BUILD)/scan_chains.txt
+$(VIEWS)/$(DESIGN)_scan_chains.txt: $(LAYOUT_BUILD)/scan_chains.txt
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -41,19 +41,19 @@ $(VIEWS)/$(DESIGN)_scan_chains.txt: $(BUILD)/scan_chains.txt
 define write_view
 	@mkdir -p $(@D) $(VIEW_LOGS)
 	@echo "views: writing $(notdir $@), log in $(VIEW_LOGS)/$(notdir $@).log"
-	@LAYOUT_DB=$(BUILD)/6_final.odb LAYOUT_SPEF=$(BUILD)/6_final.spef VIEWS_DIR=$(VIEWS) \
+	@LAYOUT_DB=$(LAYOUT_BUILD)/6_final.odb LAYOUT_SPEF=$(LAYOUT_BUILD)/6_final.spef VIEWS_DIR=$(VIEWS) \
 	  VIEW_THREADS=$(VIEW_THREADS) $(1) \
 	  $(PNR) scripts/write_views.tcl > $(VIEW_LOGS)/$(notdir $@).log 2>&1 || \
 	  { tail -n 20 $(VIEW_LOGS)/$(notdir $@).log; echo "views: $(notdir $@) failed"; exit 1; }
 endef
 
-$(VIEWS)/$(DESIGN).lef: $(BUILD)/6_final.odb scripts/write_views.tcl
+$(VIEWS)/$(DESIGN).lef: $(LAYOUT_BUILD)/6_final.odb scripts/write_views.tcl
 	$(call write_view,VIEW=abstract)
 
-$(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/6_final.odb $(BUILD)/6_final.spef scripts/write_views.tcl $(SDC)
+$(VIEWS)/$(DESIGN)_%.lib: $(LAYOUT_BUILD)/6_final.odb $(LAYOUT_BUILD)/6_final.spef scripts/write_views.tcl $(SDC)
 	$(call write_view,VIEW=timing VIEW_CORNER=$*)
 
-$(VIEWS)/$(DESIGN)_%.sdc: $(BUILD)/6_final.odb $(BUILD)/6_final.spef scripts/write_views.tcl $(SDC)
+$(VIEWS)/$(DESIGN)_%.sdc: $(LAYOUT_BUILD)/6_final.odb $(LAYOUT_BUILD)/6_final.spef scripts/write_views.tcl $(SDC)
 	$(call write_view,VIEW=constraints VIEW_MODE=$*)
 
 # Read the views back with the open tools
@@ -75,7 +75,7 @@ view_models = VIEW_LEF=$(1) VIEW_LIB_SLOW=$(word 1,$(2)) VIEW_LIB_TYPICAL=$(word
   READ_BACK_DIR=$(or $(3),$(READ_BACK)) \
   $(OPENROAD) -threads $(VIEW_THREADS) -no_splash -exit scripts/read_views.tcl
 view_constraints = VIEW_SDC=$(1) VIEW_NETLIST=$(VIEWS)/$(DESIGN).v $(STA) -no_init -no_splash -exit scripts/read_constraints.tcl
-view_layout = $(PYTHON_EXE) scripts/check_views.py --design $(DESIGN) --lef $(1) --def $(BUILD)/6_final.def \
+view_layout = $(PYTHON_EXE) scripts/check_views.py --design $(DESIGN) --lef $(1) --def $(LAYOUT_BUILD)/6_final.def \
   --gds $(VIEWS)/$(DESIGN).gds --lyt $(KLAYOUT_TECH) --abstract-only $(ABSTRACT_ONLY)
 
 $(READ_BACK)/models.passed: $(VIEWS)/$(DESIGN).lef $(VIEW_MODELS) scripts/read_views.tcl
@@ -84,7 +84,7 @@ $(READ_BACK)/models.passed: $(VIEWS)/$(DESIGN).lef $(VIEW_MODELS) scripts/read_v
 $(READ_BACK)/constraints_%.passed: $(VIEWS)/$(DESIGN)_%.sdc $(VIEWS)/$(DESIGN).v scripts/read_constraints.tcl
 	$(call read_view,constraints_$*,$(call view_constraints,$<))
 
-$(READ_BACK)/layout.passed: $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(BUILD)/6_final.def scripts/check_views.py
+$(READ_BACK)/layout.passed: $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(LAYOUT_BUILD)/6_final.def scripts/check_views.py
 	$(call read_view,layout,$(call view_layout,$(VIEWS)/$(DESIGN).lef))
 
 READ_BACK_CHECKS := $(READ_BACK)/models.passed $(READ_BACK)/layout.passed \

@@ -1,10 +1,10 @@
 # Project's own sign-off checks
 
-CHECKS_DIR := $(BUILD)/checks
-CHECK_NETLIST ?= $(BUILD)/6_final.v
-CHECK_DEF ?= $(BUILD)/6_final.def
-CHECK_CHAINS ?= $(BUILD)/scan_chains.txt
-CHECK_REFERENCE ?= $(BUILD)/synth.v
+CHECKS_DIR := $(LAYOUT_BUILD)/checks
+CHECK_NETLIST ?= $(LAYOUT_BUILD)/6_final.v
+CHECK_DEF ?= $(LAYOUT_BUILD)/6_final.def
+CHECK_CHAINS ?= $(LAYOUT_BUILD)/scan_chains.txt
+CHECK_REFERENCE ?= $(LAYOUT_BUILD)/synth.v
 CHECK_SPEF ?= $(CHECKS_DIR)/parasitics/6_final.spef
 CHECK_IR_DIR ?= build/signoff/$(DESIGN)/ir
 SIMULATE ?= tools/simulate
@@ -77,9 +77,12 @@ $(CHECKS_DIR)/clock/%.tsv: $(CHECK_DEF) $(CHECK_SPEF) scripts/measure_clock_tree
 
 # Record the bench's activity on the final netlist
 ACTIVITY := $(CHECKS_DIR)/activity
+ACTIVITY_DESIGN ?= design.json
+ACTIVITY_BENCH ?= $(BENCH_FILES)
 RUN_ACTIVITY = $(PYTHON) scripts/run_activity.py $(CHECK_NETLIST) --work $(ACTIVITY) --simulator $(SIMULATE) \
-  --macro-models $(MACRO_MODELS)
-ACTIVITY_INPUTS := $(CHECK_NETLIST) $(BENCH_FILES) $(MACRO_MODELS) scripts/run_activity.py scripts/cell_models.py $(SIMULATE)
+  --macro-models $(MACRO_MODELS) --design $(ACTIVITY_DESIGN)
+ACTIVITY_INPUTS := $(CHECK_NETLIST) $(ACTIVITY_DESIGN) $(ACTIVITY_BENCH) $(MACRO_MODELS) scripts/run_activity.py \
+  scripts/cell_models.py $(SIMULATE)
 
 $(ACTIVITY)/test_idle.json: $(ACTIVITY_INPUTS)
 	@$(RUN_ACTIVITY) --test +test=idle --window idle_start_ns idle_end_ns

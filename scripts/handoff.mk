@@ -5,7 +5,7 @@
 # layout file as a prerequisite, because make would then rebuild the layout
 # from a fresh checkout and the pages would no longer describe the
 # signed-off block. The generators fail on a missing or stale input.
-HANDOFF_WORK ?= $(BUILD)/handoff
+HANDOFF_WORK ?= $(LAYOUT_BUILD)/handoff
 
 # Name of the recorded run that the pages describe
 HANDOFF_RUN ?= s02

@@ -1,10 +1,10 @@
 # Hold repair measurement
 
-HOLD_DIR := $(BUILD)/checks/hold
-HOLD_NETLIST ?= $(BUILD)/6_final.v
-HOLD_DEF ?= $(BUILD)/6_final.def
-HOLD_SPEF ?= $(BUILD)/6_final.spef
-HOLD_CHAINS ?= $(BUILD)/scan_chains.txt
+HOLD_DIR := $(LAYOUT_BUILD)/checks/hold
+HOLD_NETLIST ?= $(LAYOUT_BUILD)/6_final.v
+HOLD_DEF ?= $(LAYOUT_BUILD)/6_final.def
+HOLD_SPEF ?= $(LAYOUT_BUILD)/6_final.spef
+HOLD_CHAINS ?= $(LAYOUT_BUILD)/scan_chains.txt
 HOLD_MODES := func shift bist
 HOLD_THREADS ?= 2
 MEASURE_HOLD = $(PYTHON) scripts/measure_hold.py --netlist $(HOLD_NETLIST) --chains $(HOLD_CHAINS) --out $(HOLD_DIR)
