@@ -77,7 +77,7 @@
       "+test=resets",
       "+test=errors",
       "+test=backpressure",
-      "+test=windows",
+      "+test=windows,zero_length",
       "+test=switch",
       "+test=capacity",
       "+test=bist",
