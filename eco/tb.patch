@@ -358,7 +358,7 @@
 +      if (i != 12 && i != 13) plan.special_flows.push_back(ZERO_FLOW + i);
 +    end
 +
-+    // Flow 712 is written into bank 0 alone, later; flow 1001 never
++    // Flow 712 is written later into bank 0 alone, and flow 1001 never
 +    plan.steer[0][ZERO_FLOW + 12] = steer_entry(1, PROBE_GROUP, 41, 3'b001, 0, 0, 0);
 +    plan.steer[0][ZERO_FLOW + 13] = steer_entry(0, PROBE_GROUP, 41, 3'b001, 0, 0, 0);
 +    load_traffic();
