@@ -400,3 +400,103 @@ sign-off run.
      - Not fixed. A bypass needs an RTL change. The scan capture check counts
        these bits as unknown, and the README lists the weakness.
      - ``make own-checks`` (scan capture), run s04
+
+Review of engineering change 1
+------------------------------
+
+A reviewer who had no part in the change worked cases through the plan's
+section Engineering change 1, the interface and the RTL patch, with the
+release 1.1 netlists and layout. Its findings and the fixes follow. Run s05
+is the sign-off run of release 1.2, on both configurations.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The bench was not yet patched. Its random lengths are 0 for one
+       descriptor in ten, so the workload, quarter, backpressure and random
+       runs would fail on the patched RTL, and the quarter and backpressure
+       runs also count grants that the change drops. The model looked the
+       entry up before it could drop a length of 0.
+     - high
+     - The bench patch drops a length of 0 in the model after the parity
+       test and before the entry lookup. The quarter and backpressure runs
+       keep their stimulus and count the drops that the rule makes. A new
+       test, ``zero_length``, runs after the windows test.
+     - every run of the patched bench on the patched RTL; the fault that
+       puts the frozen RTL back (10 of 12 runs then fail)
+   * - E2
+     - The plan gave the flag's next state as the old one OR a length of 0
+       under the lookup's load enable. During a core reset the lookup length
+       is 0, so read literally the flag would be 1 after a reset.
+     - medium (wording)
+     - None in the design. The plan now says that the flag clears on a core
+       reset, loads the new test when the lookup holds a descriptor and
+       holds otherwise. Its clock gate opens on a valid lookup or the reset,
+       as before.
+     - sign-off equivalence and RTL checks of the ECO netlist; the ECO
+       equivalence run against the release 1.1 netlist; reset check of the
+       ECO netlist in ``make eco-own-checks``
+   * - E3
+     - Copying the cone joined its inputs at the drivers' own nets. The core
+       reset input landed on the root net of the reset tree, 105 um from
+       the register, and every reset path would slow down.
+     - medium
+     - The ECO uses a gate of the start layout where it has the same function
+       on the same signals (the reset and select inverters), and joins every
+       other input at the copy of its signal, through the layout's buffers,
+       that lies nearest the register. The plan now says so.
+     - run s05: setup, hold, slew and capacitance of the ECO layout; the
+       run record's list of changed cells and nets
+   * - E4
+     - The plan's timing note was not quantified, and the cone's latest
+       inputs are the lookup's select bits as well as the macro data. The
+       length registers are clocked about 44 ps before the flag at FF.
+     - low
+     - The plan names the select bits. The run record gives the flag's setup
+       and hold slack before and after the change.
+     - run s05: setup at SS and hold at FF in every mode
+   * - E5
+     - The register map still described ``DROP_INVALID`` as drops for an
+       invalid entry.
+     - low (wording)
+     - The register map now says "an invalid entry or a length of 0".
+     - ``zero_length``: ``DROP_INVALID`` read after each case
+   * - E6
+     - The plan restated the order of the drop causes and other rules that
+       the interface gives, and nothing tells release 1.2 from 1.1.
+     - low (wording)
+     - The plan refers to the interface for the rule. The interface says
+       that ``INFO`` reads the same in releases 1.0 to 1.2. No version field
+       is added, because it would change another register.
+     - none needed
+   * - E7
+     - Three wording slips: the lookup register holds the bank and flow bits
+       9 and 0, the charge register keeps the last candidate's fields, and
+       the sweep write that matters is at edge ``D+4``.
+     - low (wording)
+     - Corrected in the plan.
+     - ``zero_length``: a sweep write of the same queue around the
+       descriptor
+   * - E8
+     - Fewer grants change the power and the idle and quarter-load ratios.
+     - low
+     - The plan says that the power figures of release 1.2 come from the
+       patched bench's activity. The own checks of the ECO layout use it.
+     - ``make eco-own-checks``, power ratio and IR drop
+
+The reviewer found these cases to hold as the plan states: a granted
+descriptor, a length of 0 and a third descriptor on the same queue row in
+every order; the ready look-ahead; the output queues, sequence numbers and
+group pointer; a set and a clear window flag with a sweep write at each edge
+from ``D+2`` to ``D+5``; a length of 0 at edges ``A`` and ``A + 1`` of a
+switch; a core reset with such a descriptor in flight; a length of 0 with a
+parity error, an invalid entry, no usable channel or a never-written entry;
+the queue-state read enables and macro gates; and the scan chain, pins and
+clock tree.

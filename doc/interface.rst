@@ -81,8 +81,8 @@ dropped and counted. It is dropped for the first of these causes that holds:
    An entry is invalid when its valid bit is 0, its reserved bits are not
    all 0, or its queue is ``QUEUES`` or more. A descriptor of length 0 is
    dropped whatever its entry holds, and counted once. This holds from
-   release 1.2; releases 1.0 and 1.1 grant a descriptor of length 0 like
-   any other;
+   release 1.2. Releases 1.0 and 1.1 grant a descriptor of length 0 like
+   any other, and ``INFO`` reads the same in all three;
 3. no usable channel, counted in ``DROP_UNUSABLE``.
 
 Every accepted descriptor is counted in ``ACCEPTED``.
@@ -365,6 +365,7 @@ Address        Name               Type  Reset      Contents
 0x0008         ``ACCEPTED``       RW    0          descriptors accepted
 0x0009         ``DROP_PARITY``    RW    0          descriptors dropped for parity
 0x000A         ``DROP_INVALID``   RW    0          descriptors dropped for an invalid entry
+                                                   or a length of 0
 0x000B         ``DROP_UNUSABLE``  RW    0          descriptors dropped for no usable channel
 0x000C-0x000E  ``GRANTS0-2``      RW    0          grants on channel 0, 1, 2
 0x000F         ``MALFORMED``      RW    0          malformed update messages

@@ -394,69 +394,69 @@ Engineering change 1
 
 From release 1.2 a descriptor whose length is 0 is dropped and counted in
 ``DROP_INVALID``, so that the channel schedulers never receive a grant of
-length 0. *Jacamar-DSRA interface*, section Descriptors, gives the rule.
-Releases 1.0 and 1.1 grant such a descriptor like any other.
+length 0. *Jacamar-DSRA interface*, section Descriptors, gives the rule and
+the order of the drop causes.
 
 Where the test is made. The steering unit makes it in descriptor cycle 2,
-from the length that its lookup register holds beside the flow's bank,
-half and row, while the entry is read out of the macro. A length of 0 joins
-the three tests of the entry (valid bit, reserved bits, queue range) in the
-entry-invalid flag of the steering result, which is loaded at edge ``D+3``.
-From cycle 3 on, a descriptor of length 0 is handled exactly as one with an
-invalid entry, and its entry is never used. Whether that entry was ever
-written does not matter.
+from the length that its lookup register holds beside the lookup's bank and
+the flow's bits 9 and 0, while the entry is read out of the macro. A length
+of 0 joins the three tests of the entry (valid bit, reserved bits, queue
+range) in the entry-invalid flag of the steering result, which is loaded at
+edge ``D+3``. From cycle 3 on, a descriptor of length 0 is handled exactly as
+one with an invalid entry, and its entry is never used. Whether that entry
+was ever written does not matter.
 
 Changed registers. One register's next state changes: the entry-invalid flag
 of the steering result (bit 37 of the steering unit's pipeline register, in
-the netlists ``u_steering.r[37]``). Its next state becomes the old one OR
-(lookup length = 0), under the same load enable (the lookup valid bit) and
-behind the same clock gate. No register is added or removed, and every other
+the netlists ``u_steering.r[37]``). On a core reset it clears, as before. At
+any other edge at which the lookup register holds a descriptor, it loads the
+old entry test OR (length = 0), and otherwise it holds. The flag keeps its
+cell, its clock gate (opened by a valid lookup or by the reset) and its
+place in its scan chain. No register is added or removed, and every other
 register keeps its next-state function. Other registers take other values
 in a run only because this flag does.
 
 What follows from the flag, with the units as they stand:
 
 - Order of the causes. The credit engine sorts the drops in cycle 3 with
-  parity first, so a descriptor of length 0 with a parity error counts in
-  ``DROP_PARITY``. One with an invalid entry as well counts once in
-  ``DROP_INVALID``, and one with no usable channel counts in
-  ``DROP_INVALID`` and not in ``DROP_UNUSABLE``, since the invalid flag
-  comes before the usable channels.
-- ``ACCEPTED`` counts the descriptor in cycle 1, as before.
+  the parity error first and the invalid flag before the usable channels.
 - Credit loop. The descriptor is no candidate: the queue-state macros are not
-  read for it, no count is written, and the charge register keeps the fields
-  of the descriptor before it, with its grant bit at 0. The next
-  descriptor's row forwarding therefore compares with a row that was not
-  written, and forwards nothing, which is right since nothing was written.
+  read for it and no count is written. The charge register keeps the fields
+  of the last candidate, with its grant bit at 0, so the next descriptor's
+  row forwarding forwards nothing, which is right since nothing was written.
 - Window flags. A clear needs a candidate, so the queue's flag is left as it
-  was, set or clear. A sweep write of the same queue's row at the descriptor's
-  cycle 3 sets the flag as always.
+  was, set or clear. A sweep write of the same queue's row at edge ``D+4``
+  sets the flag as always.
 - Channel choice. The group's pointer does not move, no grant is pushed into
-  any output queue, and no channel's sequence number advances: the next grant
-  on that channel takes the number that it would have had without the
-  descriptor.
+  any output queue, and no channel's sequence number advances.
 - ``desc_ready``. The look-ahead counts one descriptor for each edge at which
   ready was offered, granted or not. A drop makes that count too high for
-  five cycles at most, which is the same as for any other drop, so the
-  readiness rule and the throughput are as before.
+  five cycles at most, as any other drop does, so the readiness rule and the
+  throughput are as before.
 - Bank switch. The test reads no bank. A descriptor of length 0 is dropped
   whether it looked up the old bank or the new one, around edge ``A + 1``
   of a switch as anywhere else.
 - Core reset. The lookup and result registers clear on a core reset, as
   before, so a descriptor of length 0 in flight is lost with the rest of the
-  pipeline and its counts, and none is counted twice.
-- Timing. The fourteen length bits come from a register at ``D+2`` and are
-  reduced to one bit early in the cycle. That bit enters the OR at the end of
-  the entry decode, whose inputs come late, from the macro's read data. The
-  credit loop in cycle 4 does not change.
-- Clocking, scan and outline. The flag stays behind its clock gate, in its
-  place and in its scan chain. No cell of the clock tree, no pin and no
-  boundary changes.
+  pipeline, and the counters clear with it.
+- Timing. The fourteen length bits come from registers loaded at ``D+2``
+  and are reduced to one bit early in the cycle. That bit enters the OR at
+  the end of the entry decode, whose inputs come late, from the macro's read
+  data and the lookup's select bits. The credit loop in cycle 4 does not
+  change.
+- Power. Fewer grants mean fewer queue-state reads and grant-queue writes.
+  The power figures of release 1.2 come from the patched bench's activity.
 
 How the change is made. The routed database of release 1.1 is the start.
 The patched RTL is synthesized with the release settings. The fan-in cone of
-the changed register is copied from that netlist into the database, where the
-register names match, and the old cone's gates that no longer drive anything
-are removed. The new cells are placed with every start cell locked, and
-only the nets whose pins changed are routed again. The run record of release
-1.2 gives the cells and nets that changed.
+the changed register is taken from that netlist. Where a gate of the cone
+has a gate of the same function on the same signals in the start layout,
+that gate is used as it stands. The other gates are added, and each of their
+inputs joins the copy of its signal (through the layout's buffers) whose
+driver lies nearest the register, so that no buffered tree such as the core
+reset gets a load far from its leaves. The old cone's gates that no longer
+drive anything are removed. The new cells are placed with every start cell
+locked, and only the nets whose pins changed are routed again. An
+equivalence run then shows that the ECO netlist differs from the release
+1.1 netlist at this one register and nowhere else. The run record of
+release 1.2 gives the cells and nets that changed.
