@@ -75,11 +75,15 @@ early: $(BUILD)/3_place.def
 
 # Landing checks, in order. The summary counts the steps that ran, and the
 # first failure ends the run, since later steps build on earlier ones.
-CI_STEPS := synth ci-signoff place $(BUILD)/equiv.passed early check-floorplan check-floorplan-fails
+CI_STEPS := synth ci-signoff eco-ci-signoff place $(BUILD)/equiv.passed early check-floorplan check-floorplan-fails
 
-.PHONY: ci-signoff
+.PHONY: ci-signoff eco-ci-signoff
 ci-signoff:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/$(DESIGN).ci
+
+# The patched bench on the patched RTL
+eco-ci-signoff: eco-sources
+	signoff run $(ECO_CONFIG) --only lock,design,bench -j 8 --out build/signoff/$(ECO).ci
 
 ci:
 	@passed=0; failed=""; left=""; \
@@ -91,15 +95,27 @@ ci:
 	echo "ci: $$passed of $(words $(CI_STEPS)) steps passed; failed: $${failed:-none}; not run:$${left:- none}"; \
 	test -z "$$failed"
 
-# Whole sign-off from a clean build, then the project's own checks, which
-# run even where sign-off fails. SIGNOFF_FLAGS=--release applies the release
-# bars.
+# Whole sign-off from a clean build: the release 1.1 block, then its ECO,
+# each signed off and followed by the project's own checks, which run even
+# where sign-off fails. The two configurations run side by side, each with
+# the other's own checks. SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_FLAGS ?=
 signoff:
-	rm -rf $(BUILD) build/signoff/$(DESIGN)
+	rm -rf $(BUILD) $(ECO_BUILD) build/signoff/$(DESIGN) build/signoff/$(ECO)
 	$(MAKE) finish views
-	signoff run $(CONFIG) $(SIGNOFF_FLAGS); status=$$?; \
-	$(MAKE) own-checks check-floorplan FLOORPLAN_CHAINS=$(BUILD)/scan_chains.txt || status=1; \
+	$(MAKE) eco eco-views eco-sources
+	@mkdir -p build/signoff
+	@{ signoff run $(CONFIG) $(SIGNOFF_FLAGS) > build/signoff/$(DESIGN).log 2>&1; echo $$? > build/signoff/$(DESIGN).status; \
+	  $(MAKE) own-checks check-floorplan FLOORPLAN_CHAINS=$(BUILD)/scan_chains.txt > build/signoff/$(DESIGN).own.log 2>&1; \
+	  echo $$? > build/signoff/$(DESIGN).own.status; } & \
+	{ signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) > build/signoff/$(ECO).log 2>&1; echo $$? > build/signoff/$(ECO).status; \
+	  $(MAKE) eco-own-checks eco-check-floorplan eco-equiv > build/signoff/$(ECO).own.log 2>&1; \
+	  echo $$? > build/signoff/$(ECO).own.status; } & \
+	wait; status=0; \
+	for run in $(DESIGN) $(DESIGN).own $(ECO) $(ECO).own; do \
+	  echo "signoff: ==== $$run, log in build/signoff/$$run.log"; tail -n 25 build/signoff/$$run.log; \
+	  test "$$(cat build/signoff/$$run.status)" = 0 || status=1; \
+	done; \
 	exit $$status
 
 clean:

@@ -99,10 +99,13 @@ eco-equiv-bad: $(ECO_BUILD)/6_final.v
 
 # Views, own checks and floorplan check of the ECO layout
 ECO_MAKE = $(MAKE) --no-print-directory LAYOUT_BUILD=$(ECO_BUILD) CHECK_IR_DIR=build/signoff/$(ECO)/ir \
-  ACTIVITY_DESIGN=$(ECO_DESIGN) ACTIVITY_BENCH="$(ECO_BENCH)"
-.PHONY: eco-views eco-own-checks eco-check-floorplan eco-hold-report eco-clock-report
+  ACTIVITY_DESIGN=$(ECO_DESIGN) ACTIVITY_BENCH="$(ECO_BENCH)" VIEWS_COMMIT_DIR=views
+.PHONY: eco-views eco-views-commit eco-own-checks eco-check-floorplan eco-hold-report eco-clock-report
 eco-views: eco $(ECO_BUILD)/scan_chains.txt
 	$(ECO_MAKE) views
+
+eco-views-commit: eco-views
+	$(ECO_MAKE) views-commit
 
 eco-own-checks: eco $(ECO_BUILD)/scan_chains.txt eco-sources
 	$(ECO_MAKE) own-checks

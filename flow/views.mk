@@ -13,7 +13,10 @@ ABSTRACT_ONLY := fakeram_256x128 fakeram_256x64 fakeregfile_128x64 fakeram7_128x
 
 VIEW_MODELS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib)
 VIEW_CONSTRAINTS := $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN)_$(mode).sdc)
-COMMITTED_VIEWS := views/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),views/$(DESIGN)_$(corner).lib)
+# The release 1.1 block's views stay beside those of its ECO, which are the
+# hand-off
+VIEWS_COMMIT_DIR ?= views/release-1.1
+COMMITTED_VIEWS := $(VIEWS_COMMIT_DIR)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_COMMIT_DIR)/$(DESIGN)_$(corner).lib)
 
 .PHONY: views views-commit views-check-bad
 views: $(addprefix $(VIEWS)/$(DESIGN),.gds .lef .v .spef _scan_chains.txt) $(VIEW_MODELS) $(VIEW_CONSTRAINTS) $(READ_BACK)/passed
@@ -96,9 +99,9 @@ $(READ_BACK)/passed: $(READ_BACK_CHECKS) $(VIEWS)/$(DESIGN).spef
 
 # Copy the abstract and the models into the repository
 views-commit: $(READ_BACK)/passed
-	@mkdir -p views
-	cp $(VIEWS)/$(DESIGN).lef $(VIEW_MODELS) views/
-	@echo "views: $(words $(COMMITTED_VIEWS)) views copied into views/"
+	@mkdir -p $(VIEWS_COMMIT_DIR)
+	cp $(VIEWS)/$(DESIGN).lef $(VIEW_MODELS) $(VIEWS_COMMIT_DIR)/
+	@echo "views: $(words $(COMMITTED_VIEWS)) views copied into $(VIEWS_COMMIT_DIR)/"
 
 # Show that each read-back refuses a bad view
 # The bad fast model is the slow one under the fast library's name, as a
