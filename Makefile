@@ -122,5 +122,5 @@ clean:
 	rm -rf $(BUILD)
 
 # Small layout picture for the README, made from the final layout's picture
-doc/layout.png: $(BUILD)/6_final.png
+doc/layout.png: $(LAYOUT_BUILD)/6_final.png
 	convert $< -resize 640x -colors 64 $@

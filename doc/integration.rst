@@ -35,12 +35,16 @@ takes M8 and M9, so chip wires must not cross it on any layer.
 Views
 -----
 
-``make views`` builds every view from the routed layout into
-``build/jacamar_dsra/views``. The abstract and the timing models are also
-committed under ``views/``, and the sign-off run checks that the committed
-copies equal the rebuilt ones. ``make views`` reads every view back once with
-the open tools (LEF and Liberty in OpenROAD, each SDC on the final netlist,
-the GDS in KLayout) and fails if one cannot be read.
+Release 1.2 is the routed block of release 1.1 changed by an ECO
+(*Jacamar-DSRA specification*, section Engineering change 1). Its views are
+the hand-off. ``make eco-views`` builds every view from the ECO layout into
+``build/jacamar_dsra_eco1/views``, and ``make views`` builds the same set
+from the release 1.1 layout into ``build/jacamar_dsra/views``. The abstract
+and the timing models of both are committed, and each sign-off
+configuration checks that its committed copies equal the rebuilt ones. Each
+build reads every view back once with the open tools (LEF and Liberty in
+OpenROAD, each SDC on the final netlist, the GDS in KLayout) and fails if one
+cannot be read.
 
 =====================================  ==============  ========================================
 View                                   Committed       Contents
@@ -61,9 +65,20 @@ View                                   Committed       Contents
                                                        stitched it
 =====================================  ==============  ========================================
 
-To rebuild the views, run ``make finish views``. From a clean checkout this
-builds every stage first. ``make views-commit`` copies the rebuilt abstract
-and timing models into ``views/``.
+=================================  =================================================
+Committed views                    Layout
+=================================  =================================================
+``views/*.lef``, ``views/*.lib``   release 1.2, the ECO layout (hand-off)
+``views/release-1.1/``             release 1.1, the routed block that the ECO changed
+=================================  =================================================
+
+The ECO changed no pin and no boundary, so both abstracts are the same file.
+The timing models differ by up to 1.3% on two scan inputs, whose neighbouring
+wires the ECO routed again. To rebuild the views, run ``make eco-views``
+(``make finish views`` for release 1.1). From a clean checkout this builds
+every stage first. ``make eco-views-commit`` and ``make views-commit`` copy
+the rebuilt abstract and timing models into ``views/`` and
+``views/release-1.1/``.
 
 The Liberty models describe mode ``func`` only. They hold the
 block's ports with their capacitance, a setup and hold check for every input

@@ -100,7 +100,7 @@ eco-equiv-bad: $(ECO_BUILD)/6_final.v
 # Views, own checks and floorplan check of the ECO layout
 ECO_MAKE = $(MAKE) --no-print-directory LAYOUT_BUILD=$(ECO_BUILD) CHECK_IR_DIR=build/signoff/$(ECO)/ir \
   ACTIVITY_DESIGN=$(ECO_DESIGN) ACTIVITY_BENCH="$(ECO_BENCH)" VIEWS_COMMIT_DIR=views
-.PHONY: eco-views eco-views-commit eco-own-checks eco-check-floorplan eco-hold-report eco-clock-report
+.PHONY: eco-views eco-views-commit eco-handoff-docs eco-own-checks eco-check-floorplan eco-hold-report eco-clock-report
 eco-views: eco $(ECO_BUILD)/scan_chains.txt
 	$(ECO_MAKE) views
 
@@ -119,3 +119,11 @@ eco-clock-report:
 eco-check-floorplan: eco $(ECO_BUILD)/scan_chains.txt $(BUILD)/power_sources.toml
 	$(PYTHON) scripts/check_floorplan --def $(ECO_BUILD)/6_final.def --chains $(ECO_BUILD)/scan_chains.txt \
 	  --sources $(BUILD)/power_sources.toml --config $(ECO_CONFIG)
+
+# Hand-off pages and the README's picture from the ECO layout
+eco-handoff-docs: $(ECO_BUILD)/6_final.png
+	$(ECO_MAKE) handoff-docs doc/layout.png
+
+$(ECO_BUILD)/6_final.png: $(ECO_BUILD)/6_final.def flow/picture.tcl
+	LAYOUT_DEF=$< LAYOUT_PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -exit -no_splash flow/picture.tcl > $(ECO_BUILD)/logs/picture_6_final.log 2>&1

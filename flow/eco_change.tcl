@@ -1,5 +1,6 @@
 # Functional ECO on the routed block
 
+set eco_start [clock milliseconds]
 set previous_stage start
 set ::clock_tree_built 1
 source flow/setup.tcl
@@ -255,3 +256,4 @@ report_worst_slack -max
 report_tns -max
 report_worst_slack -min
 report_tns -min
+puts "eco: stage took [format %.1f [expr {([clock milliseconds] - $eco_start) / 1000.0}]] s"
