@@ -12,6 +12,7 @@ from netlist import (FLOP_CELLS, GATE_CELLS, LATCH_CELLS, MACRO_NAMES, PHYSICAL_
 
 SCRIPT = "eco_cone"
 BUFFERS = re.compile(r"^(BUF|HB\d)")
+INVERTERS = re.compile(r"^INV")
 FUNCTION = re.compile(r"^([A-Z]+[0-9]*?)(x\d+[a-z0-9]*)?_ASAP7")
 SYMMETRIC = re.compile(r"^(AND|OR|NAND|NOR|XOR|XNOR)\d$")
 
@@ -58,6 +59,10 @@ def function_of(cell):
     return match.group(1)
 
 
+def complement(signal):
+    return (signal[0], signal[1] ^ 1)
+
+
 def is_boundary(instance):
     return (instance.cell in MACRO_NAMES or FLOP_CELLS.match(instance.cell)
             or LATCH_CELLS.match(instance.cell) or GATE_CELLS.match(instance.cell))
@@ -65,6 +70,10 @@ def is_boundary(instance):
 
 def is_buffer(instance):
     return BUFFERS.match(instance.cell) is not None
+
+
+def is_repeater(instance):
+    return BUFFERS.match(instance.cell) is not None or INVERTERS.match(instance.cell) is not None
 
 
 def output_pins(design, instance):
@@ -76,25 +85,30 @@ def input_pins(design, instance):
 
 
 class Start:
-    """The start layout's netlist, with each net traced back through buffers."""
+    """The start layout's netlist, each net traced back to its signal.
+
+    A signal is a net that no buffer or inverter drives, with a polarity:
+    through buffers and an even number of inverters a net carries the
+    signal itself, through an odd number its complement.
+    """
 
     def __init__(self, design, locations):
         self.design = design
         self.locations = locations
-        self.roots = {}
+        self.signals = {}
         self.copies = {}
         for net in set(design.driver) | set(design.loads):
-            self.copies.setdefault(self.root(net), []).append(net)
+            self.copies.setdefault(self.signal(net), []).append(net)
         self.gates = {}
         for instance in design.instances:
-            if is_boundary(instance) or is_buffer(instance) or PHYSICAL_CELLS.match(instance.cell):
+            if is_boundary(instance) or is_repeater(instance) or PHYSICAL_CELLS.match(instance.cell):
                 continue
             outputs = output_pins(design, instance)
             if len(outputs) != 1 or instance.cell.startswith("TIE"):
                 continue
             key = self.signature(function_of(instance.cell),
-                                 {p: self.root(instance.pins[p]) for p in input_pins(design, instance)})
-            self.gates.setdefault(key, instance.pins[outputs[0]])
+                                 {p: self.signal(instance.pins[p]) for p in input_pins(design, instance)})
+            self.gates.setdefault(key, self.signal(instance.pins[outputs[0]]))
 
     @staticmethod
     def signature(function, inputs):
@@ -102,32 +116,36 @@ class Start:
             return (function, tuple(sorted(inputs.values())))
         return (function, tuple(sorted(inputs.items())))
 
-    def root(self, net):
-        start = net
+    def signal(self, net):
         path = []
+        inverted = 0
         while True:
-            if net in self.roots:
-                net = self.roots[net]
+            if net in self.signals:
+                root, parity = self.signals[net]
+                inverted ^= parity
+                net = root
                 break
             driver = self.design.driver.get(net)
-            if driver is None or not is_buffer(driver[0]):
+            if driver is None or not is_repeater(driver[0]):
                 break
-            path.append(net)
+            path.append((net, inverted))
+            inverted ^= 1 if INVERTERS.match(driver[0].cell) else 0
             net = driver[0].pins["A"]
-        for step in path + [start]:
-            self.roots[step] = net
-        return net
+        for step, parity in path:
+            self.signals[step] = (net, inverted ^ parity)
+        return (net, inverted)
 
-    def nearest_copy(self, root, place):
-        """The net carrying root's signal whose driver lies nearest to place."""
-        best = root
+    def nearest_copy(self, signal, place):
+        """The net carrying a signal whose driver lies nearest to place."""
+        best = None
         best_distance = None
-        for net in self.copies.get(root, [root]):
+        for net in self.copies.get(signal, []):
             driver = self.design.driver.get(net)
             if driver is None or driver[0].name not in self.locations:
-                continue
-            x, y = self.locations[driver[0].name]
-            distance = abs(x - place[0]) + abs(y - place[1])
+                location = None
+            else:
+                location = self.locations[driver[0].name]
+            distance = abs(location[0] - place[0]) + abs(location[1] - place[1]) if location else 1 << 40
             if best_distance is None or distance < best_distance:
                 best, best_distance = net, distance
         return best
@@ -171,7 +189,7 @@ def main():
         if net.startswith("1'b"):
             fail(SCRIPT, f"constant {net} in the cone of {register}")
         if design.port_bits.get(net) == "input":
-            key = ("start", start.root(net))
+            key = ("start", start.signal(net))
         else:
             driver = design.driver.get(net)
             if driver is None:
@@ -184,9 +202,12 @@ def main():
                 start_net = start.design.by_name[name].pins.get(pin)
                 if start_net is None:
                     fail(SCRIPT, f"{name} {pin} drives no net in the start layout")
-                key = ("start", start.root(start_net))
+                key = ("start", start.signal(start_net))
             elif is_buffer(cell):
                 key = key_of(cell.pins["A"], register)
+            elif INVERTERS.match(cell.cell) and key_of(cell.pins["A"], register)[0] == "start" and \
+                    complement(key_of(cell.pins["A"], register)[1]) in start.copies:
+                key = ("start", complement(key_of(cell.pins["A"], register)[1]))
             else:
                 inputs = {p: key_of(cell.pins[p], register) for p in input_pins(design, cell)}
                 found = None
@@ -194,7 +215,7 @@ def main():
                     found = start.gates.get(start.signature(function_of(cell.cell),
                                                             {p: k[1] for p, k in inputs.items()}))
                 if found is not None:
-                    key = ("start", start.root(found))
+                    key = ("start", found)
                 else:
                     new_cells[cell.name] = (cell, inputs)
                     key = ("new", net)
@@ -225,6 +246,8 @@ def main():
             return names[key]
         if key[1] not in attached:
             attached[key[1]] = start.nearest_copy(key[1], place)
+            if attached[key[1]] is None:
+                fail(SCRIPT, f"no net carries signal {key[1]} in the start layout")
         return attached[key[1]]
 
     # Write the cones as Tcl lists
@@ -244,7 +267,7 @@ def main():
             out.write(f"  {{{{{instance}}} D {{{label(key)}}}}}\n")
         out.write("}\n")
         out.write("set eco_start_nets {\n")
-        for root, net in sorted(attached.items()):
+        for net in sorted(set(attached.values())):
             out.write(f"  {{{net}}}\n")
         out.write("}\n")
 

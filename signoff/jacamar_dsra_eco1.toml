@@ -18,11 +18,11 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 # change. The ECO stage removes them and lists them in
 # build/jacamar_dsra_eco1/eco_removed.txt.
 except = [
-  "_52480_", "_52481_", "_52482_", "_52483_", "_52484_", "_52485_", "_52486_",
-  "_52487_", "_52488_", "_52489_", "_52490_", "_52491_", "_52492_", "_52493_",
-  "_52494_", "_52495_", "_52496_", "_52497_", "_52498_", "_52499_", "_52500_",
-  "_52501_", "_52502_", "_52503_", "_52504_", "_52505_", "_52506_", "_52507_",
-  "_52508_", "_52509_", "_52510_", "_52511_", "_52512_", "_52513_", "_52514_"
+  "_52480_", "_52481_", "_52482_", "_52483_", "_52486_", "_52488_", "_52490_",
+  "_52491_", "_52492_", "_52493_", "_52494_", "_52495_", "_52496_", "_52497_",
+  "_52498_", "_52499_", "_52500_", "_52501_", "_52502_", "_52503_", "_52504_",
+  "_52505_", "_52506_", "_52507_", "_52508_", "_52509_", "_52510_", "_52511_",
+  "_52512_", "_52513_", "_52514_"
 ]
 reason = "the ECO removes the old cone's gates of the steering result's entry-invalid flag, which no longer drive anything"
 
