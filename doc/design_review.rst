@@ -448,10 +448,12 @@ is the sign-off run of release 1.2, on both configurations.
        reset input landed on the root net of the reset tree, 105 um from
        the register, and every reset path would slow down.
      - medium
-     - The ECO uses a gate of the start layout where it has the same function
-       on the same signals (the reset and select inverters), and joins every
-       other input at the copy of its signal, through the layout's buffers,
-       that lies nearest the register. The plan now says so.
+     - The ECO sees through the layout's buffers and inverters. It uses a
+       gate of the start layout where one has the same function on the same
+       signals (four select decoders), and joins every other input at the
+       copy of its signal, in the polarity that it needs, that lies nearest
+       the register. The reset now joins an inverter of the reset tree 1 um
+       from the register. The plan now says so.
      - run s05: setup, hold, slew and capacitance of the ECO layout; the
        run record's list of changed cells and nets
    * - E4

@@ -73,8 +73,9 @@ Committed views                    Layout
 =================================  =================================================
 
 The ECO changed no pin and no boundary, so both abstracts are the same file.
-The timing models differ by up to 1.3% on two scan inputs, whose neighbouring
-wires the ECO routed again. To rebuild the views, run ``make eco-views``
+The timing models differ in 13 entries at each corner, among them the
+capacitance of scan input 13, which is 2.1% higher on the ECO layout because
+its wire runs past the new cells. To rebuild the views, run ``make eco-views``
 (``make finish views`` for release 1.1). From a clean checkout this builds
 every stage first. ``make eco-views-commit`` and ``make views-commit`` copy
 the rebuilt abstract and timing models into ``views/`` and

@@ -449,12 +449,13 @@ What follows from the flag, with the units as they stand:
 
 How the change is made. The routed database of release 1.1 is the start.
 The patched RTL is synthesized with the release settings. The fan-in cone of
-the changed register is taken from that netlist. Where a gate of the cone
-has a gate of the same function on the same signals in the start layout,
-that gate is used as it stands. The other gates are added, and each of their
-inputs joins the copy of its signal (through the layout's buffers) whose
-driver lies nearest the register, so that no buffered tree such as the core
-reset gets a load far from its leaves. The old cone's gates that no longer
+the changed register is taken from that netlist, and signals are traced
+through the layout's buffers and inverters with their polarity. Where a gate
+of the cone has a gate of the same function on the same signals in the
+start layout, that gate is used as it stands. The other gates are added, and
+each of their inputs joins the copy of its signal, in the polarity that it
+needs, whose driver lies nearest the register, so that no buffered tree such
+as the core reset gets a load far from its leaves. The old cone's gates that no longer
 drive anything are removed. The new cells are placed with every start cell
 locked, and only the nets whose pins changed are routed again. An
 equivalence run then shows that the ECO netlist differs from the release

@@ -25,16 +25,32 @@ Judge a change to the floorplan or the flow at placement or global routing.
 Start detailed routing only once global routing has no overflow and setup is
 nearly met.
 
-## Locked limits
+## Locked files
 
-`signoff/jacamar_dsra.limits.toml` holds the customer's limits and is locked.
-Never edit it. When the customer issues a new copy, put it in place unchanged
-and run
+The customer's lock holds the limits (`signoff/jacamar_dsra.limits.toml` and
+`signoff/jacamar_dsra_eco1.limits.toml`) and, since release 1.1 was frozen,
+the RTL in `rtl/` and the bench in `tb/`. Never edit them. When the customer
+issues a new lock, copy it in unchanged, leaving out its own pending list:
 
-    signoff run signoff/jacamar_dsra.toml --only lock --out build/signoff/lock
+    rsync -rl --exclude pending LOCK/ .
+    signoff lock
 
-Project settings go in `signoff/jacamar_dsra.toml`, which includes the locked
-file, and open items go in `signoff/pending`, one row each with its reason.
+Project settings go in `signoff/jacamar_dsra.toml` and
+`signoff/jacamar_dsra_eco1.toml`, which include the locked files, and open
+items go in `signoff/pending`, one row each with its reason.
+
+## Engineering changes
+
+A change after the freeze is made as an ECO on the routed release 1.1 block.
+It is kept in `eco/`: patches against the frozen RTL and bench, the ECO file
+(`eco/eco1.tcl`, the changed registers and the stage's settings) and the
+patched copy's design file. `make eco-sources` patches copies of `rtl/` and
+`tb/` in `build/jacamar_dsra_eco1/src`, and `make eco` synthesizes them with
+the release settings and changes the routed block into
+`build/jacamar_dsra_eco1`. `make eco-equiv` must then show that the ECO
+netlist differs from the release 1.1 netlist at exactly the registers that
+the ECO file names. The `make eco-*` targets run the views and own checks
+on the ECO layout.
 
 ## Sign-off runs
 
@@ -43,8 +59,9 @@ its own folder:
 
     signoff run signoff/jacamar_dsra.toml --only slack,electrical --out build/signoff/slack
 
-`make signoff` rebuilds every stage from an empty folder, runs the whole
-sign-off and then the project's own checks (`make own-checks`). Record a
+`make signoff` rebuilds both layouts from an empty folder, and runs the
+whole sign-off of both configurations, each followed by the project's own
+checks on its layout. Record a
 whole run in `runs/` (a row in `runs/README.rst` and a short record), and
 renew `runs/signoff.csv` with `--record` when its figures moved.
 
