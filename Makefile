@@ -97,24 +97,32 @@ ci:
 
 # Whole sign-off from a clean build: the release 1.1 block, then its ECO,
 # each signed off and followed by the project's own checks, which run even
-# where sign-off fails. The two configurations run side by side, each with
-# the other's own checks. SIGNOFF_FLAGS=--release applies the release bars.
+# where sign-off fails. The release 1.1 block's own checks run beside the
+# ECO's sign-off run. Two sign-off runs at once ran out of memory on a 47 GB
+# machine, so they run one after the other. SIGNOFF_FLAGS=--release applies
+# the release bars.
 SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= 8
+SIGNOFF_LOGS := build/signoff
 signoff:
 	rm -rf $(BUILD) $(ECO_BUILD) build/signoff/$(DESIGN) build/signoff/$(ECO)
 	$(MAKE) finish views
 	$(MAKE) eco eco-views eco-sources
-	@mkdir -p build/signoff
-	@{ signoff run $(CONFIG) $(SIGNOFF_FLAGS) > build/signoff/$(DESIGN).log 2>&1; echo $$? > build/signoff/$(DESIGN).status; \
-	  $(MAKE) own-checks check-floorplan FLOORPLAN_CHAINS=$(BUILD)/scan_chains.txt > build/signoff/$(DESIGN).own.log 2>&1; \
-	  echo $$? > build/signoff/$(DESIGN).own.status; } & \
-	{ signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) > build/signoff/$(ECO).log 2>&1; echo $$? > build/signoff/$(ECO).status; \
-	  $(MAKE) eco-own-checks eco-check-floorplan eco-equiv > build/signoff/$(ECO).own.log 2>&1; \
-	  echo $$? > build/signoff/$(ECO).own.status; } & \
+	@mkdir -p $(SIGNOFF_LOGS)
+	@echo "signoff: $(DESIGN), log in $(SIGNOFF_LOGS)/$(DESIGN).log"
+	@signoff run $(CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOGS)/$(DESIGN).log 2>&1; \
+	  echo $$? > $(SIGNOFF_LOGS)/$(DESIGN).status
+	@{ $(MAKE) own-checks check-floorplan FLOORPLAN_CHAINS=$(BUILD)/scan_chains.txt > $(SIGNOFF_LOGS)/$(DESIGN).own.log 2>&1; \
+	  echo $$? > $(SIGNOFF_LOGS)/$(DESIGN).own.status; } & \
+	echo "signoff: $(ECO), log in $(SIGNOFF_LOGS)/$(ECO).log"; \
+	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOGS)/$(ECO).log 2>&1; \
+	echo $$? > $(SIGNOFF_LOGS)/$(ECO).status; \
+	$(MAKE) eco-own-checks eco-check-floorplan eco-equiv > $(SIGNOFF_LOGS)/$(ECO).own.log 2>&1; \
+	echo $$? > $(SIGNOFF_LOGS)/$(ECO).own.status; \
 	wait; status=0; \
 	for run in $(DESIGN) $(DESIGN).own $(ECO) $(ECO).own; do \
-	  echo "signoff: ==== $$run, log in build/signoff/$$run.log"; tail -n 25 build/signoff/$$run.log; \
-	  test "$$(cat build/signoff/$$run.status)" = 0 || status=1; \
+	  echo "signoff: ==== $$run, log in $(SIGNOFF_LOGS)/$$run.log"; tail -n 25 $(SIGNOFF_LOGS)/$$run.log; \
+	  test "$$(cat $(SIGNOFF_LOGS)/$$run.status)" = 0 || status=1; \
 	done; \
 	exit $$status
 
