@@ -133,8 +133,8 @@ clocks at the chip level beyond the bound of one core cycle that the block's
 SDC sets.
 
 The core tree's insertion delay from the ``clk`` pin to the registers is 367
-to 417 ps at SS, 259 to 297 ps at TT and 195 to 230 ps at FF (the clock
-tables of ``make own-checks`` in run s04). The Liberty models carry it in
+to 418 ps at SS, 259 to 298 ps at TT and 195 to 230 ps at FF (the clock
+tables of ``make eco-own-checks`` in run s05, on the ECO layout). The Liberty models carry it in
 their arcs, so time the chip's paths to the block with the models and a
 propagated chip clock.
 
@@ -203,7 +203,7 @@ Ports                                          Clock         Budget  Neighbour
 =============================================  ============  ======  ===========================
 
 The port registers are held within 50 ps of the mean arrival of the core tree
-(35.0 ps in sign-off run s04). ``gntN_ready`` and ``ring_out_ready``
+(36.6 ps in sign-off run s05, on the ECO layout). ``gntN_ready`` and ``ring_out_ready``
 are used in the cycle in which they arrive, so their budgets are the tightest to meet on the
 chip's side. ``rst_n``, ``ring_rst_n`` and ``bist_start`` are asynchronous and
 bounded only to one core cycle of wire delay.
@@ -224,8 +224,9 @@ from 0 to 2). Because the straps repeat every 5 um, a copy whose origin lies on
 a 5 um grid measured from the chip's bump array keeps a strap of each rail
 under every pad.
 
-At full load the sign-off power analysis of run s04 gives 64.5 mW, so the
-block draws about 92 mA from VDD, and 115 mA at 1.25 times full load. That
+At full load the sign-off power analysis of run s05 gives 63.8 mW on the ECO
+layout, so the block draws about 91 mA from VDD, and 114 mA at 1.25 times
+full load. That
 figure counts every macro at the specification's power for an active macro
 on top of its own view, so it is an upper estimate. *Jacamar-DSRA power*
 gives standard-cell and macro power at full load, quarter load and idle, and
@@ -263,7 +264,7 @@ part of chain 15.
 
 Shift at up to 100 MHz with ``scan_en`` at 1, then capture with one pulse of
 ``scan_clk`` and ``scan_en`` at 0. ``make own-checks`` simulates both on the
-final netlist. In run s04 the capture check compared 200,077 captured bits of
+final netlist. In run s05 the capture check compared 200,077 captured bits of
 16 patterns with none differing, and 6,723 bits that a disabled macro leaves
 unknown were not compared.
 

@@ -144,3 +144,21 @@ this file give the cause and the fix for each run.
      - 0
      - 20,724
      - release 1.1
+   * - r11
+     - ECO trials, whole sign-off
+     - +53.2
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 20,725
+     - ECO trials on the release 1.1 block
+   * - s05
+     - release run, SIGNOFF PASS on both configurations
+     - +53.2
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 20,725
+     - release 1.2
