@@ -317,6 +317,90 @@ mesh of 1.4 um straps every 5 um. Each rail is fed from bumps at a 50 um
 pitch, VSS offset from VDD by 25 um, each modeled as the M9 straps under a
 16 um pad.
 
+Spare cells
+~~~~~~~~~~~
+
+From release 1.3 the block carries spare cells, so that a late logic change
+can be made in the metal layers alone. The spares stand in groups spread
+over the standard-cell rows. Each group holds one set of the kinds below,
+with a tie-high and a tie-low cell that hold all its inputs. Their outputs
+are open.
+
+=================  =====  ===========================================================
+Cell               Count  Use in a change of the control logic
+=================  =====  ===========================================================
+``INVx1``          3      polarity of a register's output or of a joined term
+``BUFx2``          1      a long connection, or delay on a short path (see hold below)
+``NAND2x1``        2      qualifiers and enables
+``NOR2x1``         2      qualifiers and enables
+``NAND3x1``        2      decode of a small field
+``NOR3x1``         1      decode of a small field
+``AND4x1``         2      decode of a wide field, and a 4-input NAND with an inverter
+``OR4x1``          1      a 4-input NOR with an inverter
+``AOI21x1``        1      a term joined into an existing next state
+``OAI21x1``        1      a term joined into an existing next state
+``AOI22x1``        1      a two-way select
+``OAI22x1``        1      a two-way select
+``XNOR2x1``        1      an equality compare, one bit a cell
+``DFFHQNx1``       1      a new state bit, such as a sticky status flag or a one-cycle delay
+``TIEHIx1``        1      holds the inputs of the NAND and AND cells
+``TIELOx1``        1      holds every other input
+=================  =====  ===========================================================
+
+The kit's 4-input NAND and NOR exist only in the fractional drive strengths
+that synthesis and repair never use in this block, so the group has
+``AND4x1`` and ``OR4x1`` in their place. The NAND and AND inputs sit on the
+tie-high net and all others on the tie-low net, so that a spare used with
+fewer inputs than it has leaves the rest where they are. The spare flop's
+clock and data sit on the tie-low net. It is in no scan chain and on no
+clock tree. A change that uses it joins its clock pin to a leaf clock net
+whose gate opens at the right edges, which the ECO's frozen table must then
+name, and the new bit is not scanned.
+
+Reach. A spare path is timed as a register, five spare levels and a
+register, with a wire of length *L* from the launching register to the
+group and another from the group to the capturing register, at the slow
+corner with the platform's average signal wire (``make spare-reach``).
+
+===========  ===============  ===================
+*L* (um)     Path (ps)        Added by the wires
+===========  ===============  ===================
+0            236.5            0
+20           308.6            72.0
+30           342.8            106.3
+40           376.0            139.5
+===========  ===============  ===================
+
+The wires to and from a group may take at most a tenth of the period
+(125 ps) at SS, so that a change joined in front of a register costs little
+more than its gates. That allows 30 um, and every register must lie within
+30 um (Manhattan) of the middle of a group. For hold, one spare inverter
+between two registers with no wire has 28.2 ps of slack at FF with ideal
+clocks, against the 8 ps hold uncertainty, so a short spare path between
+registers whose clocks arrive more than about 20 ps apart needs the spare
+buffer as a delay.
+
+Groups. A grid of 9 by 6 cells covers the core, each cell at most 30 um on
+a side (27.12 by 27.00 um), so that every point of a cell lies within 27 um
+of its middle. A group stands at each cell's middle, on the nearest free
+rows. Where the middle lies over a macro the group moves to the macro's
+edge, and a group that would then stand within 15 um of another one is left
+out. The stage places 44 groups of 22 cells (trial run r12).
+
+Area. A group takes 2.42 um2, so 44 groups take 106.5 um2, 1.3% of the
+block's other standard cells against at most 2%. They raise the routed
+block's utilization by 0.27 points, which must stay at most 53%, in the
+outline of release 1.1.
+
+Flow. The spares are placed after scan insertion, so that no spare flop
+joins a chain, and before placement, so that the placer and the
+legalizer work around them. The stage reads the rows, taps and blockages of
+the floorplan. Every spare cell and tie net is don't-touch and every spare
+is fixed, so that no later stage resizes, buffers, moves or removes it. The
+floorplan check holds the placed block to this plan: the number of each
+kind in every group, the fixed placement, the area, and the largest
+distance from any register to the middle of its nearest group.
+
 Clock trees
 -----------
 
@@ -373,6 +457,10 @@ than the frozen one.
 Release 1.2 changes the RTL once more, as an engineering change order on the
 routed block of release 1.1 (section Engineering change 1). The frozen RTL
 and bench stay as they are, and the change is kept as a patch against them.
+
+Release 1.3 changes no RTL. It adds the spare cells to the layout of the
+frozen RTL (section Spare cells) and makes engineering change 1 again on
+that base in the metal layers alone (section Metal-only change).
 
 One change was made between the freeze and release 1.0. The sweep now lets a command
 abandon a timer sweep whose start pulse it meets (*Design review*, finding
@@ -447,17 +535,72 @@ What follows from the flag, with the units as they stand:
 - Power. Fewer grants mean fewer queue-state reads and grant-queue writes.
   The power figures of release 1.2 come from the patched bench's activity.
 
-How the change is made. The routed database of release 1.1 is the start.
-The patched RTL is synthesized with the release settings. The fan-in cone of
-the changed register is taken from that netlist, and signals are traced
-through the layout's buffers and inverters with their polarity. Where a gate
-of the cone has a gate of the same function on the same signals in the
-start layout, that gate is used as it stands. The other gates are added, and
-each of their inputs joins the copy of its signal, in the polarity that it
-needs, whose driver lies nearest the register, so that no buffered tree such
-as the core reset gets a load far from its leaves. The old cone's gates that no longer
-drive anything are removed. The new cells are placed with every start cell
-locked, and only the nets whose pins changed are routed again. An
-equivalence run then shows that the ECO netlist differs from the release
-1.1 netlist at this one register and nowhere else. The run record of
-release 1.2 gives the cells and nets that changed.
+How release 1.2 made the change. The routed database of release 1.1 was
+the start. The patched RTL was synthesized with the release settings, the
+fan-in cone of the changed register was taken from that netlist, and
+signals were traced through the layout's buffers and inverters with their
+polarity. Gates of the cone with a gate of the same function on the same
+signals in the start layout were used as they stood, the others were
+added, and the old cone's gates that no longer drove anything were removed.
+The new cells were placed with every start cell locked. That changed the
+base layers (40 cells added and 31 removed), so on a taped-out block it
+would need a new mask set.
+
+Metal-only change
+~~~~~~~~~~~~~~~~~
+
+Release 1.3 makes the same change in the metal layers alone, on the base
+of release 1.3, which is release 1.1's RTL and settings with the spare
+cells (section Spare cells). The patched RTL and bench are those of release
+1.2.
+
+The flag's load enable (a valid lookup) and its synchronous reset (the core
+reset) are part of its next-state logic after mapping, because the scan
+flop has neither. A term joined behind them would act while no lookup is
+valid, when the lookup register holds a stale length, and would set the
+flag during a reset. The patch therefore repeats both. With *D* the flag's
+old next state as the layout has it, *Z* the test that all fourteen length
+bits are 0, *V* the lookup's valid bit and *R* the core reset, the new next
+state is
+
+    *D'* = *D* OR (*Z* AND *V* AND NOT *R*)
+
+During a reset *D* is 0 and the term is 0. Without a valid lookup *D* holds
+the flag and the term is 0. With one, *D* is the old entry test and the
+term is *Z*. The length registers drive their complement, so the patch
+takes the length bits inverted:
+
+=====  ===========  ===========================  ====================================
+Gate   Spare        Inputs                       Output
+=====  ===========  ===========================  ====================================
+a      ``AND4x1``   length 0 to 3, inverted      1 when bits 0 to 3 are 0
+b      ``AND4x1``   length 4 to 7, inverted      1 when bits 4 to 7 are 0
+c      ``NAND3x1``  length 8 to 10, inverted     0 when bits 8 to 10 are 0
+d      ``NAND3x1``  length 11 to 13, inverted    0 when bits 11 to 13 are 0
+e      ``NOR3x1``   c, d, *R*                    1 when bits 8 to 13 are 0, no reset
+f      ``NAND2x1``  a, b                         0 when bits 0 to 7 are 0
+g      ``NAND2x1``  e, *V*                       0 when bits 8 to 13 are 0, no reset,
+                                                 valid lookup
+h      ``INVx1``    *D*                          NOT *D*
+y      ``OAI21x1``  f and g (OR inputs), h       *D'*, to the flag's data pin
+=====  ===========  ===========================  ====================================
+
+The nine spares come from the nearest group to the flag that has all the
+kinds unused. Each input joins the copy of its signal, in the polarity that
+the gate needs, whose driver lies nearest the gate, traced from the
+register through the layout's buffers and inverters, so that the core
+reset's tree gets its new load at a leaf. The flag's data pin moves from the
+old cone's last gate to gate y, and the old cone stays as it stands.
+Inputs of the used spares leave the tie nets, and a tie cell left with no
+load stays where it is.
+
+No cell is added, removed, resized or moved, and the taps and fill stay.
+Only the nets whose pins changed are routed again, incrementally. The ECO's
+frozen table keeps the ports, pins, pin order, outline, clock tree,
+placement and base layers of the release 1.3 base, with no exception. The
+ECO file gives the patch as the table above and the margins that the
+changed path must keep, setup at SS and hold at FF, and the stage fails if
+it misses them. An equivalence run then shows that the ECO netlist differs
+from the base netlist at the flag and nowhere else, and sign-off proves the
+ECO netlist against the patched RTL's synthesis and runs the patched bench
+on it.

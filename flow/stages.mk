@@ -59,12 +59,20 @@ $(LAYOUT_DIR)/%.png: $(LAYOUT_DIR)/%.def flow/picture.tcl
 	LAYOUT_DEF=$< LAYOUT_PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -exit -no_splash flow/picture.tcl > $(LAYOUT_DIR)/logs/picture_$*.log 2>&1
 
-.PHONY: floorplan scan place cts route finish timing-eco layout-picture
+.PHONY: floorplan scan spares place cts route finish timing-eco layout-picture
 floorplan: $(LAYOUT_DIR)/2_floorplan.odb
 scan: $(LAYOUT_DIR)/3_scan.odb
+spares: $(LAYOUT_DIR)/3_spares.odb
 place: $(LAYOUT_DIR)/3_place.odb
 cts: $(LAYOUT_DIR)/4_cts.odb
 route: $(LAYOUT_DIR)/5_route.odb
 finish: $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.gds
 timing-eco: $(LAYOUT_DIR)/7_eco.odb
 layout-picture: $(LAYOUT_DIR)/6_final.png
+
+# Delay of a spare path against the length of its wires, for the spare
+# plan's reach
+.PHONY: spare-reach
+spare-reach:
+	@mkdir -p $(LAYOUT_DIR)/reach
+	REACH_DIR=$(LAYOUT_DIR)/reach $(OPENROAD) -no_splash -exit scripts/spare_reach.tcl 2>&1 | grep '^reach:'
