@@ -29,7 +29,7 @@ include scripts/hold.mk
 include eco/eco.mk
 
 .PHONY: help lint sim synth floorplan place cts route finish views signoff ci \
-  check-floorplan check-floorplan-fails early power-sources clean
+  check-floorplan check-floorplan-fails check-floorplan-spares-fails early power-sources clean
 
 help:
 	@echo "make lint | sim | synth | floorplan | place | cts | route | finish | views | views-commit | signoff | own-checks | hold-report | clock-report | handoff-docs | ci"
@@ -69,13 +69,29 @@ check-floorplan-fails:
 	  echo "check_floorplan refused the broken layout, as it must"; \
 	fi
 
+# The placed layout without the spare groups of its west third and one
+# spare cell elsewhere, which must fail the spare mix and distance
+SPARES_BAD := $(BUILD)/tests/spares_bad
+check-floorplan-spares-fails: $(BUILD)/3_place.def $(FLOORPLAN_CHAINS)
+	@mkdir -p $(dir $(SPARES_BAD))
+	$(PYTHON) tests/bad_spares.py $(BUILD)/3_place.def $(SPARES_BAD).def
+	@$(PYTHON) scripts/check_floorplan --def $(SPARES_BAD).def --chains $(FLOORPLAN_CHAINS) > $(SPARES_BAD).log; \
+	status=$$?; \
+	grep "spare" $(SPARES_BAD).log; \
+	if [ $$status -eq 1 ] && grep -q "spare mix: FAIL" $(SPARES_BAD).log && grep -q "spare distance: FAIL" $(SPARES_BAD).log; then \
+	  echo "check_floorplan refused the layout without its western spares, as it must"; \
+	else \
+	  echo "check_floorplan gave exit code $$status and did not fail both spare mix and spare distance"; exit 1; \
+	fi
+
 # Constraints and taps on the placed design
 early: $(BUILD)/3_place.def
 	signoff run $(CONFIG) --early $(BUILD)/3_place.def
 
 # Landing checks, in order. The summary counts the steps that ran, and the
 # first failure ends the run, since later steps build on earlier ones.
-CI_STEPS := synth ci-signoff eco-ci-signoff place $(BUILD)/equiv.passed early check-floorplan check-floorplan-fails
+CI_STEPS := synth ci-signoff eco-ci-signoff place $(BUILD)/equiv.passed early check-floorplan check-floorplan-fails \
+  check-floorplan-spares-fails
 
 .PHONY: ci-signoff eco-ci-signoff
 ci-signoff:

@@ -1,6 +1,6 @@
 # Placement
 
-set previous_stage 3_scan
+set previous_stage 3_spares
 source flow/setup.tcl
 
 set report_dir $build_dir/reports

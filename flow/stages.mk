@@ -23,7 +23,10 @@ $(LAYOUT_DIR)/2_floorplan.odb: $(LAYOUT_DIR)/synth.v $(LAYOUT_SETUP) flow/floorp
 $(LAYOUT_DIR)/3_scan.odb: $(LAYOUT_DIR)/2_floorplan.odb $(LAYOUT_SETUP) flow/scan.tcl flow/scan_chains.tcl
 	$(call run_stage,flow/scan.tcl,3_scan)
 
-$(LAYOUT_DIR)/3_place.odb: $(LAYOUT_DIR)/3_scan.odb $(LAYOUT_SETUP) flow/place.tcl
+$(LAYOUT_DIR)/3_spares.odb: $(LAYOUT_DIR)/3_scan.odb $(LAYOUT_SETUP) flow/spares.tcl flow/spare_plan.json
+	$(call run_stage,flow/spares.tcl,3_spares)
+
+$(LAYOUT_DIR)/3_place.odb: $(LAYOUT_DIR)/3_spares.odb $(LAYOUT_SETUP) flow/place.tcl
 	$(call run_stage,flow/place.tcl,3_place)
 
 $(LAYOUT_DIR)/4_cts.odb: $(LAYOUT_DIR)/3_place.odb $(LAYOUT_SETUP) flow/cts.tcl flow/scan_chains.tcl
@@ -42,6 +45,7 @@ $(LAYOUT_DIR)/7_eco.odb: $(LAYOUT_DIR)/6_final.odb $(LAYOUT_SETUP) flow/timing_e
 # The empty recipes make make look at their dates again after the stage.
 $(LAYOUT_DIR)/2_floorplan.def $(LAYOUT_DIR)/power_sources.toml: $(LAYOUT_DIR)/2_floorplan.odb ;
 $(LAYOUT_DIR)/3_scan.v $(LAYOUT_DIR)/3_scan_chains.txt: $(LAYOUT_DIR)/3_scan.odb ;
+$(LAYOUT_DIR)/3_spares.def: $(LAYOUT_DIR)/3_spares.odb ;
 $(LAYOUT_DIR)/3_place.def $(LAYOUT_DIR)/3_place.v: $(LAYOUT_DIR)/3_place.odb ;
 $(LAYOUT_DIR)/4_cts.def $(LAYOUT_DIR)/scan_chains.txt: $(LAYOUT_DIR)/4_cts.odb ;
 $(LAYOUT_DIR)/5_route.def: $(LAYOUT_DIR)/5_route.odb ;
