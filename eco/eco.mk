@@ -1,9 +1,9 @@
 # Engineering change 1: zero-length descriptors dropped
 #
-# The release 1.1 RTL and bench stay as they are. This include patches a
-# copy of them in the build folder, synthesizes the patched RTL with the
-# release settings and changes the routed release 1.1 database into the
-# change's layout.
+# The frozen RTL and bench stay as they are. This include patches a copy of
+# them in the build folder, synthesizes the patched RTL for sign-off's
+# comparison, and changes the routed base into the change's layout in the
+# metal layers alone.
 
 ECO := jacamar_dsra_eco1
 ECO_BUILD := build/$(ECO)
@@ -38,33 +38,24 @@ $(ECO_BUILD)/synth.v: $(filter-out $(RTL),$(SYNTH_INPUTS)) $(ECO_RTL)
 	  { grep -E 'ERROR' $(ECO_BUILD)/logs/synth.log | head -20; echo "eco: synthesis failed"; exit 1; }
 	@grep -E '^synth:' $(ECO_BUILD)/logs/synth.log
 
-# ECO layout from the routed release 1.1 block
+# ECO layout from the routed base, in the metal layers alone
 ECO_SETTINGS := eco/eco1.tcl
 ECO_REGISTERS = $(shell echo 'source $(ECO_SETTINGS); puts $$eco_registers' | tclsh)
-ECO_PREFIX = $(shell echo 'source $(ECO_SETTINGS); puts $$eco_prefix' | tclsh)
 
-.PHONY: eco eco-cone
-eco: $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final.gds
-eco-cone: $(ECO_BUILD)/cone.tcl
-
-# Cones of the changed registers in the patched netlist
-# Logic that the start layout already has is used where it stands, and
-# the new cells join the copy of each input nearest the registers.
-$(ECO_BUILD)/cone.tcl: $(ECO_BUILD)/synth.v $(BUILD)/synth.v $(BUILD)/6_final.v $(BUILD)/6_final.def $(ECO_SETTINGS) \
-    scripts/eco_cone.py scripts/netlist.py
-	@$(PYTHON) scripts/eco_cone.py $(ECO_BUILD)/synth.v --registers $(ECO_BUILD)/synth/synth_registers.tsv \
-	  --start $(BUILD)/6_final.v --start-def $(BUILD)/6_final.def --start-registers $(BUILD)/synth/synth_registers.tsv \
-	  --changed $(foreach r,$(ECO_REGISTERS),'$(r)') --prefix $(ECO_PREFIX) --out $@
+.PHONY: eco
+eco: $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final.gds $(ECO_BUILD)/synth.v
 
 # Start from a copy of the routed block
 $(ECO_BUILD)/start.odb: $(BUILD)/6_final.odb
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/start.odb $(ECO_BUILD)/cone.tcl $(LAYOUT_SETUP) flow/eco_change.tcl $(ECO_SETTINGS)
+$(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/start.odb $(BUILD)/synth/synth_registers.tsv $(LAYOUT_SETUP) \
+    flow/eco_metal.tcl $(ECO_SETTINGS)
 	@mkdir -p $(ECO_BUILD)/logs
 	@echo "eco: ECO stage, log in $(ECO_BUILD)/logs/6_final.log"
-	@ECO_SETTINGS=$(ECO_SETTINGS) BUILD_DIR=$(ECO_BUILD) $(PNR) flow/eco_change.tcl > $(ECO_BUILD)/logs/6_final.log 2>&1 || \
+	@ECO_SETTINGS=$(ECO_SETTINGS) ECO_REGISTER_FILE=$(BUILD)/synth/synth_registers.tsv BUILD_DIR=$(ECO_BUILD) \
+	  $(PNR) flow/eco_metal.tcl > $(ECO_BUILD)/logs/6_final.log 2>&1 || \
 	  { tail -n 30 $(ECO_BUILD)/logs/6_final.log; echo "eco: ECO stage failed"; exit 1; }
 	@grep -E '^(eco:|worst slack|tns)' $(ECO_BUILD)/logs/6_final.log
 

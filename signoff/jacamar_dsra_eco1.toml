@@ -1,5 +1,5 @@
 # Jacamar-DSRA sign-off of engineering change 1: zero-length descriptors
-# dropped, made as an ECO on the routed release 1.1 block
+# dropped, made in the metal layers on the routed base with spare cells
 include = "signoff/jacamar_dsra_eco1.limits.toml"
 design = "eco/design.json"
 
@@ -10,21 +10,10 @@ synth = "build/jacamar_dsra_eco1/synth.v"
 def = "build/jacamar_dsra_eco1/6_final.def"
 gds = "build/jacamar_dsra_eco1/6_final.gds"
 
-# What the ECO keeps of the routed release 1.1 block
+# What the ECO keeps of the routed base: everything below the metal
 [frozen]
 start = "build/jacamar_dsra/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-# The gates of the changed register's old cone that drive nothing after the
-# change. The ECO stage removes them and lists them in
-# build/jacamar_dsra_eco1/eco_removed.txt.
-except = [
-  "_52480_", "_52481_", "_52482_", "_52483_", "_52486_", "_52488_", "_52490_",
-  "_52491_", "_52492_", "_52493_", "_52494_", "_52495_", "_52496_", "_52497_",
-  "_52498_", "_52499_", "_52500_", "_52501_", "_52502_", "_52503_", "_52504_",
-  "_52505_", "_52506_", "_52507_", "_52508_", "_52509_", "_52510_", "_52511_",
-  "_52512_", "_52513_", "_52514_"
-]
-reason = "the ECO removes the old cone's gates of the steering result's entry-invalid flag, which no longer drive anything"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
 
 # Modes, the functional one first
 [[mode]]

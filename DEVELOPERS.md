@@ -41,16 +41,20 @@ items go in `signoff/pending`, one row each with its reason.
 
 ## Engineering changes
 
-A change after the freeze is made as an ECO on the routed release 1.1 block.
-It is kept in `eco/`: patches against the frozen RTL and bench, the ECO file
-(`eco/eco1.tcl`, the changed registers and the stage's settings) and the
-patched copy's design file. `make eco-sources` patches copies of `rtl/` and
-`tb/` in `build/jacamar_dsra_eco1/src`, and `make eco` synthesizes them with
-the release settings and changes the routed block into
-`build/jacamar_dsra_eco1`. `make eco-equiv` must then show that the ECO
-netlist differs from the release 1.1 netlist at exactly the registers that
-the ECO file names. The `make eco-*` targets run the views and own checks
-on the ECO layout.
+A change after the freeze is made as a metal-only ECO on the routed base,
+which carries spare groups for it (the specification's section Spare cells;
+`flow/spares.tcl` places them from `flow/spare_plan.json`). It is kept in
+`eco/`: patches against the frozen RTL and bench, the ECO file
+(`eco/eco1.tcl`: the changed registers, the patch as spare gates and the
+margins of the changed path) and the patched copy's design file. `make
+eco-sources` patches copies of `rtl/` and `tb/` in
+`build/jacamar_dsra_eco1/src`, `make eco-synth` synthesizes them for
+sign-off's comparison, and `make eco` wires the patch from the nearest spare
+group with every input unused and routes the changed nets again
+(`flow/eco_metal.tcl`). No cell is added, removed or moved. `make eco-equiv`
+must then show that the ECO netlist differs from the base netlist at exactly
+the registers that the ECO file names. The `make eco-*` targets run the
+views and own checks on the ECO layout.
 
 ## Sign-off runs
 
