@@ -339,13 +339,16 @@ proc unstitch_chains {} {
     }
   }
 
-  # Remove buffers left without loads, keeping the port buffers
+  # Remove buffers and inverters left without loads, keeping the port
+  # buffers and the spare cells
+  # Repair can put an inverter pair on a scan path, which the chain's
+  # removal leaves with an undriven input.
   set removed 0
   set found 1
   while {$found} {
     set found 0
     foreach inst [$block getInsts] {
-      if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+      if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
         continue
       }
       set output [[$inst getFirstOutput] getNet]
@@ -360,7 +363,7 @@ proc unstitch_chains {} {
       set found 1
     }
   }
-  puts "scan: removed $removed buffers that drove only scan inputs"
+  puts "scan: removed $removed buffers and inverters that drove only scan inputs"
 }
 
 # Order scan flops by clock subtree
