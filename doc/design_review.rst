@@ -502,3 +502,84 @@ switch; a core reset with such a descriptor in flight; a length of 0 with a
 parity error, an invalid entry, no usable channel or a never-written entry;
 the queue-state read enables and macro gates; and the scan chain, pins and
 clock tree.
+
+Review of the spare cells and the metal-only change
+---------------------------------------------------
+
+A reviewer who had no part in release 1.3 worked cases through the plan's
+sections Spare cells and Metal-only change, with the spare-cell stage, the
+ECO file and a trial base layout with spares (run r12), and timed paths
+from that layout. Its findings and the fixes follow. Run s06 is the
+sign-off run of release 1.3, on both configurations.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - The patch took the lookup's valid bit in true polarity, but that
+       register drives only its complement and the layout has no inverted
+       copy, so the ECO stage stopped. The plan also said that the load
+       enable sits in the flag's data logic, where it is the enable of the
+       flag's leaf clock gate (valid lookup or reset).
+     - serious
+     - The patch takes the valid bit through one more spare inverter (gate
+       v, ten spares in all). The plan now says where the enable and reset
+       are after mapping, and why the patch repeats both.
+     - ``make eco`` in run s06; sign-off's equivalence of the ECO netlist
+       with the patched RTL's synthesis and ``make eco-equiv`` in run s06
+   * - M2
+     - The reach rule bounded only the wire delay. A term joined in front
+       of a register costs about 148 ps at 30 um, and about 150 register
+       data inputs of the trial base have less than 150 ps of setup slack
+       at SS (estimated from the base layout, 21 would go negative through
+       their nearest group).
+     - moderate
+     - The plan gives the join's cost (``make spare-reach``) and says that
+       such a register takes the term further up its cone or needs a base
+       layer change. Not covered by a check; listed in the README.
+     - ``make spare-reach``
+   * - M3
+     - The hold argument left out the derate, the ECO's 10 ps hold margin
+       and the real clock skew. Into the spare flop one inverter covers
+       9.2 ps of skew, not 20.
+     - minor
+     - The plan derives the skew that a short spare path covers into each
+       flop type with the derate and both margins, and gives the buffer and
+       inverter pairs as the remedy.
+     - ``make spare-reach``; the ECO stage fails on a hold slack below the
+       margin
+   * - M4
+     - The reach table timed plain flops, while every functional register
+       is a scan flop, so the 30 um wire cost 118 ps and not 106.
+     - minor
+     - The table is timed between scan flops with the derate; 30 um costs
+       123.4 ps against 125.
+     - ``make spare-reach``
+   * - M5
+     - Each group holds one set of cells, so the first change uses it up.
+       The next group from the flag is 30.5 um away, and 932 registers have
+       only one group within 30 um (the farthest second group is 54.6 um).
+     - minor
+     - The plan says that the reach holds for one change a group. The ECO
+       stage fails where the group that it picks lies beyond the reach.
+     - ``make eco`` in run s06 (group line)
+   * - M6
+     - The ECO file cannot name a clock net, so a change cannot use the
+       spare flop, which also has no reset.
+     - minor
+     - The plan says what such a change needs (a clock source in the ECO
+       stage, the frozen table's clock tree, a reset from the group's
+       gates). Not done, because engineering change 1 needs no flop; listed
+       in the README.
+     - none
+   * - M7
+     - The plan cited run r12, which had no record.
+     - minor
+     - ``runs/r12-spare-cells.rst`` records the trials.
+     - ``runs/README.rst``

@@ -353,32 +353,56 @@ that synthesis and repair never use in this block, so the group has
 tie-high net and all others on the tie-low net, so that a spare used with
 fewer inputs than it has leaves the rest where they are. The spare flop's
 clock and data sit on the tie-low net. It is in no scan chain and on no
-clock tree. A change that uses it joins its clock pin to a leaf clock net
-whose gate opens at the right edges, which the ECO's frozen table must then
-name, and the new bit is not scanned.
+clock tree, and it has no reset. A change that uses it joins its clock pin
+to a leaf clock net whose gate opens at the right edges, which the ECO's
+frozen table must then name under its clock tree, builds any reset from the
+group's gates, and leaves the new bit unscanned. The ECO stage takes its
+inputs from registers, gates of the patch and the old next state only, so
+such a change must first give it a clock net as a source.
 
-Reach. A spare path is timed as a register, five spare levels and a
-register, with a wire of length *L* from the launching register to the
-group and another from the group to the capturing register, at the slow
-corner with the platform's average signal wire (``make spare-reach``).
+Reach. A spare path is timed between two of the block's scan flops, at the
+slow corner with the constraints' 5% derate and the platform's average
+signal wire (``make spare-reach``). The long path has five spare levels,
+with a wire of length *L* from the launching register to the group and
+another from the group to the capturing register. The join path is a term
+joined in front of a register, as engineering change 1 does (an inverter
+and an ``OAI21x1``), with a wire of length *L* each way, and its cost is
+taken against the two registers joined directly.
 
-===========  ===============  ===================
-*L* (um)     Path (ps)        Added by the wires
-===========  ===============  ===================
-0            236.5            0
-20           308.6            72.0
-30           342.8            106.3
-40           376.0            139.5
-===========  ===============  ===================
+========  ===========  ============  ===========  ============
+*L* (um)  Long path    Added by the  Join path    Added by the
+          (ps)         wires (ps)    (ps)         join (ps)
+========  ===========  ============  ===========  ============
+0         260.8        0             147.7        35.7
+20        345.2        84.4          225.9        113.8
+30        384.2        123.4         260.4        148.3
+40        418.4        157.6         289.8        177.8
+========  ===========  ============  ===========  ============
 
 The wires to and from a group may take at most a tenth of the period
-(125 ps) at SS, so that a change joined in front of a register costs little
-more than its gates. That allows 30 um, and every register must lie within
-30 um (Manhattan) of the middle of a group. For hold, one spare inverter
-between two registers with no wire has 28.2 ps of slack at FF with ideal
-clocks, against the 8 ps hold uncertainty, so a short spare path between
-registers whose clocks arrive more than about 20 ps apart needs the spare
-buffer as a delay.
+(125 ps) at SS, so that a spare path costs little more than its gates. That
+allows 30 um, and every register must lie within 30 um (Manhattan) of the
+middle of a group. A term joined in front of a register then costs up to
+148 ps. A register with less setup slack than that, plus the ECO's setup
+margin, takes the term further up its cone, where the slack is larger, or
+needs a change in the base layers. On the trial base about 150 register data
+inputs have less than 150 ps of setup slack at SS (*Design review*, finding
+M2).
+
+The reach holds for one change in each group. A group is used up by a
+change of the size of engineering change 1, and the next group can be up to
+55 um away from a register (*Design review*, finding M5), so a second change
+beside the first pays the longer wire. The ECO stage fails where the group
+that it picks lies beyond the reach.
+
+Hold. One spare inverter between two scan flops with no wire has 36.4 ps of
+hold slack at FF with ideal clocks and the derate, and 27.2 ps into the
+spare flop. Less the 8 ps hold uncertainty and the ECO's hold margin of
+10 ps, that covers 18.4 ps of clock skew into a scan flop and 9.2 ps into
+the spare flop. The registers' arrivals spread over 34 ps at FF (run s04),
+so a short spare path between registers on distant leaves needs the spare
+buffer, about 11 ps at FF, and where that is not enough, spare inverters in
+pairs.
 
 Groups. A grid of 9 by 6 cells covers the core, each cell at most 30 um on
 a side (27.12 by 27.00 um), so that every point of a cell lies within 27 um
@@ -554,21 +578,24 @@ of release 1.3, which is release 1.1's RTL and settings with the spare
 cells (section Spare cells). The patched RTL and bench are those of release
 1.2.
 
-The flag's load enable (a valid lookup) and its synchronous reset (the core
-reset) are part of its next-state logic after mapping, because the scan
-flop has neither. A term joined behind them would act while no lookup is
-valid, when the lookup register holds a stale length, and would set the
-flag during a reset. The patch therefore repeats both. With *D* the flag's
-old next state as the layout has it, *Z* the test that all fourteen length
-bits are 0, *V* the lookup's valid bit and *R* the core reset, the new next
-state is
+After mapping, the flag's load enable is the enable of its leaf clock gate
+(a valid lookup or the core reset), and its synchronous reset is part of its
+data logic, because the scan flop has neither pin. A term joined behind the
+reset would set the flag during a reset, when the gate is open. The patch
+therefore repeats the reset, and it repeats the valid bit too, so that the
+term acts only on a valid lookup at any edge at which the gate opens, and a
+stale length of 0 in the lookup register never reaches the flag. With *D*
+the flag's old data input as the layout has it, *Z* the test that all
+fourteen length bits are 0, *V* the lookup's valid bit and *R* the core
+reset, the new data input is
 
     *D'* = *D* OR (*Z* AND *V* AND NOT *R*)
 
-During a reset *D* is 0 and the term is 0. Without a valid lookup *D* holds
-the flag and the term is 0. With one, *D* is the old entry test and the
-term is *Z*. The length registers drive their complement, so the patch
-takes the length bits inverted:
+During a reset *D* is 0 and the term is 0. Without a valid lookup or a
+reset the gate stays closed and the flag holds. With a valid lookup *D* is
+the old entry test and the term is *Z*. The length registers drive their
+complement, so the patch takes the length bits inverted. The layout has the
+valid bit only inverted, so one more spare inverter turns it back:
 
 =====  ===========  ===========================  ====================================
 Gate   Spare        Inputs                       Output
@@ -579,13 +606,14 @@ c      ``NAND3x1``  length 8 to 10, inverted     0 when bits 8 to 10 are 0
 d      ``NAND3x1``  length 11 to 13, inverted    0 when bits 11 to 13 are 0
 e      ``NOR3x1``   c, d, *R*                    1 when bits 8 to 13 are 0, no reset
 f      ``NAND2x1``  a, b                         0 when bits 0 to 7 are 0
-g      ``NAND2x1``  e, *V*                       0 when bits 8 to 13 are 0, no reset,
+v      ``INVx1``    *V*, inverted                *V*
+g      ``NAND2x1``  e, v                         0 when bits 8 to 13 are 0, no reset,
                                                  valid lookup
 h      ``INVx1``    *D*                          NOT *D*
 y      ``OAI21x1``  f and g (OR inputs), h       *D'*, to the flag's data pin
 =====  ===========  ===========================  ====================================
 
-The nine spares come from the nearest group to the flag that has all the
+The ten spares come from the nearest group to the flag that has all the
 kinds unused. Each input joins the copy of its signal, in the polarity that
 the gate needs, whose driver lies nearest the gate, traced from the
 register through the layout's buffers and inverters, so that the core
@@ -595,7 +623,9 @@ Inputs of the used spares leave the tie nets, and a tie cell left with no
 load stays where it is.
 
 No cell is added, removed, resized or moved, and the taps and fill stay.
-Only the nets whose pins changed are routed again, incrementally. The ECO's
+Only the nets whose pins changed are routed again, incrementally. Every
+other net is marked special for the detailed route, so that the router
+takes its wires as fixed and cannot move them to make way. The ECO's
 frozen table keeps the ports, pins, pin order, outline, clock tree,
 placement and base layers of the release 1.3 base, with no exception. The
 ECO file gives the patch as the table above and the margins that the

@@ -51,7 +51,7 @@ $(ECO_BUILD)/start.odb: $(BUILD)/6_final.odb
 	cp $< $@
 
 $(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/start.odb $(BUILD)/synth/synth_registers.tsv $(LAYOUT_SETUP) \
-    flow/eco_metal.tcl $(ECO_SETTINGS)
+    flow/eco_metal.tcl flow/spare_plan.json $(ECO_SETTINGS)
 	@mkdir -p $(ECO_BUILD)/logs
 	@echo "eco: ECO stage, log in $(ECO_BUILD)/logs/6_final.log"
 	@ECO_SETTINGS=$(ECO_SETTINGS) ECO_REGISTER_FILE=$(BUILD)/synth/synth_registers.tsv BUILD_DIR=$(ECO_BUILD) \

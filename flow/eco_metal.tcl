@@ -158,6 +158,15 @@ if {$best eq ""} {
 lassign $best group span free
 puts [format "eco: group %s, %.1f um from %s" $group [expr {$span / double($dbu)}] $target]
 
+# Hold the group to the spare plan's reach
+set reach [exec python3 -c {
+import json, sys
+print(json.load(open(sys.argv[1]))["max_distance_um"])
+} flow/spare_plan.json]
+if {$span > $reach * $dbu} {
+  error "eco: the nearest free group lies beyond the spare plan's reach of $reach um"
+}
+
 # Assign a spare to each gate
 set spares [dict create]
 foreach {gate kind pins} $eco_gates {
