@@ -13,9 +13,9 @@ ABSTRACT_ONLY := fakeram_256x128 fakeram_256x64 fakeregfile_128x64 fakeram7_128x
 
 VIEW_MODELS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib)
 VIEW_CONSTRAINTS := $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN)_$(mode).sdc)
-# The release 1.1 block's views stay beside those of its ECO, which are the
+# The base's views stay beside those of its ECO, which are the
 # hand-off
-VIEWS_COMMIT_DIR ?= views/release-1.1
+VIEWS_COMMIT_DIR ?= views/base-with-spares
 COMMITTED_VIEWS := $(VIEWS_COMMIT_DIR)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_COMMIT_DIR)/$(DESIGN)_$(corner).lib)
 
 .PHONY: views views-commit views-check-bad

@@ -165,11 +165,11 @@ reason = "lockup latches join the ring-clock part of a chain to its core part"
 # Committed abstract and timing models, which make views-commit copies from
 # the build
 [[rebuilt]]
-committed = "views/release-1.1/jacamar_dsra.lef"
+committed = "views/base-with-spares/jacamar_dsra.lef"
 built = "build/jacamar_dsra/views/jacamar_dsra.lef"
 
 [[rebuilt]]
-committed = "views/release-1.1/jacamar_dsra_*.lib"
+committed = "views/base-with-spares/jacamar_dsra_*.lib"
 built = "build/jacamar_dsra/views/jacamar_dsra_*.lib"
 
 # A command that meets a timer sweep's start pulse must abandon the sweep
