@@ -32,7 +32,8 @@ include eco/eco.mk
   check-floorplan check-floorplan-fails check-floorplan-spares-fails early power-sources clean
 
 help:
-	@echo "make lint | sim | synth | floorplan | place | cts | route | finish | views | views-commit | signoff | own-checks | hold-report | clock-report | handoff-docs | ci"
+	@echo "make lint | sim | synth | floorplan | spares | place | cts | route | finish | views | views-commit | signoff | own-checks | hold-report | clock-report | handoff-docs | spare-reach | ci"
+	@echo "make eco | eco-equiv | eco-views | eco-views-commit | eco-own-checks | eco-handoff-docs"
 
 # RTL lint, with a plain model of the kit's clock gate
 LINT_DIR := $(BUILD)/lint

@@ -10,7 +10,7 @@ HANDOFF_WORK ?= $(LAYOUT_BUILD)/handoff
 # Name of the recorded run that the pages describe
 HANDOFF_RUN ?= s02
 IR_PICTURES := doc/ir_vdd.png doc/ir_vss.png
-HANDOFF_DOCS := $(IR_PICTURES) doc/ir_drop.rst doc/power.rst doc/pins.rst
+HANDOFF_DOCS := $(IR_PICTURES) doc/ir_drop.rst doc/power.rst doc/pins.rst doc/spares.png
 
 .PHONY: handoff-docs handoff-inputs
 handoff-docs: $(HANDOFF_DOCS)
@@ -26,6 +26,10 @@ doc/power.rst: handoff-inputs scripts/power_table.py
 	@$(PYTHON) scripts/power_table.py $(CHECK_NETLIST) --def $(CHECK_DEF) --spef $(CHECK_SPEF) \
 	  --reports $(CHECKS_DIR)/power --full $(ACTIVITY)/test_workload.json --quarter $(ACTIVITY)/test_quarter.json \
 	  --idle $(ACTIVITY)/test_idle.json --limits signoff/$(DESIGN).limits.toml --out $@ --run $(HANDOFF_RUN)
+
+# Spare groups on the layout picture, those in use in yellow
+doc/spares.png: handoff-inputs scripts/spare_picture.py
+	@$(PYTHON) scripts/spare_picture.py $(LAYOUT_BUILD)/6_final.png --def $(CHECK_DEF) --out $@
 
 # Pins by edge and the supply straps
 doc/pins.rst: handoff-inputs scripts/pin_table.py
