@@ -11,8 +11,10 @@ file mkdir $report_dir
 # Every macro has a clock gate of its own, which the tree builder balances
 # as one more gated branch of the register tree. The macro pins stay on
 # their nets, because taken off during the build they ended 40 ps behind
-# the registers.
-clock_tree_synthesis -sink_clustering_size 24 {*}$router_options(clock_tree_synthesis)
+# the registers. No tree wire runs more than 60 um between two cells,
+# because an unbounded trunk of 283 um reached the 60 ps slew limit at TT.
+clock_tree_synthesis -sink_clustering_size 24 -distance_between_buffers 60 \
+  {*}$router_options(clock_tree_synthesis)
 
 # Time the built tree
 set ::clock_tree_built 1
