@@ -32,6 +32,14 @@ def read_chains(path):
     return chains
 
 
+def cell_kind(cell):
+    """Return a cell's function without its drive strength and threshold flavour.
+
+    Repair after the chains are listed may resize a chain's cells.
+    """
+    return re.sub(r"x\d+(p\d+)?f?_ASAP7_75t_[A-Z]+$", "", cell)
+
+
 def check_structure(design, chains):
     """Follow each chain in the netlist and return its length and polarity."""
     lengths = []
@@ -52,7 +60,7 @@ def check_structure(design, chains):
             if instance is None:
                 problems.append(f"chain {chain} position {position}: {name} is not in the netlist")
                 break
-            if instance.cell != cell:
+            if cell_kind(instance.cell) != cell_kind(cell):
                 problems.append(f"chain {chain} position {position}: {name} is {instance.cell}, the list says {cell}")
             is_flop = netlist.FLOP_CELLS.match(instance.cell) is not None
             is_latch = netlist.LATCH_CELLS.match(instance.cell) is not None
