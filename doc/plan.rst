@@ -439,6 +439,10 @@ resistance is a third of the average.
 - The tree uses the regular-Vt buffers of the family of ``BUFx10``, from
   ``BUFx2`` to ``BUFx24``. The upper half of the levels is routed at double
   spacing.
+- No tree wire runs more than 60 um between two cells of the tree. From
+  release 1.3 the spare cells moved the placement, and an unbounded trunk
+  of 283 um on M6 and M7 then reached the 60 ps slew limit at TT at its far
+  end, although its driver was a ``BUFx24`` (run r12).
 - The unit gates stand where placement puts them, in the middle of their
   units. Leaf gates stand beside their registers. Each macro gate is moved
   next to its macro's clock pin and sized up to ``ICGx5``, because the pin

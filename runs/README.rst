@@ -153,6 +153,15 @@ this file give the cause and the fix for each run.
      - 0
      - 20,725
      - ECO trials on the release 1.1 block
+   * - r12
+     - spare-cell base and metal-only ECO trials, whole sign-off of the base
+     - +61.9
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 20,868
+     - spare cells and the metal-only ECO, trials
    * - s05
      - release run, SIGNOFF PASS on both configurations
      - +53.2
