@@ -41,8 +41,7 @@ for line in open(args.def_file):
             group = spare.match(match.group(1)).group(1)
             groups.setdefault(group, []).append((float(match.group(3)), float(match.group(4))))
     elif section == "NETS" and words[0] == "-" and args.prefix not in words[1]:
-        for instance in re.findall(r"\(\s*(" + re.escape(args.prefix) + r"\d+)_\S+\s+\S+\s*\)", line):
-            used.add(spare.match(instance).group(1))
+        used.update(re.findall(r"\(\s*" + re.escape(args.prefix) + r"(\d+)_\S+\s+\S+\s*\)", line))
 if units is None or die is None or not groups:
     sys.exit(f"spare_picture: no units, die or spare cells in {args.def_file}")
 print(f"spare_picture: {len(groups)} groups, {len(used)} in use")
