@@ -171,3 +171,12 @@ this file give the cause and the fix for each run.
      - 0
      - 20,725
      - release 1.2
+   * - s06
+     - release run, SIGNOFF PASS on both configurations
+     - +45.7
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 20,824
+     - release 1.3
