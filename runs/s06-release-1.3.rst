@@ -130,7 +130,9 @@ and 16 nets that carry a copy of a length bit, the valid bit or the core
 reset, 13 of them register outputs and three the outputs of inverters
 nearer the group. No other net's wires changed, and
 sign-off's frozen check counted 29 rerouted nets and no cell added, removed,
-resized or moved.
+resized or moved. The patch uses every NAND and AND input of group 20, so
+the group's tie-high cell now drives nothing; it stays in place with its
+net, as the plan asks, and the structure check accepted it.
 
 Before (release 1.2, s05) and after (release 1.3, s06), each on its ECO
 layout unless the row names the base:
