@@ -583,3 +583,132 @@ sign-off run of release 1.3, on both configurations.
      - minor
      - ``runs/r12-spare-cells.rst`` records the trials.
      - ``runs/README.rst``
+
+Review of the clock trunk and the decap plan
+--------------------------------------------
+
+A reviewer who had no part in release 1.4 worked cases through the plan's
+chapter Clock trees and its section Decoupling capacitance, with the first
+two trial layouts of the new clock stage (run r13: one without a bound on
+the tree builder's skew, one with the builder bounded to 40 ps), their
+per-pin clock tables and the decap budget. Its findings and the fixes
+follow. Run s07 is the sign-off run of release 1.4, on both configurations.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The trunk spacing was derived for a ``BUFx16f`` driver, but the only
+       trunk cell stood at the tap, so the unit gate (``ICGx5``, 2.8 ps/fF
+       against 0.98) drove the first wire. The 57 um capacity trunk reached
+       47.6 ps at SS against the 40 ps target, and the builder buffered the
+       115 um steering trunk at single width.
+     - major
+     - Every trunk now has a trunk cell at its start, beside the gate, and
+       evenly spaced cells up to the tap, so each wire has a ``BUFx16f``
+       driver and the rule of the trunk.
+     - run s07, ``make own-checks`` (clock slew)
+   * - T2
+     - The checkout built the unbounded tree (68.3 ps of skew, over 60),
+       and the bounded one met skew (31.2 ps) with 1,478 clock buffers and
+       2.78 mW of clock power, over 2.6.
+     - major
+     - No bound on the builder. The skew came from the macro pins, which
+       the builder drove through an ``ICGx1`` and a buffer, and from small
+       leaf nets that arrived early. Macro gates now stay ``ICGx5`` and
+       drive their pins alone, each unit has a tap for every sink cluster,
+       and leaf nets more than 20 ps ahead of the mean get a buffer. Trial
+       r13-t8 gave 50.6 ps. The skew check now holds 60 ps.
+     - run s07, ``make own-checks`` (clock skew, clock power)
+   * - T3
+     - Clock pins at SS reached 64.9 ps (a macro gate), 64.2 ps (the
+       ``clk`` input buffer, which had moved to the root and left 57 um of
+       wire behind the pin) and 60.7 ps (the ring multiplexer output), and
+       the slew check held 60 ps at the typical corner only.
+     - major
+     - The 60 ps limit is sign-off's limit at the typical corner, and the
+       slow and fast corners are held to Liberty's, so the check's corners
+       stand. It now fails any pin within 10 ps of its limit. The ``clk``
+       input buffer stands beside its pin with a trunk to the multiplexer,
+       and the macro gates drive their pins directly.
+     - run s07, ``make own-checks`` (clock slew)
+   * - T4
+     - The shift clock ran 137 to 145 um from the south edge on one
+       unbuffered wire (55.5 to 66.2 ps at SS), and nine buffers beside the
+       root delayed it to the ring multiplexer, so the two trees did not
+       differ only below their multiplexers.
+     - major
+     - The stage builds trunks from the ``scan_clk`` input buffer to both
+       multiplexers at the trunk spacing. The plan no longer claims equal
+       arrival at the two multiplexers. Shift hold is repaired as before.
+     - run s07 (shift mode in the clock slew check and sign-off)
+   * - T5
+     - The skew check and the plan allowed 80 ps while the release aims at
+       60 ps.
+     - minor
+     - The check holds 60 ps, and the plan states it.
+     - ``make own-checks`` (clock skew)
+   * - T6
+     - The plan said that each macro gate was sized to ``ICGx5``, but the
+       builder resized them to ``ICGx1`` to ``ICGx4`` and put a buffer
+       behind each, about 40 ps, which made the macro pins the latest sinks.
+     - minor
+     - The stage sizes the macro gates to ``ICGx5`` and leaves their output
+       nets out of the tree builder, so each gate drives its pin alone.
+     - run s07 (clock tables)
+   * - T7
+     - The plan cited trial run r13 without a record, mixed figures of two
+       layouts, and kept the insertion delay of run s04.
+     - minor
+     - ``runs/r13-clock-trunk.rst`` records the trials, and the plan's
+       figures name the run they come from.
+     - ``runs/README.rst``
+   * - D1
+     - The 7% droop target counted the 3% static limit once, but the droop
+       across a cell adds both rails' drops, which leaves 4% of a 10%
+       budget.
+     - major
+     - The budget uses 4%.
+     - ``make decap-budget``
+   * - D2
+     - The budget counted every quiet net's whole capacitance as capacitance
+       between the rails, so the droop figures were low, not high.
+     - major
+     - Half of the quiet capacitance counts, since a quiet net holds one
+       rail and about half of its capacitance lies towards the other. The
+       plan calls the droop figures rough estimates whose error can go
+       either way.
+     - ``make decap-budget``
+   * - D3
+     - In every region the plan reached only the space limit, and the
+       droop with decaps stayed over the target everywhere.
+     - major
+     - The decaps now take three quarters of the free sites, since repair
+       ends before them, and the clock regions reach 10 um round their
+       cells. The budget is still not met in most regions. The plan and
+       the README say so, with the droop estimate of each region, and no
+       installed tool can analyse dynamic drop.
+     - ``make decap-budget``, README open list
+   * - D4
+     - The capacity trunk's box overlapped bit-loading channel 0, and the
+       budget counted that strip's cells and sites in both regions.
+     - minor
+     - Cells and free sites count in the first region of the plan that
+       holds them. The stage already places later regions around the
+       decaps of earlier ones.
+     - ``make decap-budget``
+
+The reviewer found these cases to hold as the plan states: the arithmetic
+of the trunk spacing for a ``BUFx16f`` driver; the nearest and farthest
+sink of every unit on the bounded tree; the unit gates' enable paths at
+the root (197.5 to 493.9 ps of setup slack at SS); hold at FF in every
+mode; the ring tree, whose registers all lie within 30.5 um of its
+multiplexer; the trunk wires in the macro channels; decap leakage against
+the idle ratio (0.12 uW against 549 uW); counting decaps as fill; and the
+spare cells and engineering change 1, which need no site that a decap takes.

@@ -425,13 +425,207 @@ floorplan check holds the placed block to this plan: the number of each
 kind in every group, the fixed placement, the area, and the largest
 distance from any register to the middle of its nearest group.
 
+Decoupling capacitance
+~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.4 the block carries decap cells where the clock and the
+busiest logic draw their charge. They are placed after the clock tree and
+the last hold repair, which ends on global routes, and before the final
+global route and the detailed route, so that they never take a site that
+repair needs and the router sees them from the start. Fill after routing
+stays as it was.
+
+Cells. The kit's decap cells hold a cross-coupled transistor pair whose gates
+sit between the rails. Their capacitance and leakage were measured by a
+transistor-level simulation of the kit's own cell netlists with the kit's
+models (``make decap-cells``, which writes ``flow/decap_cells.json``).
+
+=============  ==========  ===============  ========  ======================
+Cell           Area (um2)  Capacitance      fF/um2    Leakage at TT, SS, FF
+                           at TT (fF)                 (pW)
+=============  ==========  ===============  ========  ======================
+``DECAPx1``    0.058       0.56             9.6       1.7, 2.0, 1.9
+``DECAPx2``    0.087       1.13             13.0      3.3, 4.0, 3.9
+``DECAPx4``    0.146       2.19             15.0      6.7, 7.5, 7.7
+``DECAPx6``    0.204       3.25             15.9      9.6, 12.0, 11.9
+``DECAPx10``   0.321       5.36             16.7      17.8, 20.1, 19.6
+=============  ==========  ===============  ========  ======================
+
+The simulation uses the cells' extracted netlists, with the layout's own
+resistors and capacitors, at 0.7 V and 25 C, and each corner's own voltage
+and temperature for leakage. Small-signal and transient (a 1% supply step)
+capacitance agree within 0.1%, and the figure is flat from 100 MHz to 2 GHz.
+The schematic netlists give 26 to 30% less. Leakage is gate tunnelling
+alone, because every transistor of a decap cell is on with no voltage
+across it, so a decap cell leaks about a thirtieth of an ``INVx1``. The
+capacitance of the rails themselves is not in the netlists and is left out.
+
+Budget. In each region the standard cells and the clock tree draw a charge
+*Q* from the supply in every cycle at full load, taken from their dynamic
+power with the bench's full-load activity at the typical corner,
+*Q* = *P* / (*f* *V*) at 800 MHz and 0.7 V. A quiet net holds one rail
+through its driver, and about half of its capacitance lies towards the
+other rail, so the region's own capacitance between the rails is taken as
+half the capacitance of the nets driven from it that do not switch in the
+cycle (their total capacitance less *Q* / *V*). The decap capacitance that
+a region needs is what holds the droop across a cell within 4% of the
+supply when that capacitance and the decaps deliver one cycle's charge
+alone, with no help from the grid:
+
+*C*\ :sub:`decap` = *Q* / (0.04 *V*) - *C*\ :sub:`own`
+
+The 4% is a 10% dynamic budget less the 3% static limit on each of the two
+rails, whose drops add across a cell. The model ignores the grid's supply
+during the cycle and the cells' junction capacitance, which lower the
+droop, and takes half of every quiet net, which can count wire that lies
+outside the region or couples to other signals. The droop figures that rest
+on it are rough estimates whose error can go either way.
+
+The budget below comes from the finished layout of trial t11 of run r13,
+whose trunks are those of this release, and its full-load activity
+(``make decap-budget``, which writes ``flow/decap_plan.json``). *Q* is the
+charge of one cycle, own is the region's own capacitance, and the droop
+columns give the estimate without decaps and with the planned ones.
+
+======================  ========  ========  ==========  ==========  ==========  ==========  ==============
+Region                  Q (fC)    Own (pF)  Needed      Free (um2)  Planned     Droop (%)   Droop (%)
+                                            (pF)                    (pF)        without     with decaps
+======================  ========  ========  ==========  ==========  ==========  ==========  ==============
+clock root              573       3.42      17.03       262         2.96        23.9        12.8
+steering trunk          594       9.77      11.44       827         9.32        8.7         4.4
+capacity trunk          1849      9.00      57.02       1157        13.05       29.4        12.0
+credit trunk            1305      9.35      37.25       937         10.57       19.9        9.4
+config trunk            119       1.02      3.23        47          0.53        16.6        11.0
+bit-loading channel 0   1049      5.44      32.01       887         10.00       27.5        9.7
+bit-loading channel 1   717       1.12      24.48       1125        12.69       91.1        7.4
+bit-loading channel 2   338       0.73      11.36       1226        11.36       66.5        4.0
+credit loop             304       0.67      10.17       122         1.38        64.3        21.1
+all regions             6846      40.53     203.99      6590        71.86       24.1        8.7
+======================  ========  ========  ==========  ==========  ==========  ==========  ==============
+
+Regions. Decaps stand first where the clock draws its charge on every edge
+and where the logic is busiest:
+
+- next to the root multiplexer and the unit gates (within 10 um of them)
+- next to each unit's trunk cells (within 10 um)
+- in the three bit-loading channels, over the row-sum adder trees
+- in the credit loop channel between the two queue-state register files
+
+A cell or a free site counts in the first region of this list that holds
+it. A region gets at most three quarters of its free sites, planned at nine
+tenths of what ``DECAPx10`` cells would give there, because the gaps
+between placed cells are seldom whole multiples of it. Repair has ended
+before the decaps are placed, so the rest stays for fill and later
+engineering changes, and no decap stands in a spare group's box or within
+0.5 um of it. Where the share cannot hold the budget, the region gets what
+fits, and the table gives the droop that follows. In most regions the
+budget is not met, so the block's droop at full load may exceed the 4% that
+the budget allows, by the estimate up to the figure in the last column.
+
+Utilization. Decap cells hold no logic and the kit gives them the class of
+spacers, so they count as fill. The routed utilization held to 53% leaves
+them out, and the figure with them counted as logic is reported beside it.
+The planned 71.9 pF takes about 4,300 um2 of decap cells, so that figure is
+about 11 points higher.
+
+Flow. The decap stage reads the regions by query of the root, the gates, the
+trunk cells and the macros, and places decap cells largest first, each fixed
+and named after its region. The floorplan check holds every region's
+capacitance to this plan, and checks that each decap lies inside its region
+and outside every spare group. Decap leakage is added to every power figure
+of the project's own checks. Sign-off's power check reads Liberty, which has
+no view of the decap cells, so its figure leaves their leakage out (about
+0.3 uW). No installed tool analyses dynamic voltage
+drop, so the droop figures above stay estimates. Static drop is checked as
+before.
+
 Clock trees
 -----------
 
-The tree builder builds the core tree from the root multiplexer through the
-unit gates and leaf gates to every register clock pin and macro clock pin, and
-the ring tree from its own multiplexer. Clock wires are estimated on M5, whose
-resistance is a third of the average.
+The core clock enters at ``clk`` on the north edge, the ring clock at
+``ring_clk`` beside it, and the shift clock at ``scan_clk`` on the south edge
+in the gap between the steering block and the bit-loading row. Each reaches
+its root multiplexer through its input buffer. From release 1.4 the top of the
+core tree is designed, and the tree builder builds only below it.
+
+Core trunk
+~~~~~~~~~~
+
+The root multiplexer stands at the middle of the core clock's 12,836 clock
+pins (the mean of their places), and the four unit gates stand beside it in
+the row above. Each unit's trunk therefore runs behind its unit gate, so an
+idle unit stops its trunk as well as its tree, which the idle power target
+needs. The tree below each gate is the unit's own.
+
+A unit's loads are the registers, leaf gates and macro gates on its gate's
+net, each weighted by the clock pins behind it. They are grouped into sink
+clusters, and clusters are added until no load lies farther than half the
+trunk spacing (57.5 um) from the middle of its cluster. From the unit gate a
+trunk runs to the middle of each cluster, the tap, where the tree builder
+starts that cluster's tree. Trunk cells are ``BUFx16f``. The first stands
+beside the gate, the last at the tap, and the others evenly spaced between
+them, at most the trunk spacing apart, so every trunk wire is driven by a
+trunk cell. Trunk wires are routed on the clock layers (M4 to M7) at twice
+the width and twice the spacing of the layer.
+
+=========  ===========  ========  ==============  ============
+Unit       Clock pins   Taps      Trunks (um)     Trunk cells
+=========  ===========  ========  ==============  ============
+steering   98           3         79 to 211       8
+capacity   4,961        6         22 to 179       13
+credit     7,154        5         41 to 126       11
+config     375          1         33              2
+=========  ===========  ========  ==============  ============
+
+The root stands at (136, 113) um. The far taps of the steering and capacity
+units serve the macro gates of the south-west steering block and the
+south-east bit-loading pair. The figures come from trial t10 of run r13.
+The stage finds the root, the gates and the clusters by query, so they
+follow the placement.
+
+Shift clock entry
+~~~~~~~~~~~~~~~~~
+
+``scan_clk`` enters on the south edge, 183 um from the root multiplexer and
+238 um from the ring multiplexer. Its input buffer stands beside the pin,
+and a trunk of the same cells and spacing runs from there to each
+multiplexer (three and four cells). ``clk`` enters 57 um from the root and
+``ring_clk`` beside its multiplexer, and the tree builder buffers those
+wires itself. The two trees in shift mode are balanced by the tree builder
+below each multiplexer, and shift hold is repaired as before.
+
+Trunk spacing
+~~~~~~~~~~~~~
+
+A trunk wire of length *L* ends at one trunk cell input. Its far-end slew at
+the slow corner is taken as the driver's own slew for the wire's whole load,
+with the wire's RC step added in quadrature:
+
+* driver slew *S*\ :sub:`d` = 7.7 ps + 0.98 ps/fF x (*c* *L* + *C*\ :sub:`in`),
+  the ``BUFx16f`` output slew of the slow Liberty at 10 ps input slew
+  (19.3 ps at 11.5 fF, 30.4 ps at 23.0 fF, 52.9 ps at 46.1 fF)
+* wire step *S*\ :sub:`w` = 2.2 *r* *L* (*c* *L* / 2 + *C*\ :sub:`in`)
+* *r* = 5.9 ohm/um (M6, 11.9 ohm/um at single width, halved at double width),
+  *c* = 0.20 fF/um (0.18 fF/um at single width and spacing, raised for the
+  wider wire), *C*\ :sub:`in` = 2.18 fF
+
+The slew target at a trunk cell input is 40 ps, which leaves 20 ps below
+sign-off's 60 ps clock slew limit for the difference between the estimate
+and the extracted wire and for the 10 ps margin that no clock pin may come
+within.
+The longest wire that meets it is 115 um (*S*\ :sub:`d` 32.4 ps,
+*S*\ :sub:`w` 20.5 ps, 38.3 ps together), which the stage derives from these
+figures. The slew target is set at the slow corner, where the edges are
+slowest, and so holds at the typical corner, where sign-off applies the
+60 ps limit, with room to spare.
+
+Unit trees
+~~~~~~~~~~
+
+Below each tap the tree builder builds the unit's tree through its leaf
+gates and macro gates to every register clock pin and macro clock pin, and
+the ring tree from its own multiplexer. Clock wires are estimated on M5,
+whose resistance is a third of the average.
 
 - A leaf net drives at most 24 clock pins and aims at a 37.5 ps slew at the
   slow corner. A leaf gate with more than 24 registers drives a level of leaf
@@ -439,31 +633,45 @@ resistance is a third of the average.
 - The tree uses the regular-Vt buffers of the family of ``BUFx10``, from
   ``BUFx2`` to ``BUFx24``. The upper half of the levels is routed at double
   spacing.
-- No tree wire runs more than 60 um between two cells of the tree. From
-  release 1.3 the spare cells moved the placement, and an unbounded trunk
-  of 283 um on M6 and M7 then reached the 60 ps slew limit at TT at its far
-  end, although its driver was a ``BUFx24`` (run r12).
-- The unit gates stand where placement puts them, in the middle of their
-  units. Leaf gates stand beside their registers. Each macro gate is moved
-  next to its macro's clock pin and sized up to ``ICGx5``, because the pin
-  alone is 25 fF.
-- The deepest path from the multiplexer to a register passes 11 cells
-  (run s04): buffers down to the unit gate, buffers down to the leaf gate,
-  and a leaf buffer behind the larger leaf gates.
+- The tree builder is not bounded in skew. Bounded to 40 ps it met 31 ps
+  but put 1,478 clock buffers into the tree and took the clock power to
+  2.78 mW (trial t2 of run r13).
+- The tree builder places its own cells without a bound on wire length.
+  Release 1.3 bounded every tree wire at 60 um after a 283 um trunk from the
+  root to the unit gates reached the slew limit at TT (run r12), but the
+  trunks are now designed, and no load lies more than 57.5 um from its tap.
+- The tree builder balances the units against one another and against the
+  ungated registers at the root by delay ahead of the faster units' gates.
+  The stage fails when the units' mean arrivals at the slow corner differ by
+  more than 20 ps.
+- Each macro gate is moved next to its macro's clock pin at placement and
+  sized to ``ICGx5``, because the pin alone is 25 fF, and its output net is
+  left out of the tree builder, so the gate drives the pin alone. Built by
+  the tree builder, the gates were resized down to ``ICGx1`` with a buffer
+  behind them, and the macro pins arrived up to 33 ps after the mean.
+- The tree builder puts a few registers on small leaf nets of their own,
+  which arrive 20 to 35 ps before the rest. The stage puts a ``BUFx2`` in
+  front of the clock pins of any leaf net that arrives more than 20 ps
+  ahead of the core clock's mean at the slow corner.
+- Leaf gates stand beside their registers.
 
-The tree is balanced to a skew within 80 ps over all registers and macro clock
-pins, and port registers are held within 50 ps of the mean arrival, which is
+The ring multiplexer stands beside ``ring_clk``, within 31 um of all 109 ring
+registers, and the tree builder builds the ring tree from it.
+
+The tree is balanced to a skew within 60 ps over all registers and macro
+clock pins at every corner, which is tighter than the specification's 80
+ps, and port registers are held within 50 ps of the mean arrival, which is
 tighter than sign-off's 62.5 ps. Every port delay counts from that mean
-arrival. The insertion delay that follows is 367 to 417 ps at the slow corner
-and 195 to 230 ps at the fast corner, and the registers' arrivals spread over
-49.4 ps at the slow corner (run s04). Hold is repaired after the tree in all
-three modes at both corners, with the constraints' derates, clock
-reconvergence pessimism removal and the 8 ps uncertainty. The margin of 10 ps
-on placement wires and 15 ps on global routes covers the wire estimate, and
-only ends that miss it get hold buffers. The scan inputs get 20 ps more on
-global routes, because their long wires to the chain heads came out up to
-15 ps faster after detailed routing. The chains are stitched again before the
-first repair.
+arrival. No clock pin may come within 10 ps of its slew limit, at any corner
+and in any mode. Trial t10 of run r13 gave 52.1 ps of skew, an insertion
+delay of 402 to 454 ps at the slow corner, and 1,301 hold buffers. Hold is
+repaired after the tree in all three modes at both corners, with the
+constraints' derates, clock reconvergence pessimism removal and the 8 ps
+uncertainty. The margin of 10 ps on placement wires and 15 ps on global
+routes covers the wire estimate, and only ends that miss it get hold
+buffers. The scan inputs get 20 ps more on global routes, because their
+long wires to the chain heads came out up to 15 ps faster after detailed
+routing. The chains are stitched again before the first repair.
 
 In shift mode ``scan_en`` opens every unit and leaf gate, so the whole tree
 runs on ``scan_clk``. Synthesis ties the test enable of the leaf gates low,
@@ -489,6 +697,11 @@ and bench stay as they are, and the change is kept as a patch against them.
 Release 1.3 changes no RTL. It adds the spare cells to the layout of the
 frozen RTL (section Spare cells) and makes engineering change 1 again on
 that base in the metal layers alone (section Metal-only change).
+
+Release 1.4 changes no RTL. It designs the top of the core clock tree
+(section Clock trees) and adds decap cells to the base (section Decoupling
+capacitance), and makes engineering change 1 again on that base in the
+metal layers alone, with the same spare cells.
 
 One change was made between the freeze and release 1.0. The sweep now lets a command
 abandon a timer sweep whose start pulse it meets (*Design review*, finding
