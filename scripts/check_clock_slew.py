@@ -17,6 +17,7 @@ def main():
     parser.add_argument("--modes", default="func shift bist")
     parser.add_argument("--corners", default="slow fast typical")
     parser.add_argument("--typical-limit-ps", type=float, default=60.0)
+    parser.add_argument("--margin-ps", type=float, default=10.0, help="least distance below each limit")
     args = parser.parse_args()
 
     # Read every mode and corner
@@ -60,22 +61,23 @@ def main():
             kinds[row["kind"]] += 1
             if worst is None or margin < worst[0]:
                 worst = (margin, row, limit)
-            if margin < 0:
+            if margin < args.margin_ps:
                 over.append((margin, row, limit))
         margin, row, limit = worst
         worst_margin = margin if worst_margin is None else min(worst_margin, margin)
         counts = ", ".join(f"{count} {kind}" for kind, count in sorted(kinds.items()))
         highest = max(measurement.rows, key=lambda r: r["slew_ps"])
         print(f"{NAME}: {measurement.mode:5s} {measurement.corner:7s} {len(measurement.rows)} pins ({counts}), "
-              f"{len(over)} over")
+              f"{len(over)} under {args.margin_ps:.0f} ps of margin")
         print(f"{NAME}: {measurement.mode:5s} {measurement.corner:7s} highest {highest['slew_ps']:.1f} ps at {highest['pin']}, "
-              f"least margin {row['slew_ps']:.1f} ps against {limit:.0f} ps at {row['pin']}")
+              f"least margin {margin:.1f} ps ({row['slew_ps']:.1f} ps against {limit:.0f} ps) at {row['pin']}")
         for margin, row, limit in sorted(over, key=lambda item: item[0])[:5]:
-            print(f"{NAME}:     {row['slew_ps']:7.1f} ps > {limit:.0f} ps  {row['kind']:8s} {row['pin']}")
+            print(f"{NAME}:     {row['slew_ps']:7.1f} ps against {limit:.0f} ps  {row['kind']:8s} {row['pin']}")
         failures += len(over)
 
     verdict = "FAIL" if failures else "PASS"
-    print(f"{NAME}: {verdict} {failures} clock pins over their slew limit in {len(measurements)} mode and corner pairs, "
+    print(f"{NAME}: {verdict} {failures} clock pins within {args.margin_ps:.0f} ps of their slew limit or over it "
+          f"in {len(measurements)} mode and corner pairs, "
           f"worst margin {worst_margin:.1f} ps")
     sys.exit(1 if failures else 0)
 

@@ -8,6 +8,7 @@ import re
 import subprocess
 import sys
 
+import decaps
 import netlist
 
 NAME = "check_power_ratio"
@@ -62,6 +63,7 @@ def main():
     parser.add_argument("--idle", required=True)
     parser.add_argument("--quarter", required=True)
     parser.add_argument("--work", required=True)
+    parser.add_argument("--decap-cells", help="decap capacitance and leakage, needed when the DEF holds decap cells")
     parser.add_argument("--max-idle-pct", type=float, default=15.0)
     parser.add_argument("--max-quarter-pct", type=float, default=40.0)
     parser.add_argument("--max-unknown-pct", type=float, default=5.0)
@@ -74,6 +76,15 @@ def main():
         runs = {label: json.load(open(path)) for label, path in (("full", args.full), ("idle", args.idle), ("quarter", args.quarter))}
     except (OSError, ValueError, netlist.NetlistError) as error:
         netlist.fail(NAME, error)
+
+    # Count the decap cells, which no Liberty view covers
+    try:
+        _, _, count, capacitance, leakage_nw = decaps.census(args.def_file, args.decap_cells)
+    except (OSError, decaps.DecapError) as error:
+        netlist.fail(NAME, error)
+    decap_mw = leakage_nw * 1e-6
+    print(f"{NAME}: {count} decap cells, {capacitance:.1f} fF, leakage {leakage_nw:.1f} nW at the typical corner, "
+          "added to the standard cells at every load")
 
     # Write each run's pin activity
     os.makedirs(args.work, exist_ok=True)
@@ -111,11 +122,12 @@ def main():
         netlist.fail(NAME, f"the power measurement ended with status {status}; see {log_path}")
 
     # Judge the standard-cell ratios
-    cells = {label: g["Total"] - g["Macro"] for label, g in groups.items()}
+    cells = {label: g["Total"] - g["Macro"] + decap_mw for label, g in groups.items()}
     for label in ("full", "idle", "quarter"):
         g = groups[label]
         print(f"{NAME}: {label:7s} standard cells {cells[label]:8.3f} mW (sequential {g['Sequential']:.3f}, "
-              f"combinational {g['Combinational']:.3f}, clock {g['Clock']:.3f}), macros {g['Macro']:.3f} mW")
+              f"combinational {g['Combinational']:.3f}, clock {g['Clock']:.3f}, decaps {decap_mw:.4f}), "
+              f"macros {g['Macro']:.3f} mW")
     if cells["full"] <= 0.0:
         netlist.fail(NAME, "full-load standard-cell power is not above zero")
     idle = 100.0 * cells["idle"] / cells["full"]

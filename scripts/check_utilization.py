@@ -78,8 +78,8 @@ def main():
     die_height = (die[3] - die[1]) / units
     print(f"{NAME}: die {die_width:.2f} x {die_height:.2f} um, core {core_width:.2f} x {core_height:.2f} um = {core_area:.0f} um2")
 
-    # Sum cells, taps and macros without fill
-    area = {"cells": 0.0, "taps": 0.0, "macros": 0.0, "fill": 0.0}
+    # Sum cells, taps and macros without fill or decaps
+    area = {"cells": 0.0, "taps": 0.0, "macros": 0.0, "decaps": 0.0, "fill": 0.0}
     unplaced = 0
     for name, cell, placed in components:
         if cell not in shapes:
@@ -91,16 +91,20 @@ def main():
             area["macros"] += width * height
         elif cell.startswith("TAPCELL"):
             area["taps"] += width * height
-        elif cell.startswith(("FILLER", "DECAP")):
+        elif cell.startswith("DECAP"):
+            area["decaps"] += width * height
+        elif cell.startswith("FILLER"):
             area["fill"] += width * height
         else:
             area["cells"] += width * height
     if unplaced:
         netlist.fail(NAME, f"{unplaced} components are not placed")
     used = area["cells"] + area["taps"] + area["macros"]
-    for key in ("cells", "taps", "macros", "fill"):
+    for key in ("cells", "taps", "macros", "decaps", "fill"):
         print(f"{NAME}: {key:6s} {area[key]:10.1f} um2")
     utilization = 100.0 * used / core_area
+    with_decaps = 100.0 * (used + area["decaps"]) / core_area
+    print(f"{NAME}: utilization {utilization:.1f}% with decaps as fill, {with_decaps:.1f}% with decaps as logic")
 
     # Judge utilization and aspect
     aspect = core_width / core_height
@@ -113,7 +117,8 @@ def main():
     if abs(aspect - args.aspect) > tolerance or abs(die_aspect - args.aspect) > tolerance:
         failures.append("aspect")
     verdict = "FAIL" if failures else "PASS"
-    print(f"{NAME}: {verdict} utilization {utilization:.1f}% (limit {args.max_utilization_pct:.0f}%), aspect {aspect:.3f}"
+    print(f"{NAME}: {verdict} utilization {utilization:.1f}% with decaps as fill (limit {args.max_utilization_pct:.0f}%, "
+          f"{with_decaps:.1f}% with decaps as logic), aspect {aspect:.3f}"
           + (f" ({' and '.join(failures)} out of bounds)" if failures else ""))
     sys.exit(1 if failures else 0)
 

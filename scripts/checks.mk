@@ -7,6 +7,7 @@ CHECK_CHAINS ?= $(LAYOUT_BUILD)/scan_chains.txt
 CHECK_REFERENCE ?= $(LAYOUT_BUILD)/synth.v
 CHECK_SPEF ?= $(CHECKS_DIR)/parasitics/6_final.spef
 CHECK_IR_DIR ?= build/signoff/$(DESIGN)/ir
+DECAP_CELLS ?= flow/decap_cells.json
 SIMULATE ?= tools/simulate
 OPENROAD ?= openroad
 PYTHON ?= python3
@@ -130,10 +131,10 @@ check-clock-slew-bad:
 
 # Core clock skew and port registers, each corner
 check-clock-skew: $(filter $(CHECKS_DIR)/clock/func_%,$(CLOCK_TABLES))
-	@$(PYTHON) scripts/check_clock_skew.py $(CHECKS_DIR)/clock
+	@$(PYTHON) scripts/check_clock_skew.py $(CHECKS_DIR)/clock --max-skew-ps 60
 
 check-clock-skew-bad:
-	$(call expect_failure,clock-skew,$(PYTHON) scripts/check_clock_skew.py tests/cases/clock_tree_bad)
+	$(call expect_failure,clock-skew,$(PYTHON) scripts/check_clock_skew.py tests/cases/clock_tree_bad --max-skew-ps 60)
 
 # Utilization and aspect of the routed block
 check-utilization:
@@ -168,7 +169,7 @@ check-macro-idle-bad:
 check-power-ratio: $(ACTIVITY)/test_workload.json $(ACTIVITY)/test_idle.json $(ACTIVITY)/test_quarter.json $(CHECK_SPEF)
 	@$(PYTHON) scripts/check_power_ratio.py $(CHECK_NETLIST) $(CHECK_DEF) $(CHECK_SPEF) constraints/func.sdc \
 	  --full $(ACTIVITY)/test_workload.json --idle $(ACTIVITY)/test_idle.json --quarter $(ACTIVITY)/test_quarter.json \
-	  --work $(CHECKS_DIR)/power
+	  --work $(CHECKS_DIR)/power --decap-cells $(DECAP_CELLS)
 
 POWER_CASE := tests/cases/power_busy_idle
 check-power-ratio-bad:
@@ -182,3 +183,40 @@ check-ir-drop:
 
 check-ir-drop-bad:
 	$(call expect_failure,ir-drop,$(PYTHON) scripts/check_ir_drop.py tests/cases/ir_drop_bad --maps $(CHECKS_DIR)/bad/ir)
+
+# Decap items of the floorplan check, on a good and a bad decapped layout
+# The good layout is the placed block with decap cells added by the plan.
+# It has no trunk cells, so its test plan keeps only the regions that it
+# holds. Point DECAP_GOOD and DECAP_GOOD_PLAN at a layout from the decap
+# stage to run the same test on it.
+DECAP_PLAN ?= flow/decap_plan.json
+DECAP_TESTS ?= $(BUILD)/tests/decaps
+DECAP_GOOD ?= $(DECAP_TESTS)/good.def
+DECAP_GOOD_PLAN ?= $(DECAP_TESTS)/plan.json
+DECAP_CHAINS ?= $(BUILD)/3_scan_chains.txt
+CHECK_DECAPS = $(PYTHON) scripts/check_floorplan --chains $(DECAP_CHAINS) --decap-plan $(DECAP_GOOD_PLAN) \
+  --decap-cells $(DECAP_CELLS) --def
+
+.PHONY: check-floorplan-decaps-fails
+
+$(DECAP_TESTS)/good.def $(DECAP_TESTS)/plan.json &: $(BUILD)/3_place.def $(DECAP_PLAN) $(DECAP_CELLS) tests/decap_case.py
+	@mkdir -p $(DECAP_TESTS)
+	$(PYTHON) tests/decap_case.py $< $(DECAP_TESTS)/good.def --decap-plan $(DECAP_PLAN) --decap-cells $(DECAP_CELLS) \
+	  --plan-out $(DECAP_TESTS)/plan.json
+
+# Pass the good layout whole, and fail the bad one on exactly the
+# capacitance of the emptied region and the placement of the moved cell
+check-floorplan-decaps-fails: $(DECAP_GOOD) $(DECAP_GOOD_PLAN) $(DECAP_CHAINS)
+	@mkdir -p $(DECAP_TESTS)
+	$(PYTHON) tests/bad_decaps.py $(DECAP_GOOD) $(DECAP_TESTS)/bad.def --decap-plan $(DECAP_GOOD_PLAN)
+	@$(CHECK_DECAPS) $(DECAP_GOOD) > $(DECAP_TESTS)/good.log; good=$$?; \
+	$(CHECK_DECAPS) $(DECAP_TESTS)/bad.def > $(DECAP_TESTS)/bad.log; bad=$$?; \
+	grep -h "decap " $(DECAP_TESTS)/good.log $(DECAP_TESTS)/bad.log; \
+	failed=$$(sed -n 's/^check_floorplan: \(.*\): FAIL.*/\1/p' $(DECAP_TESTS)/bad.log | paste -sd,); \
+	if [ $$good -ne 0 ]; then \
+	  echo "check_floorplan gave exit code $$good on the good layout $(DECAP_GOOD), see $(DECAP_TESTS)/good.log"; exit 1; \
+	elif [ $$bad -eq 1 ] && [ "$$failed" = "decap capacitance,decap placement" ]; then \
+	  echo "check_floorplan passed the decapped layout and refused the broken copy on its decap capacitance and placement, as it must"; \
+	else \
+	  echo "check_floorplan gave exit code $$bad on the broken copy and failed: $${failed:-nothing}"; exit 1; \
+	fi

@@ -8,6 +8,7 @@ import re
 import tomllib
 
 import check_macro_idle
+import decaps
 import netlist
 from rst_page import rst_table, wrapped
 
@@ -69,6 +70,7 @@ def main():
     parser.add_argument("--limits", required=True, help="sign-off limits with the macro power for IR")
     parser.add_argument("--out", required=True)
     parser.add_argument("--run", required=True, help="name of the recorded run whose layout this is")
+    parser.add_argument("--decap-cells", help="decap capacitance and leakage, needed when the DEF holds decap cells")
     parser.add_argument("--max-idle-pct", type=float, default=15.0)
     parser.add_argument("--max-quarter-pct", type=float, default=40.0)
     args = parser.parse_args()
@@ -94,11 +96,16 @@ def main():
         if not masters or any(cell not in macro_mw for cell in masters.values()):
             raise InputError(f"{args.limits} lacks the power of a macro of the netlist")
         active = {label: active_macros(design, run) for label, run in runs.items()}
-    except (OSError, KeyError, ValueError, InputError, netlist.NetlistError) as error:
+        census, decap_cells, count, capacitance, leakage_nw = decaps.census(args.def_file, args.decap_cells)
+    except (OSError, KeyError, ValueError, InputError, netlist.NetlistError, decaps.DecapError) as error:
         netlist.fail(NAME, error)
 
+    # Add the decap leakage, which no Liberty view covers
+    decap_mw = leakage_nw * 1e-6
+    print(f"{NAME}: {count} decap cells, {capacitance:.1f} fF, leakage {leakage_nw:.1f} nW at the typical corner")
+
     # Work out the standard-cell share and the macro estimates
-    cells = {label: groups["Total"] - groups["Macro"] for label, groups in reports.items()}
+    cells = {label: groups["Total"] - groups["Macro"] + decap_mw for label, groups in reports.items()}
     if cells["full"] <= 0.0:
         netlist.fail(NAME, "full-load standard-cell power is not above zero")
     limits = {"full": None, "quarter": args.max_quarter_pct, "idle": args.max_idle_pct}
@@ -120,14 +127,20 @@ def main():
         rows.append((title, f"``{run['test'].split('=')[-1]}``", f"{run['start_ns']:.1f} to {run['end_ns']:.1f}",
                      f"``{run['saif']}``"))
     runs_table = rst_table(rows)
-    rows = [("Load", "Sequential", "Combinational", "Clock", "Standard cells", "Of full load", "Target")]
+    rows = [("Load", "Sequential", "Combinational", "Clock", "Decap leakage", "Standard cells", "Of full load", "Target")]
     for label, title in LOADS:
         groups = reports[label]
         share = 100.0 * cells[label] / cells["full"]
         rows.append((title, f"{groups['Sequential']:.3f}", f"{groups['Combinational']:.3f}", f"{groups['Clock']:.3f}",
-                     f"{cells[label]:.3f}", f"{share:.1f}%",
+                     f"{decap_mw:.4f}", f"{cells[label]:.3f}", f"{share:.1f}%",
                      f"at most {limits[label]:g}%" if limits[label] is not None else "-"))
     cells_table = rst_table(rows)
+    rows = [("Cell", "Count", "Capacitance (fF)", "Leakage (nW)")]
+    for master, number in sorted(census.items()):
+        rows.append((f"``{master}``", f"{number}", f"{number * decap_cells[master][0]:.1f}",
+                     f"{number * decap_cells[master][1]:.1f}"))
+    rows.append(("Decap leakage", f"{count}", f"{capacitance:.1f}", f"{leakage_nw:.1f}"))
+    decaps_table = rst_table(rows)
     rows = [("Load", "Active macros", "Macros, Liberty (*)", "Macros, specification (*)", "Block, Liberty (*)",
              "Block, specification (*)")]
     for label, title in LOADS:
@@ -155,7 +168,12 @@ def main():
              "Runs", "----", ""] + runs_table + ["",
              "Standard cells", "--------------", "",
              "Power in mW. The specification's idle and quarter-load targets apply to the standard cells alone, "
-             "so the macros are left out of the ratios.", ""] + cells_table + ["",
+             "so the macros are left out of the ratios. The decap cells have no Liberty view, so their leakage "
+             "at the typical corner is added to the standard cells at every load.", ""] + cells_table + ["",
+             "Decap cells", "-----------", "",
+             "Decap cells of the layout, with the capacitance and typical-corner leakage of "
+             + (f"``{args.decap_cells}``." if args.decap_cells else "the decap table (none was given).")
+             + " The leakage is the same at every load.", ""] + decaps_table + ["",
              "Macros", "------", "",
              "Power in mW. Figures marked (*) are estimates. The Liberty figures come from the macros' "
              "typical-only views with the activity at their pins. The specification's figures are "
