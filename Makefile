@@ -22,6 +22,8 @@ MACRO_MODELS := $(wildcard macros/*.sv)
 
 include tools/tools.mk
 include flow/stages.mk
+include flow/decaps.mk
+include scripts/decap.mk
 include scripts/checks.mk
 include flow/views.mk
 include scripts/handoff.mk
@@ -29,10 +31,10 @@ include scripts/hold.mk
 include eco/eco.mk
 
 .PHONY: help lint sim synth floorplan place cts route finish views signoff ci \
-  check-floorplan check-floorplan-fails check-floorplan-spares-fails early power-sources clean
+  check-floorplan check-floorplan-fails check-floorplan-spares-fails check-floorplan-decaps-fails early power-sources clean
 
 help:
-	@echo "make lint | sim | synth | floorplan | spares | place | cts | route | finish | views | views-commit | signoff | own-checks | hold-report | clock-report | handoff-docs | spare-reach | ci"
+	@echo "make lint | sim | synth | floorplan | spares | place | cts | groute | decaps | route | finish | views | views-commit | signoff | own-checks | hold-report | clock-report | handoff-docs | spare-reach | ci"
 	@echo "make eco | eco-equiv | eco-views | eco-views-commit | eco-own-checks | eco-handoff-docs"
 
 # RTL lint, with a plain model of the kit's clock gate
@@ -48,11 +50,14 @@ synth: $(BUILD)/synth.v
 
 # Placed design against the floorplan and scan targets
 # The chains of the placed design are the first ones, stitched by location.
-# Sign-off checks those of the clock tree stage, which the layout keeps.
+# Sign-off checks the final layout, with the chains of the clock tree stage
+# and the decap plan, since decaps come only after hold repair.
+FLOORPLAN_DEF ?= $(BUILD)/3_place.def
 FLOORPLAN_CHAINS ?= $(BUILD)/3_scan_chains.txt
-check-floorplan: $(BUILD)/3_place.def $(FLOORPLAN_CHAINS)
-	$(PYTHON) scripts/check_floorplan --def $(BUILD)/3_place.def --chains $(FLOORPLAN_CHAINS) \
-	  --sources $(BUILD)/power_sources.toml --config $(CONFIG)
+FLOORPLAN_OPTIONS ?=
+check-floorplan: $(FLOORPLAN_DEF) $(FLOORPLAN_CHAINS)
+	$(PYTHON) scripts/check_floorplan --def $(FLOORPLAN_DEF) --chains $(FLOORPLAN_CHAINS) \
+	  --sources $(BUILD)/power_sources.toml --config $(CONFIG) $(FLOORPLAN_OPTIONS)
 
 # Copy the floorplan's bump points into the sign-off configuration, whose
 # power table comes last
@@ -92,7 +97,7 @@ early: $(BUILD)/3_place.def
 # Landing checks, in order. The summary counts the steps that ran, and the
 # first failure ends the run, since later steps build on earlier ones.
 CI_STEPS := synth ci-signoff eco-ci-signoff place $(BUILD)/equiv.passed early check-floorplan check-floorplan-fails \
-  check-floorplan-spares-fails
+  check-floorplan-spares-fails check-floorplan-decaps-fails
 
 .PHONY: ci-signoff eco-ci-signoff
 ci-signoff:
@@ -129,7 +134,8 @@ signoff:
 	@echo "signoff: $(DESIGN), log in $(SIGNOFF_LOGS)/$(DESIGN).log"
 	@signoff run $(CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOGS)/$(DESIGN).log 2>&1; \
 	  echo $$? > $(SIGNOFF_LOGS)/$(DESIGN).status
-	@{ $(MAKE) own-checks check-floorplan FLOORPLAN_CHAINS=$(BUILD)/scan_chains.txt > $(SIGNOFF_LOGS)/$(DESIGN).own.log 2>&1; \
+	@{ $(MAKE) own-checks check-floorplan FLOORPLAN_DEF=$(BUILD)/6_final.def FLOORPLAN_CHAINS=$(BUILD)/scan_chains.txt \
+	  FLOORPLAN_OPTIONS="--decap-plan flow/decap_plan.json" > $(SIGNOFF_LOGS)/$(DESIGN).own.log 2>&1; \
 	  echo $$? > $(SIGNOFF_LOGS)/$(DESIGN).own.status; } & \
 	echo "signoff: $(ECO), log in $(SIGNOFF_LOGS)/$(ECO).log"; \
 	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOGS)/$(ECO).log 2>&1; \

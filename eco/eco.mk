@@ -109,7 +109,7 @@ eco-clock-report:
 
 eco-check-floorplan: eco $(ECO_BUILD)/scan_chains.txt $(BUILD)/power_sources.toml
 	$(PYTHON) scripts/check_floorplan --def $(ECO_BUILD)/6_final.def --chains $(ECO_BUILD)/scan_chains.txt \
-	  --sources $(BUILD)/power_sources.toml --config $(ECO_CONFIG)
+	  --sources $(BUILD)/power_sources.toml --config $(ECO_CONFIG) --decap-plan flow/decap_plan.json
 
 # Hand-off pages and the README's picture from the ECO layout
 eco-handoff-docs: $(ECO_BUILD)/6_final.png

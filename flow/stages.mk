@@ -32,7 +32,10 @@ $(LAYOUT_DIR)/3_place.odb: $(LAYOUT_DIR)/3_spares.odb $(LAYOUT_SETUP) flow/place
 $(LAYOUT_DIR)/4_cts.odb: $(LAYOUT_DIR)/3_place.odb $(LAYOUT_SETUP) flow/cts.tcl flow/scan_chains.tcl
 	$(call run_stage,flow/cts.tcl,4_cts)
 
-$(LAYOUT_DIR)/5_route.odb: $(LAYOUT_DIR)/4_cts.odb $(LAYOUT_SETUP) flow/route.tcl
+$(LAYOUT_DIR)/5_groute.odb: $(LAYOUT_DIR)/4_cts.odb $(LAYOUT_SETUP) flow/global_route.tcl
+	$(call run_stage,flow/global_route.tcl,5_groute)
+
+$(LAYOUT_DIR)/5_route.odb: $(LAYOUT_DIR)/5_decaps.odb $(LAYOUT_SETUP) flow/route.tcl
 	$(call run_stage,flow/route.tcl,5_route)
 
 $(LAYOUT_DIR)/6_final.odb: $(LAYOUT_DIR)/5_route.odb $(LAYOUT_SETUP) flow/finish.tcl
@@ -48,6 +51,7 @@ $(LAYOUT_DIR)/3_scan.v $(LAYOUT_DIR)/3_scan_chains.txt: $(LAYOUT_DIR)/3_scan.odb
 $(LAYOUT_DIR)/3_spares.def: $(LAYOUT_DIR)/3_spares.odb ;
 $(LAYOUT_DIR)/3_place.def $(LAYOUT_DIR)/3_place.v: $(LAYOUT_DIR)/3_place.odb ;
 $(LAYOUT_DIR)/4_cts.def $(LAYOUT_DIR)/scan_chains.txt: $(LAYOUT_DIR)/4_cts.odb ;
+$(LAYOUT_DIR)/5_groute.def: $(LAYOUT_DIR)/5_groute.odb ;
 $(LAYOUT_DIR)/5_route.def: $(LAYOUT_DIR)/5_route.odb ;
 $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.v $(LAYOUT_DIR)/6_final.sdc $(LAYOUT_DIR)/6_final.spef: $(LAYOUT_DIR)/6_final.odb ;
 
@@ -63,12 +67,13 @@ $(LAYOUT_DIR)/%.png: $(LAYOUT_DIR)/%.def flow/picture.tcl
 	LAYOUT_DEF=$< LAYOUT_PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -exit -no_splash flow/picture.tcl > $(LAYOUT_DIR)/logs/picture_$*.log 2>&1
 
-.PHONY: floorplan scan spares place cts route finish timing-eco layout-picture
+.PHONY: floorplan scan spares place cts groute route finish timing-eco layout-picture
 floorplan: $(LAYOUT_DIR)/2_floorplan.odb
 scan: $(LAYOUT_DIR)/3_scan.odb
 spares: $(LAYOUT_DIR)/3_spares.odb
 place: $(LAYOUT_DIR)/3_place.odb
 cts: $(LAYOUT_DIR)/4_cts.odb
+groute: $(LAYOUT_DIR)/5_groute.odb
 route: $(LAYOUT_DIR)/5_route.odb
 finish: $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.gds
 timing-eco: $(LAYOUT_DIR)/7_eco.odb
