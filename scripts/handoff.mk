@@ -10,7 +10,8 @@ HANDOFF_WORK ?= $(LAYOUT_BUILD)/handoff
 # Name of the recorded run that the pages describe
 HANDOFF_RUN ?= s02
 IR_PICTURES := doc/ir_vdd.png doc/ir_vss.png
-HANDOFF_DOCS := $(IR_PICTURES) doc/ir_drop.rst doc/power.rst doc/pins.rst doc/spares.png
+HANDOFF_DOCS := $(IR_PICTURES) doc/ir_drop.rst doc/power.rst doc/pins.rst doc/spares.png \
+  doc/clock_trunk.png
 
 .PHONY: handoff-docs handoff-inputs
 handoff-docs: $(HANDOFF_DOCS)
@@ -30,6 +31,11 @@ doc/power.rst: handoff-inputs scripts/power_table.py
 # Spare groups on the layout picture, those in use in yellow
 doc/spares.png: handoff-inputs scripts/spare_picture.py
 	@$(PYTHON) scripts/spare_picture.py $(LAYOUT_BUILD)/6_final.png --def $(CHECK_DEF) --out $@
+
+# Root multiplexer, unit gates, trunks and decap regions on the layout picture
+doc/clock_trunk.png: handoff-inputs scripts/clock_picture.py scripts/decaps.py flow/decap_plan.json
+	@$(PYTHON) scripts/clock_picture.py $(LAYOUT_BUILD)/6_final.png --def $(CHECK_DEF) \
+	  --decap-plan flow/decap_plan.json --out $@
 
 # Pins by edge and the supply straps
 doc/pins.rst: handoff-inputs scripts/pin_table.py
