@@ -162,6 +162,16 @@ this file give the cause and the fix for each run.
      - 0
      - 20,868
      - spare cells and the metal-only ECO, trials
+   * - r13
+     - clock trunk and decap trials to GDS (trial t15, flow's own timing), and
+       partial sign-off of commit 76b691f (slack, power, placement, routing)
+     - +61.4
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 20,846
+     - clock trunk and decap cells, trials
    * - s05
      - release run, SIGNOFF PASS on both configurations
      - +53.2

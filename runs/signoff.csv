@@ -9,20 +9,20 @@ jacamar_dsra,bench_quarter_load_end_ns,4971.4
 jacamar_dsra,bench_quarter_load_start_ns,3471.3
 jacamar_dsra,bench_queues,256
 jacamar_dsra,bench_recalc_sweep_cycles,535
-jacamar_dsra,cell_area_um2,8528.05
+jacamar_dsra,cell_area_um2,8549.61
 jacamar_dsra,core_area_um2,39541
 jacamar_dsra,die_area_um2,41313.9
 jacamar_dsra,excepted_endpoints,378
 jacamar_dsra,exceptions,16
-jacamar_dsra,hold_slack_ns,0.009624
+jacamar_dsra,hold_slack_ns,0.006886
 jacamar_dsra,max_delays_ns,1.25
 jacamar_dsra,period_ns,1.25
-jacamar_dsra,power_mw,64.5543
+jacamar_dsra,power_mw,64.7662
 jacamar_dsra,recalc_sweep_overhead_cycles,279
-jacamar_dsra,setup_slack_ns,0.045664
+jacamar_dsra,setup_slack_ns,0.061397
 jacamar_dsra,synth_cells,39124
 jacamar_dsra,timed_endpoints,96759
-jacamar_dsra,wire_length_um,428005
+jacamar_dsra,wire_length_um,428576
 jacamar_dsra_eco1,bench_desc_per_cycle,1
 jacamar_dsra_eco1,bench_full_load_end_ns,4813.9
 jacamar_dsra_eco1,bench_full_load_start_ns,4093.8
@@ -33,17 +33,17 @@ jacamar_dsra_eco1,bench_quarter_load_end_ns,4971.4
 jacamar_dsra_eco1,bench_quarter_load_start_ns,3471.3
 jacamar_dsra_eco1,bench_queues,256
 jacamar_dsra_eco1,bench_recalc_sweep_cycles,535
-jacamar_dsra_eco1,cell_area_um2,8528.05
+jacamar_dsra_eco1,cell_area_um2,8549.61
 jacamar_dsra_eco1,core_area_um2,39541
 jacamar_dsra_eco1,die_area_um2,41313.9
 jacamar_dsra_eco1,excepted_endpoints,378
 jacamar_dsra_eco1,exceptions,16
-jacamar_dsra_eco1,hold_slack_ns,0.009624
+jacamar_dsra_eco1,hold_slack_ns,0.006886
 jacamar_dsra_eco1,max_delays_ns,1.25
 jacamar_dsra_eco1,period_ns,1.25
-jacamar_dsra_eco1,power_mw,63.8141
+jacamar_dsra_eco1,power_mw,64.0275
 jacamar_dsra_eco1,recalc_sweep_overhead_cycles,279
-jacamar_dsra_eco1,setup_slack_ns,0.04567
+jacamar_dsra_eco1,setup_slack_ns,0.061393
 jacamar_dsra_eco1,synth_cells,39014
 jacamar_dsra_eco1,timed_endpoints,96759
-jacamar_dsra_eco1,wire_length_um,428379
+jacamar_dsra_eco1,wire_length_um,428994
