@@ -86,12 +86,15 @@ def read_ports_and_nets(path, components, outputs):
 
 
 def trunk_order(gate, cells, components, drives, loads):
-    """Return the trunk cells in order of their distance from the unit gate.
+    """Return the trunk cells in order of their distance from the unit gate,
+    and for each the gate or trunk cell that drives it.
 
     The search passes only through buffers and inverters, so that it stays on
     the trunk and the tree below it instead of running into the logic.
     """
     distance = {gate: 0}
+    owner = {gate: gate}
+    parent = {}
     queue = deque([gate])
     while queue and not all(cell in distance for cell in cells):
         instance = queue.popleft()
@@ -100,13 +103,18 @@ def trunk_order(gate, cells, components, drives, loads):
                 if load in distance:
                     continue
                 distance[load] = distance[instance] + 1
+                if load in cells:
+                    parent[load] = owner[instance]
+                    owner[load] = load
+                else:
+                    owner[load] = owner[instance]
                 master = components[load]["master"]
                 if load in cells or netlist.BUFFER_CELLS.match(master) or netlist.INVERTER_CELLS.match(master):
                     queue.append(load)
     stray = [cell for cell in cells if cell not in distance]
     if stray:
         raise decaps.DecapError(f"trunk cells {', '.join(stray)} are not driven from {gate}")
-    return sorted(cells, key=distance.get)
+    return sorted(cells, key=distance.get), parent
 
 
 def text_box(text, size=TEXT_SIZE):
@@ -225,13 +233,14 @@ gates = dict(sorted(gates.items(), key=lambda item: ranks.get(item[0], len(ranks
 if len(gates) != decaps.UNIT_GATES:
     fail(f"{len(gates)} unit gates *_root_gate.u_gate in {args.def_file}, not {decaps.UNIT_GATES}")
 trunks = {}
+parents = {}
 for unit, gate in gates.items():
     pattern = re.compile("^" + re.escape(decaps.TRUNK + unit) + "(?![A-Za-z])")
     cells = [name for name in components if pattern.match(name)]
     if not cells:
         fail(f"no trunk cell {decaps.TRUNK}{unit}* in {args.def_file}")
     try:
-        trunks[unit] = trunk_order(gate, cells, components, drives, loads)
+        trunks[unit], parents[unit] = trunk_order(gate, cells, components, drives, loads)
     except decaps.DecapError as error:
         fail(error)
     print(f"{NAME}: unit {unit}, gate {gate}, trunk {' '.join(trunks[unit])}")
@@ -278,6 +287,8 @@ colours = {unit: UNIT_COLOURS.get(unit, OTHER_COLOURS[index % len(OTHER_COLOURS)
 root_point = centre(root_mux)
 gate_points = {unit: centre(gate) for unit, gate in gates.items()}
 trunk_points = {unit: [centre(cell) for cell in cells] for unit, cells in trunks.items()}
+trunk_wires = {unit: [(centre(parents[unit][cell]), centre(cell)) for cell in cells]
+               for unit, cells in trunks.items()}
 
 # Dim the layout and shade the regions
 base = ["-modulate", "55,35"]
@@ -308,8 +319,9 @@ def inset_point(point):
 
 # Draw the trunks, gates and root in the inset
 inset = []
-for unit, points in trunk_points.items():
-    inset += polyline([inset_point(p) for p in [gate_points[unit]] + points], colours[unit], 4)
+for unit, wires in trunk_wires.items():
+    for start, end in wires:
+        inset += polyline([inset_point(start), inset_point(end)], colours[unit], 4)
 for instance, colour in [(gate, colours[unit]) for unit, gate in gates.items()] + [(root_mux, MUX_COLOUR)]:
     rectangle = pixel_box(decaps.box(components[instance], sizes, units))
     left, top = inset_point(rectangle[:2])
@@ -342,8 +354,9 @@ inset += ["-stroke", "none"] + label("root multiplexer", left, top)
 # Draw the trunks and their cells
 main = []
 taken = []
-for unit, points in trunk_points.items():
-    main += polyline([gate_points[unit]] + points, colours[unit], 3)
+for unit, wires in trunk_wires.items():
+    for start, end in wires:
+        main += polyline([start, end], colours[unit], 3)
 for unit, points in trunk_points.items():
     for x, y in points:
         main += marker("circle", x, y, 6, colours[unit])

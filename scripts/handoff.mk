@@ -23,8 +23,8 @@ $(IR_PICTURES) doc/ir_drop.rst &: handoff-inputs scripts/ir_pictures.py scripts/
 	  --table doc/ir_drop.rst --work $(HANDOFF_WORK)/ir --run $(HANDOFF_RUN)
 
 # Power at full load, quarter load and idle from the power-ratio check
-doc/power.rst: handoff-inputs scripts/power_table.py
-	@$(PYTHON) scripts/power_table.py $(CHECK_NETLIST) --def $(CHECK_DEF) --spef $(CHECK_SPEF) \
+doc/power.rst: handoff-inputs scripts/power_table.py $(DECAP_CELLS)
+	@$(PYTHON) scripts/power_table.py $(CHECK_NETLIST) --def $(CHECK_DEF) --spef $(CHECK_SPEF) --decap-cells $(DECAP_CELLS) \
 	  --reports $(CHECKS_DIR)/power --full $(ACTIVITY)/test_workload.json --quarter $(ACTIVITY)/test_quarter.json \
 	  --idle $(ACTIVITY)/test_idle.json --limits signoff/$(DESIGN).limits.toml --out $@ --run $(HANDOFF_RUN)
 
