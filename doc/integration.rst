@@ -35,9 +35,9 @@ takes M8 and M9, so chip wires must not cross it on any layer.
 Views
 -----
 
-Release 1.3 is the base with spare cells changed by a metal-only ECO
-(*Jacamar-DSRA specification*, sections Spare cells and Engineering change
-1). Its views are the hand-off. ``make eco-views`` builds every view from
+Release 1.4 is the base with spare cells, a designed clock trunk and decap
+cells, changed by a metal-only ECO (*Jacamar-DSRA specification*, sections
+Spare cells, Decoupling capacitance, Clock trees and Engineering change 1). Its views are the hand-off. ``make eco-views`` builds every view from
 the ECO layout into ``build/jacamar_dsra_eco1/views``, and ``make views``
 builds the same set from the base into ``build/jacamar_dsra/views``. The
 abstract and the timing models of both are committed, and each sign-off
@@ -68,7 +68,7 @@ View                                   Committed       Contents
 =================================  =================================================
 Committed views                    Layout
 =================================  =================================================
-``views/*.lef``, ``views/*.lib``   release 1.3, the ECO layout (hand-off)
+``views/*.lef``, ``views/*.lib``   release 1.4, the ECO layout (hand-off)
 ``views/base-with-spares/``        the base with spare cells that the ECO changed
 =================================  =================================================
 
@@ -82,6 +82,9 @@ timing models into ``views/`` and ``views/base-with-spares/``.
 The block carries 44 groups of spare cells for later metal-only changes.
 Their inputs are tied inside the block and their outputs are open, so they
 add nothing to the views, and a change made from them keeps the abstract.
+It also carries 14,503 decap cells (71.9 pF), which have only supply pins.
+They appear in the routed netlist with the fill and tap cells but in no
+timing view.
 
 The Liberty models describe mode ``func`` only. They hold the
 block's ports with their capacitance, a setup and hold check for every input
@@ -134,9 +137,9 @@ four-phase handshake of the ring node, so you need no timing between the two
 clocks at the chip level beyond the bound of one core cycle that the block's
 SDC sets.
 
-The core tree's insertion delay from the ``clk`` pin to the registers is 375
-to 449 ps at SS, 265 to 312 ps at TT and 202 to 237 ps at FF (the clock
-tables of ``make eco-own-checks`` in run s06, on the ECO layout). The Liberty models carry it in
+The core tree's insertion delay from the ``clk`` pin to the registers is 404
+to 455 ps at SS, 278 to 315 ps at TT and 204 to 240 ps at FF (the clock
+tables of ``make eco-own-checks`` in run s07, on the ECO layout). The Liberty models carry it in
 their arcs, so time the chip's paths to the block with the models and a
 propagated chip clock.
 
@@ -205,7 +208,7 @@ Ports                                          Clock         Budget  Neighbour
 =============================================  ============  ======  ===========================
 
 The port registers are held within 50 ps of the mean arrival of the core tree
-(31.8 ps in sign-off run s06, on the ECO layout). ``gntN_ready`` and ``ring_out_ready``
+(22.7 ps in the clock check of run s07, on the ECO layout). ``gntN_ready`` and ``ring_out_ready``
 are used in the cycle in which they arrive, so their budgets are the tightest to meet on the
 chip's side. ``rst_n``, ``ring_rst_n`` and ``bist_start`` are asynchronous and
 bounded only to one core cycle of wire delay.
@@ -226,16 +229,17 @@ from 0 to 2). Because the straps repeat every 5 um, a copy whose origin lies on
 a 5 um grid measured from the chip's bump array keeps a strap of each rail
 under every pad.
 
-At full load the sign-off power analysis of run s06 gives 63.8 mW on the ECO
+At full load the sign-off power analysis of run s07 gives 64.0 mW on the ECO
 layout, so the block draws about 91 mA from VDD, and 114 mA at 1.25 times
-full load. That
+full load. Sign-off's figure leaves out the decaps' leakage, about 0.24 uW,
+because they have no timing view. That
 figure counts every macro at the specification's power for an active macro
 on top of its own view, so it is an upper estimate. *Jacamar-DSRA power*
 gives standard-cell and macro power at full load, quarter load and idle, and
 *Jacamar-DSRA static IR drop* gives the drop maps of both rails with the
 worst drop and its place. With the bumps above as the only sources, the worst
-static drop at 1.25 times full load is 9.8 mV (1.40%) on VDD and 7.9 mV
-(1.12%) on VSS in run s06, against a limit of 3% of the supply. Both are estimates,
+static drop at 1.25 times full load is 9.8 mV (1.40%) on VDD and 7.5 mV
+(1.07%) on VSS in run s07, against a limit of 3% of the supply. Both are estimates,
 because the macro power rests on the specification's figures and the macros'
 typical-only views.
 
@@ -266,8 +270,8 @@ part of chain 15.
 
 Shift at up to 100 MHz with ``scan_en`` at 1, then capture with one pulse of
 ``scan_clk`` and ``scan_en`` at 0. ``make own-checks`` simulates both on the
-final netlist. In run s06 the capture check compared 202,301 captured bits of
-16 patterns with none differing, and 4,499 bits that a disabled macro leaves
+final netlist. In run s07 the capture check compared 203,195 captured bits of
+16 patterns with none differing, and 3,605 bits that a disabled macro leaves
 unknown were not compared.
 
 Memory BIST

@@ -579,7 +579,7 @@ config     375          1         33              2
 
 The root stands at (136, 113) um. The far taps of the steering and capacity
 units serve the macro gates of the south-west steering block and the
-south-east bit-loading pair. The figures come from trial t10 of run r13.
+south-east bit-loading pair. The figures come from run s07.
 The stage finds the root, the gates and the clusters by query, so they
 follow the placement.
 
@@ -663,8 +663,9 @@ clock pins at every corner, which is tighter than the specification's 80
 ps, and port registers are held within 50 ps of the mean arrival, which is
 tighter than sign-off's 62.5 ps. Every port delay counts from that mean
 arrival. No clock pin may come within 10 ps of its slew limit, at any corner
-and in any mode. Trial t10 of run r13 gave 52.1 ps of skew, an insertion
-delay of 402 to 454 ps at the slow corner, and 1,301 hold buffers. Hold is
+and in any mode. Release 1.4 gave 50.7 ps of skew, an insertion delay of
+404 to 455 ps at the slow corner and 204 to 240 ps at the fast corner, and
+1,487 hold buffers on its ECO layout (run s07). Hold is
 repaired after the tree in all three modes at both corners, with the
 constraints' derates, clock reconvergence pessimism removal and the 8 ps
 uncertainty. The margin of 10 ps on placement wires and 15 ps on global

@@ -190,3 +190,12 @@ this file give the cause and the fix for each run.
      - 0
      - 20,824
      - release 1.3
+   * - s07
+     - release run, SIGNOFF PASS on both configurations
+     - +61.4
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 20,846
+     - release 1.4
