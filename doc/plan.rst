@@ -852,3 +852,194 @@ it misses them. An equivalence run then shows that the ECO netlist differs
 from the base netlist at the flag and nowhere else, and sign-off proves the
 ECO netlist against the patched RTL's synthesis and runs the patched bench
 on it.
+
+Speed grades
+------------
+
+From release 1.5 the block comes in two speed grades. Both have the same
+outline, pins, pin order, pin layers and edges, so that either grade drops
+into the same place on the chip without a change to the chip's floorplan.
+
+=========  ==========  ======================================  =============================
+Grade      Core clock  Design                                  Sign-off configuration
+=========  ==========  ======================================  =============================
+800 MHz    1.25 ns     frozen RTL, engineering change 1 made   ``jacamar_dsra`` (base),
+                       in metal on the routed base             ``jacamar_dsra_eco1`` (ECO)
+900 MHz    1.111 ns    RTL with engineering change 1 applied,  ``jacamar_dsra_900``
+                       synthesized and laid out on its own
+=========  ==========  ======================================  =============================
+
+Both grades run ``ring_clk`` and ``scan_clk`` at 100 MHz and have the modes
+func, shift and bist. The 900 MHz grade synthesizes the patched copy of the
+RTL that ``make eco`` builds for sign-off, so its netlist holds the change
+from the start and its bench is the patched bench. No RTL is changed for
+speed.
+
+Core period
+~~~~~~~~~~~
+
+Both grades read the same constraint files. The core period in ps comes from
+the variable ``CORE_PERIOD_PS``: ``make GRADE=800`` (the default) sets 1250,
+``make GRADE=900`` sets 1111, for synthesis, every layout stage and every
+check, and each sign-off configuration sets it in its modes. The constraints
+stop with an error when the variable is missing, and so does the synthesis
+script, since synthesis only warns on a constraint line that it cannot run.
+Each grade builds in its own folder (``build/jacamar_dsra`` and
+``build/jacamar_dsra_900``), and the period is an input of synthesis and of
+every stage, so a stage runs again when it changes.
+
+============================================  ==============  ===========  ===========
+Constraint                                    Rule            800 MHz      900 MHz
+============================================  ==============  ===========  ===========
+``clk`` period                                period          1,250 ps     1,111 ps
+wire bound on ``rst_n``, ``ring_rst_n``,      one period      1,250 ps     1,111 ps
+``bist_start`` (every mode)
+bound between ``clk`` and ``ring_clk``        one period      1,250 ps     1,111 ps
+``scan_in``, ``scan_out``, ``bist_done``,     half a period   625 ps       555.5 ps
+``bist_fail`` in func and bist
+``desc_*``                                    absolute        500 ps       500 ps
+``upd_*``                                     absolute        560 ps       560 ps
+``gnt*``                                      absolute        625 ps       625 ps
+ring ports, and every port in shift           absolute        4,000 ps     4,000 ps
+============================================  ==============  ===========  ===========
+
+The port budgets stay absolute because the classifier's and the schedulers'
+own delays do not shrink with this block's clock. The bound between the core
+and the ring stays one core cycle. Every path that it covers enters a
+two-register synchronizer or is data that the four-phase handshake holds
+while the request is up, and a ring cycle (10 ns) lasts nine core cycles at
+900 MHz, so the shorter bound only tightens the wires.
+
+Timing budget
+~~~~~~~~~~~~~
+
+A path between two registers of the core has the period less 38 ps of
+uncertainty and the capture register's setup time (17 to 30 ps at SS) for
+clock to output, logic and wire. Cells and wires are derated by 5% either
+way, and the macros, which have a typical view only, by 10%, so a
+bit-loading macro's 218 ps clock to output in the kit's view counts as
+240 ps. The 139 ps that the faster clock takes away applies to every core
+path in full. The start is release 1.4's ECO layout (run s07) timed at
+1.111 ns at SS in mode func (``make path-classes``, which reports the worst
+path of each class):
+
+====================================  ==============  ==============  =========
+Class                                 Slack at        Slack at        Ends that
+                                      1.25 ns (ps)    1.111 ns (ps)   miss
+====================================  ==============  ==============  =========
+credit loop (queue-state read,        +157            +18             0
+index compare, select, 32-bit add
+and saturation, write back)
+capacity formation (sweep's group     +50             -89             64
+to the masked sum of 8 sub-band
+sums)
+capacity store                        +55             -84             14
+sweep                                 +75             -64             14
+grant queues (``gnt*_ready`` at       +74             -65             31
+625 ps)
+descriptor pipeline, credit engine    +178            +39             0
+update decoder (``upd_*`` at 560 ps)  +188            +49             0
+output ports                          +206            +67             0
+configuration registers               +216            +77             0
+lane sums                             +237            +98             0
+descriptor pipeline, ingress          +265            +126            0
+steering lookup                       +366            +227            0
+into the other macros                 +376            +237            0
+bit-loading macros to adder trees     +841            +702            0
+====================================  ==============  ==============  =========
+
+Release 1.4 misses 1.111 ns on 124 ends, by at most 89 ps (-4.98 ns in
+total), all of them in four classes. The capacity formation path starts in
+the sweep in the credit engine and ends in the capacity engine, so it also
+crosses from one unit's clock tree to another's. The capacity store's and
+the sweep's worst paths are carry chains of full-adder cells. The grant
+queues' worst path starts at ``gnt2_ready``, whose 625 ps budget leaves
+486 ps for the block at 900 MHz, and it carries two hold buffers that repair
+put on the port. Every other class has 18 ps or more at 1.111 ns. The grade
+therefore needs faster cells on a few thousand paths, and no change of
+structure, clock tree or floorplan.
+
+Threshold voltage
+~~~~~~~~~~~~~~~~~
+
+Speed comes from threshold voltage before cell size. Synthesis maps at SS
+with RVT, LVT and SLVT cells at the grade's period, and setup repair in
+layout swaps the flavour of a cell before it sizes it or adds a buffer, so
+that the cell area, and with it the outline, holds. SLVT is used only where
+LVT leaves a path short, so its share follows the missing ends above: a few
+percent of the cells, against a ceiling of 35%.
+
+Leakage at TT grows about tenfold from one flavour to the next (``INVx1``
+26 pW, 252 pW and 2.6 nW; ``SDFHx1`` 135 pW, 1.3 nW and 13 nW). Ten
+percent SLVT, about 4,700 cells at 5 nW, would leak about 25 uW, 0.3% of the
+full-load power of the standard cells at 900 MHz. The idle and quarter-load
+ratios move by less than that. Their dynamic part scales with the clock as
+full load does, and leakage does not, so at 900 MHz both ratios fall a little
+unless leakage grows by more than the tenth of full load that the faster
+clock adds. The targets stay at 15% for idle and 40% for quarter load, decap
+leakage included.
+
+The outline is held at 53% utilization with decaps counted as fill. With
+the taps (137.5 um2) and macros (12,158.8 um2) in the 39,541 um2 core, that
+leaves 8,660 um2 for standard cells. Release 1.4's base holds 8,550 um2, so
+the grade has 110 um2 (1.3%) to spend, and the cells that synthesis adds at
+the faster clock count against it.
+
+Hold
+~~~~
+
+Faster cells shorten the short paths too, so hold at FF gets worse where
+setup repair swaps a flavour. Hold repair keeps its margins (10 ps after the
+tree and 15 ps on global routes, the scan inputs 20 ps earlier) and its
+placement behind setup repair. Release 1.4 needed 1,487 hold buffers (111
+in shift). The grade may need at most 125% of that, 1,859, and the run
+record reports the count with the share in shift mode.
+
+Clocks
+~~~~~~
+
+The grade keeps the designed clock trunk and the unit gates of chapter
+Clock trees unchanged. The stage derives the trunks from the grade's own
+placement, so their sink clusters and lengths may differ from the base's.
+The targets are those of the base: skew at most 60 ps at SS, port registers
+within 50 ps of the mean arrival, and no clock pin within 10 ps of its slew
+limit at any corner and mode. The clock power at full load may be at most
+2.93 mW, release 1.4's 2.6 mW target scaled by 900/800. Release 1.4's tree
+draws 2.58 mW at 800 MHz, which gives 2.90 mW at 900 MHz, so the grade's
+tree may not draw more than 1% above the base's per cycle.
+
+Power and IR
+~~~~~~~~~~~~
+
+Activity comes from the patched bench at ``+period_ns=1.111`` (workload,
+idle and quarter load), so every figure of power is one at 900 MHz. Static IR
+drop must stay within 3% per rail at 1.25 times full-load power, with the
+macros at the grade's figures (4.5 mW per ``fakeram_256x128``, 2.8125 mW per
+other macro). Release 1.4 drops 1.40% at 1.25 times. The macros' and cells'
+currents both grow by 900/800, so the grade should drop about 1.6%.
+
+The decap budget is derived again from the grade's own full-load charge
+(``make decap-budget GRADE=900`` on the grade's layout, into
+``flow/decap_plan_900.json``). *Q* = *P* / (*f* *V*) stays nearly the same,
+since the power grows with the clock, so the regions and cell counts should
+come out close to the base's and stay limited by the free sites. The
+estimate of the dynamic drop uses the same method as the base's and is
+listed as before, since no installed tool analyses dynamic drop.
+
+Floorplan
+~~~~~~~~~
+
+The grade uses the base's floorplan, pin placement, spare, clock trunk and
+decap stages unchanged, so its outline (248.40 x 166.32 um), pins, macro
+places and spare groups are the base's. The floorplan check and the own
+checks run on its layout as on the others, and ``make check-abstract
+GRADE=900`` compares its abstract with release 1.4's and fails on any
+difference in the outline, a pin's name, direction, use, layer or shapes, or
+the pin order. The macros stay where they are, because no class that they
+take part in is short at 1.111 ns.
+
+The spare cells keep the base's groups. Their reach rule (section Spare
+cells) keeps a spare path within a tenth of the period, 123.4 ps for a 30 um
+reach. At 900 MHz a tenth is 111.1 ps, so a later change on the 900 MHz grade
+must time its changed path, as the ECO stage does with its margins, and not
+rely on the reach alone.
