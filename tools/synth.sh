@@ -2,6 +2,7 @@
 # Synthesis with the root clock muxes joined afterwards
 
 set -euo pipefail
+: "${CORE_PERIOD_PS:?the constraints need the core period in ps}"
 
 build=$1
 sdc=$2

@@ -14,7 +14,7 @@ export ROUTER_SETTINGS := tools/router_settings.tcl
 PNR = $(RUN_IF_CHANGED) $(ROUTER) -threads 4 -no_splash -exit
 
 # Synthesis
-SYNTH_INPUTS := design.json $(RTL) $(SDC) tools/synth.sh tools/synth.tcl tools/synth_setup.tcl \
+SYNTH_INPUTS := design.json $(RTL) $(SDC) $(CORE_PERIOD_FILE) tools/synth.sh tools/synth.tcl tools/synth_setup.tcl \
   tools/synth_clock_mux.tcl tools/clock_mux_bypass.sv tools/clock_muxes.py
 
 $(BUILD)/synth.v: $(SYNTH_INPUTS)
