@@ -1,19 +1,54 @@
 # Jacamar-DSRA
 
 DESIGN := jacamar_dsra
-BUILD := build/$(DESIGN)
-LAYOUT_DIR := $(BUILD)
-# Layout that the views and own checks read: the block, or its ECO
-LAYOUT_BUILD ?= $(BUILD)
-CONFIG := signoff/$(DESIGN).toml
 PYTHON ?= python3
 
-# Sources, as design.json lists them
-json = $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print(" ".join($(1)))')
-RTL := $(call json,d["files"])
-BENCH_TOP := $(call json,[d["bench"]["top"]])
-BENCH_FILES := $(call json,d["bench"]["files"])
-BENCH_INC := $(call json,d["bench"]["inc"])
+# Speed grade
+# The 800 MHz grade is the base, whose ECO makes engineering change 1 in
+# metal. The 900 MHz grade synthesizes the patched RTL and bench of that
+# change, in the same outline with the same pins.
+GRADE ?= 800
+ifeq ($(GRADE),800)
+NAME := $(DESIGN)
+CORE_PERIOD_PS := 1250
+SOURCES_JSON := design.json
+DECAP_PLAN := flow/decap_plan.json
+else ifeq ($(GRADE),900)
+NAME := $(DESIGN)_900
+CORE_PERIOD_PS := 1111
+SOURCES_JSON := eco/design.json
+VIEWS_COMMIT_DIR := views/grade-900
+HANDOFF_DIR := doc/grade-900
+DECAP_PLAN := flow/decap_plan_900.json
+else
+$(error GRADE is 800 or 900, not $(GRADE))
+endif
+export CORE_PERIOD_PS DECAP_PLAN
+CORE_PERIOD_NS := $(shell echo 'puts [expr {$(CORE_PERIOD_PS) / 1000.0}]' | tclsh)
+
+BUILD := build/$(NAME)
+LAYOUT_DIR := $(BUILD)
+
+# Keep the period in a file that synthesis and every stage depend on
+# Stages run again when the content of their inputs changes, and the
+# constraints read the period from the environment.
+CORE_PERIOD_FILE := $(BUILD)/core_period_ps
+$(shell mkdir -p $(BUILD) && test "$$(cat $(CORE_PERIOD_FILE) 2>/dev/null)" = "$(CORE_PERIOD_PS)" || \
+  echo $(CORE_PERIOD_PS) > $(CORE_PERIOD_FILE))
+# Layout that the views and own checks read: the block, or its ECO
+LAYOUT_BUILD ?= $(BUILD)
+CONFIG := signoff/$(NAME).toml
+# Settings that every configuration shares, the bump points among them
+COMMON_CONFIG := signoff/$(DESIGN)_common.toml
+
+# Sources, as the grade's design file lists them
+json = $(shell $(PYTHON) -c 'import json; d = json.load(open("$(2)")); print(" ".join($(1)))')
+FROZEN_RTL := $(call json,d["files"],design.json)
+FROZEN_BENCH := $(call json,d["bench"]["files"],design.json)
+RTL := $(call json,d["files"],$(SOURCES_JSON))
+BENCH_TOP := $(call json,[d["bench"]["top"]],$(SOURCES_JSON))
+BENCH_FILES := $(call json,d["bench"]["files"],$(SOURCES_JSON))
+BENCH_INC := $(call json,d["bench"]["inc"],$(SOURCES_JSON))
 SDC := $(wildcard constraints/*.sdc)
 MACRO_MODELS := $(wildcard macros/*.sv)
 
@@ -29,6 +64,8 @@ include flow/views.mk
 include scripts/handoff.mk
 include scripts/hold.mk
 include eco/eco.mk
+include scripts/abstract.mk
+include scripts/path_classes.mk
 
 .PHONY: help lint sim synth floorplan place cts route finish views signoff ci \
   check-floorplan check-floorplan-fails check-floorplan-spares-fails check-floorplan-decaps-fails early power-sources clean
@@ -48,6 +85,13 @@ lint:
 
 synth: $(BUILD)/synth.v
 
+# Design file of a grade for sign-off: the grade's sources with its clock
+# period, which the bench's runs take
+$(BUILD)/design.json: $(SOURCES_JSON) $(CORE_PERIOD_FILE)
+	@$(PYTHON) -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+	  [c.update(period_ns=float(sys.argv[2]), target_ns=float(sys.argv[2])) for c in d["clocks"] if c["port"] == "clk"]; \
+	  open(sys.argv[3], "w").write(json.dumps(d, indent=2) + "\n")' $(SOURCES_JSON) $(CORE_PERIOD_NS) $@
+
 # Placed design against the floorplan and scan targets
 # The chains of the placed design are the first ones, stitched by location.
 # Sign-off checks the final layout, with the chains of the clock tree stage
@@ -57,13 +101,13 @@ FLOORPLAN_CHAINS ?= $(BUILD)/3_scan_chains.txt
 FLOORPLAN_OPTIONS ?=
 check-floorplan: $(FLOORPLAN_DEF) $(FLOORPLAN_CHAINS)
 	$(PYTHON) scripts/check_floorplan --def $(FLOORPLAN_DEF) --chains $(FLOORPLAN_CHAINS) \
-	  --sources $(BUILD)/power_sources.toml --config $(CONFIG) $(FLOORPLAN_OPTIONS)
+	  --sources $(BUILD)/power_sources.toml --config $(COMMON_CONFIG) $(FLOORPLAN_OPTIONS)
 
-# Copy the floorplan's bump points into the sign-off configuration, whose
+# Copy the floorplan's bump points into the shared sign-off settings, whose
 # power table comes last
 power-sources: $(BUILD)/power_sources.toml
 	$(PYTHON) -c 'import sys; c = open(sys.argv[1]).read(); s = open(sys.argv[2]).read(); \
-	  open(sys.argv[1], "w").write(c[:c.index("\n[power]\n") + 1] + s[s.index("[power]"):])' $(CONFIG) $<
+	  open(sys.argv[1], "w").write(c[:c.index("\n[power]\n") + 1] + s[s.index("[power]"):])' $(COMMON_CONFIG) $<
 	signoff validate $(CONFIG)
 
 # The same check on a layout that breaks every target, which it must refuse
@@ -91,13 +135,18 @@ check-floorplan-spares-fails: $(BUILD)/3_place.def $(FLOORPLAN_CHAINS)
 	fi
 
 # Constraints and taps on the placed design
-early: $(BUILD)/3_place.def
+early: $(BUILD)/3_place.def $(if $(filter 900,$(GRADE)),$(BUILD)/design.json)
 	signoff run $(CONFIG) --early $(BUILD)/3_place.def
 
 # Landing checks, in order. The summary counts the steps that ran, and the
 # first failure ends the run, since later steps build on earlier ones.
 CI_STEPS := synth ci-signoff eco-ci-signoff place $(BUILD)/equiv.passed early check-floorplan check-floorplan-fails \
-  check-floorplan-spares-fails check-floorplan-decaps-fails
+  check-floorplan-spares-fails check-floorplan-decaps-fails decap-table-bad check-abstract-fails grade-early
+
+# The 900 MHz grade's constraints and taps on its placed design
+.PHONY: grade-early
+grade-early:
+	$(MAKE) --no-print-directory GRADE=900 early
 
 .PHONY: ci-signoff eco-ci-signoff
 ci-signoff:
@@ -117,41 +166,18 @@ ci:
 	echo "ci: $$passed of $(words $(CI_STEPS)) steps passed; failed: $${failed:-none}; not run:$${left:- none}"; \
 	test -z "$$failed"
 
-# Whole sign-off from a clean build: the release 1.1 block, then its ECO,
-# each signed off and followed by the project's own checks, which run even
-# where sign-off fails. The release 1.1 block's own checks run beside the
-# ECO's sign-off run. Two sign-off runs at once ran out of memory on a 47 GB
-# machine, so they run one after the other. SIGNOFF_FLAGS=--release applies
-# the release bars.
+# Whole sign-off from a clean build: the 800 MHz base, its ECO and the
+# 900 MHz grade, each followed by the project's own checks, which run even
+# where sign-off fails. SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 8
-SIGNOFF_LOGS := build/signoff
 signoff:
-	rm -rf $(BUILD) $(ECO_BUILD) build/signoff/$(DESIGN) build/signoff/$(ECO)
-	$(MAKE) finish views
-	$(MAKE) eco eco-views eco-sources
-	@mkdir -p $(SIGNOFF_LOGS)
-	@echo "signoff: $(DESIGN), log in $(SIGNOFF_LOGS)/$(DESIGN).log"
-	@signoff run $(CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOGS)/$(DESIGN).log 2>&1; \
-	  echo $$? > $(SIGNOFF_LOGS)/$(DESIGN).status
-	@{ $(MAKE) own-checks check-floorplan FLOORPLAN_DEF=$(BUILD)/6_final.def FLOORPLAN_CHAINS=$(BUILD)/scan_chains.txt \
-	  FLOORPLAN_OPTIONS="--decap-plan flow/decap_plan.json" > $(SIGNOFF_LOGS)/$(DESIGN).own.log 2>&1; \
-	  echo $$? > $(SIGNOFF_LOGS)/$(DESIGN).own.status; } & \
-	echo "signoff: $(ECO), log in $(SIGNOFF_LOGS)/$(ECO).log"; \
-	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOGS)/$(ECO).log 2>&1; \
-	echo $$? > $(SIGNOFF_LOGS)/$(ECO).status; \
-	$(MAKE) eco-own-checks eco-check-floorplan eco-equiv > $(SIGNOFF_LOGS)/$(ECO).own.log 2>&1; \
-	echo $$? > $(SIGNOFF_LOGS)/$(ECO).own.status; \
-	wait; status=0; \
-	for run in $(DESIGN) $(DESIGN).own $(ECO) $(ECO).own; do \
-	  echo "signoff: ==== $$run, log in $(SIGNOFF_LOGS)/$$run.log"; tail -n 25 $(SIGNOFF_LOGS)/$$run.log; \
-	  test "$$(cat $(SIGNOFF_LOGS)/$$run.status)" = 0 || status=1; \
-	done; \
-	exit $$status
+	SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" SIGNOFF_JOBS=$(SIGNOFF_JOBS) scripts/signoff_release.sh
 
 clean:
 	rm -rf $(BUILD)
 
 # Small layout picture for the README, made from the final layout's picture
-doc/layout.png: $(LAYOUT_BUILD)/6_final.png
+$(HANDOFF_DIR)/layout.png: $(LAYOUT_BUILD)/6_final.png
+	@mkdir -p $(@D)
 	convert $< -resize 640x -colors 64 $@

@@ -4,7 +4,8 @@
 create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 
 # Functional clocks, which both root muxes stop in this mode
-create_clock -name clk -period 1250 [get_ports clk]
+set core_period $::env(CORE_PERIOD_PS)
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 
 # Select scan_clk at both root muxes. scan_en stays free so that the
@@ -31,5 +32,5 @@ set_input_delay -clock scan_clk 0 [get_ports {rst_n ring_rst_n bist_start}]
 
 # The resets and bist_start stay asynchronous in this mode and enter through
 # two-register synchronizers, so only a bound on their wire delay applies.
-set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n bist_start}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n ring_rst_n bist_start}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n bist_start}]

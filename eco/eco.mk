@@ -10,8 +10,8 @@ ECO_BUILD := build/$(ECO)
 ECO_SRC := $(ECO_BUILD)/src
 ECO_CONFIG := signoff/$(ECO).toml
 ECO_DESIGN := eco/design.json
-ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL))
-ECO_BENCH := $(addprefix $(ECO_SRC)/,$(BENCH_FILES) $(wildcard tb/*.svh))
+ECO_RTL := $(addprefix $(ECO_SRC)/,$(FROZEN_RTL))
+ECO_BENCH := $(addprefix $(ECO_SRC)/,$(FROZEN_BENCH) $(wildcard tb/*.svh))
 ECO_PATCHES := eco/rtl.patch eco/tb.patch
 
 .PHONY: eco-sources eco-synth
@@ -19,7 +19,7 @@ ECO_PATCHES := eco/rtl.patch eco/tb.patch
 # Patched copies of the frozen RTL and bench
 eco-sources: $(ECO_RTL) $(ECO_BENCH)
 
-$(ECO_RTL) $(ECO_BENCH) &: $(RTL) $(BENCH_FILES) $(wildcard tb/*.svh) $(ECO_PATCHES)
+$(ECO_RTL) $(ECO_BENCH) &: $(FROZEN_RTL) $(FROZEN_BENCH) $(wildcard tb/*.svh) $(ECO_PATCHES)
 	@rm -rf $(ECO_SRC)
 	@mkdir -p $(ECO_SRC)
 	@cp -r rtl tb $(ECO_SRC)/
@@ -31,7 +31,7 @@ $(ECO_RTL) $(ECO_BENCH) &: $(RTL) $(BENCH_FILES) $(wildcard tb/*.svh) $(ECO_PATC
 # Synthesis of the patched RTL with the release settings
 eco-synth: $(ECO_BUILD)/synth.v
 
-$(ECO_BUILD)/synth.v: $(filter-out $(RTL),$(SYNTH_INPUTS)) $(ECO_RTL)
+$(ECO_BUILD)/synth.v: $(filter-out $(FROZEN_RTL),$(SYNTH_INPUTS)) $(ECO_RTL)
 	@mkdir -p $(ECO_BUILD)/logs
 	@echo "eco: synthesis of the patched RTL, log in $(ECO_BUILD)/logs/synth.log"
 	@$(RUN_IF_CHANGED) tools/synth.sh $(ECO_BUILD) constraints/func.sdc $(ECO_RTL) > $(ECO_BUILD)/logs/synth.log 2>&1 || \
@@ -109,7 +109,7 @@ eco-clock-report:
 
 eco-check-floorplan: eco $(ECO_BUILD)/scan_chains.txt $(BUILD)/power_sources.toml
 	$(PYTHON) scripts/check_floorplan --def $(ECO_BUILD)/6_final.def --chains $(ECO_BUILD)/scan_chains.txt \
-	  --sources $(BUILD)/power_sources.toml --config $(ECO_CONFIG) --decap-plan flow/decap_plan.json
+	  --sources $(BUILD)/power_sources.toml --config $(COMMON_CONFIG) --decap-plan flow/decap_plan.json
 
 # Hand-off pages and the README's picture from the ECO layout
 eco-handoff-docs: $(ECO_BUILD)/6_final.png

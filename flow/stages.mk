@@ -4,7 +4,7 @@ LAYOUT_DIR ?= build/jacamar_dsra
 OPENROAD ?= openroad
 PYTHON_EXE ?= python3
 LAYOUT_SDC := $(wildcard constraints/*.sdc)
-LAYOUT_SETUP := flow/setup.tcl $(LAYOUT_SDC) $(ROUTER_SETTINGS)
+LAYOUT_SETUP := flow/setup.tcl $(LAYOUT_SDC) $(ROUTER_SETTINGS) $(CORE_PERIOD_FILE)
 
 # Run one stage with its log
 # $(1) is the stage script and $(2) the log name. PNR comes from the tools

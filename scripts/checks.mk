@@ -6,7 +6,7 @@ CHECK_DEF ?= $(LAYOUT_BUILD)/6_final.def
 CHECK_CHAINS ?= $(LAYOUT_BUILD)/scan_chains.txt
 CHECK_REFERENCE ?= $(LAYOUT_BUILD)/synth.v
 CHECK_SPEF ?= $(CHECKS_DIR)/parasitics/6_final.spef
-CHECK_IR_DIR ?= build/signoff/$(DESIGN)/ir
+CHECK_IR_DIR ?= build/signoff/$(NAME)/ir
 DECAP_CELLS ?= flow/decap_cells.json
 SIMULATE ?= tools/simulate
 OPENROAD ?= openroad
@@ -78,10 +78,10 @@ $(CHECKS_DIR)/clock/%.tsv: $(CHECK_DEF) $(CHECK_SPEF) scripts/measure_clock_tree
 
 # Record the bench's activity on the final netlist
 ACTIVITY := $(CHECKS_DIR)/activity
-ACTIVITY_DESIGN ?= design.json
+ACTIVITY_DESIGN ?= $(SOURCES_JSON)
 ACTIVITY_BENCH ?= $(BENCH_FILES)
 RUN_ACTIVITY = $(PYTHON) scripts/run_activity.py $(CHECK_NETLIST) --work $(ACTIVITY) --simulator $(SIMULATE) \
-  --macro-models $(MACRO_MODELS) --design $(ACTIVITY_DESIGN)
+  --macro-models $(MACRO_MODELS) --design $(ACTIVITY_DESIGN) --plusargs +period_ns=$(CORE_PERIOD_NS)
 ACTIVITY_INPUTS := $(CHECK_NETLIST) $(ACTIVITY_DESIGN) $(ACTIVITY_BENCH) $(MACRO_MODELS) scripts/run_activity.py \
   scripts/cell_models.py $(SIMULATE)
 

@@ -8,7 +8,7 @@ set check decap_budget
 
 # Set the budget's rules
 set supply 0.7
-set frequency_mhz 800.0
+set frequency_mhz [expr {1.0e6 / $::env(CORE_PERIOD_PS)}]
 
 # Leave the static drop its limit on both rails
 # The droop across a cell is the sum of both rails' drops, so the 10%

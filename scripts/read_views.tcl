@@ -147,7 +147,7 @@ puts "read_views: linked $wrapper, [llength [get_cells *]] instance of $design"
 # The clocks are propagated, so that the arcs count the block's own tree.
 # A clock-to-output that does not fall from slow to fast means that a model
 # was written with the wrong corner loaded.
-create_clock -name clk -period 1250 [get_ports clk]
+create_clock -name clk -period $::env(CORE_PERIOD_PS) [get_ports clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_propagated_clock [all_clocks]
 set_input_delay 0 -clock clk [delete_from_list [all_inputs] [get_ports {clk ring_clk scan_clk}]]

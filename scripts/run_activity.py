@@ -30,6 +30,7 @@ def main():
     parser = argparse.ArgumentParser(description="run a bench test on the final netlist and record its activity in a window")
     parser.add_argument("netlist")
     parser.add_argument("--test", required=True, help="plusargs of the run, such as +test=idle")
+    parser.add_argument("--plusargs", default="", help="plusargs added to the run and left out of its name, such as +period_ns=1.111")
     parser.add_argument("--window", required=True, nargs=2, metavar=("START", "END"),
                         help="names of the FIGURE lines that open and close the window")
     parser.add_argument("--work", required=True)
@@ -62,7 +63,7 @@ def main():
             stream.write(os.path.abspath(path) + "\n")
         for path in bench["files"]:
             stream.write(os.path.join(ROOT, path) + "\n")
-    plusargs = args.test.split()
+    plusargs = args.test.split() + args.plusargs.split()
     label = re.sub(r"[^a-z0-9]+", "_", args.test.lower()).strip("_")
 
     # Run once to find the window

@@ -50,7 +50,7 @@ foreach {corner process} {slow SS fast FF} {
 }
 read_verilog $work/spare_paths.v
 link_design spare_paths
-create_clock -name clk -period 1250 [get_ports clk]
+create_clock -name clk -period $::env(CORE_PERIOD_PS) [get_ports clk]
 set_input_delay 0 -clock clk [get_ports {d t z}]
 set_input_transition 30 [get_ports {d t z}]
 set_case_analysis 0 [get_ports z]
@@ -66,7 +66,7 @@ set capacitance 0.173323
 proc path_delay {endpoint length} {
   global resistance capacitance
   set path [find_timing_paths -to [get_pins $endpoint] -path_delay max -corner slow]
-  return [expr {1250 - [get_property $path slack] + $resistance * $capacitance * $length * $length}]
+  return [expr {$::env(CORE_PERIOD_PS) - [get_property $path slack] + $resistance * $capacitance * $length * $length}]
 }
 puts "reach: L (um), long path at SS (ps), added by its wires, join path at SS, added by the join"
 set long_base ""

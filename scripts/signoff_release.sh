@@ -1,0 +1,60 @@
+#!/usr/bin/env bash
+# Whole sign-off of both grades
+
+set -u
+design=jacamar_dsra
+eco=${design}_eco1
+grade=${design}_900
+logs=build/signoff
+flags=${SIGNOFF_FLAGS:-}
+jobs=${SIGNOFF_JOBS:-8}
+make="${MAKE:-make} --no-print-directory"
+
+# Record a step's exit code beside its log
+record() {
+  local name=$1
+  shift
+  echo "signoff: $name, log in $logs/$name.log"
+  "$@" > $logs/$name.log 2>&1
+  echo $? > $logs/$name.status
+}
+
+# Start from empty builds
+rm -rf build/$design build/$eco build/$grade $logs/$design $logs/$eco $logs/$grade
+mkdir -p $logs
+$make eco-sources || exit 1
+
+# Build the 800 MHz base with its ECO, and the 900 MHz grade beside them
+# Each layout stage runs at four threads, so the two chains keep eight busy.
+record build_800 sh -c "$make finish views && $make eco eco-views" &
+base_build=$!
+record build_900 $make GRADE=900 finish views build/$grade/design.json
+wait $base_build
+
+# Sign off each configuration, then run its own checks beside the next one
+# A sign-off run took up to SIGNOFF_MEMORY of the machine's memory, so two
+# never run at once.
+own_checks=()
+for config in $design $eco $grade; do
+  case $config in
+    $design) checks="$make own-checks check-floorplan FLOORPLAN_DEF=build/$design/6_final.def
+      FLOORPLAN_CHAINS=build/$design/scan_chains.txt FLOORPLAN_OPTIONS=--decap-plan=flow/decap_plan.json" ;;
+    $eco) checks="$make eco-own-checks eco-check-floorplan eco-equiv" ;;
+    $grade) checks="$make GRADE=900 own-checks check-floorplan check-abstract
+      FLOORPLAN_DEF=build/$grade/6_final.def FLOORPLAN_CHAINS=build/$grade/scan_chains.txt
+      FLOORPLAN_OPTIONS=--decap-plan=flow/decap_plan_900.json" ;;
+  esac
+  record $config signoff run signoff/$config.toml $flags -j $jobs
+  record $config.own $checks &
+  own_checks+=($!)
+done
+wait "${own_checks[@]}"
+
+# Show each run's end and fail if any failed
+status=0
+for run in build_800 build_900 $design $design.own $eco $eco.own $grade $grade.own; do
+  echo "signoff: ==== $run, log in $logs/$run.log"
+  tail -n 25 $logs/$run.log
+  test "$(cat $logs/$run.status)" = 0 || status=1
+done
+exit $status

@@ -1,0 +1,58 @@
+# Jacamar-DSRA sign-off of the 900 MHz grade, with engineering change 1
+# synthesized in
+include = ["signoff/jacamar_dsra_900.limits.toml", "signoff/jacamar_dsra_common.toml"]
+design = "build/jacamar_dsra_900/design.json"
+
+[files]
+synth = "build/jacamar_dsra_900/synth.v"
+def = "build/jacamar_dsra_900/6_final.def"
+gds = "build/jacamar_dsra_900/6_final.gds"
+
+# Modes, the functional one first
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD_PS = "1111" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+vars = { CORE_PERIOD_PS = "1111" }
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/bist.sdc"]
+vars = { CORE_PERIOD_PS = "1111" }
+
+# Test access in the functional modes, quiet and timed as half-cycle core
+# ports
+[[timing.port]]
+name = "scan_in*"
+modes = ["func", "bist"]
+input_ns = [0.0, 0.5555]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "bist"]
+output_ns = [0.0, 0.5555]
+
+[[timing.port]]
+name = "bist_*"
+modes = ["func", "bist"]
+output_ns = [0.0, 0.5555]
+
+# Committed abstract and timing models, which make views-commit copies from
+# the build
+[[rebuilt]]
+committed = "views/grade-900/jacamar_dsra.lef"
+built = "build/jacamar_dsra_900/views/jacamar_dsra.lef"
+
+[[rebuilt]]
+committed = "views/grade-900/jacamar_dsra_*.lib"
+built = "build/jacamar_dsra_900/views/jacamar_dsra_*.lib"
+
+# The patched bench fails on the frozen RTL
+[[fault]]
+name = "frozen_rtl"
+build = "cp rtl/dsra_steering.sv build/jacamar_dsra_eco1/src/rtl/dsra_steering.sv"
+fails = "bench"
