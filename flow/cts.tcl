@@ -42,13 +42,15 @@ if {[llength $unit_gates] != 4} {
 }
 
 # Collect the clock pins behind a net
-# Buffers and the clock pins of gates pass the clock on.
+# Buffers, inverters (the tree builder's CKINVDC cells too) and the clock
+# pins of gates pass the clock on. A CKINVDC input counted as a pin took the
+# shift clock's falling edge, 5.59 ns, into the estimate.
 proc clock_sinks {net} {
   set sinks {}
   foreach iterm [net_loads $net] {
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {[regexp {^(BUF|INV)} $master] ||
+    if {[regexp {^(BUF|INV|CKINV)} $master] ||
         ([string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK")} {
       lappend sinks {*}[clock_sinks [output_net $inst]]
     } elseif {![string match ICG* $master]} {

@@ -1,21 +1,62 @@
 # Decoupling capacitors
 
-# Read the decap cells' capacitance
-# The file may hold the cells at its top level or under "cells", and the
-# leakage under any key that starts with "leakage".
+# Read the decap cells' capacitance and typical leakage
+# The table has one layout, the one that scripts/decap_cells.py writes. Any
+# other key, nesting or value stops the stage, because a renamed unit or a
+# quoted number would otherwise be read as something else.
 proc read_decap_cells {path} {
   return [exec python3 -c {
-import json, sys
-data = json.load(open(sys.argv[1]))
-cells = data.get("cells", data)
-for name, entry in cells.items():
-    if not isinstance(entry, dict) or not name.startswith("DECAP"):
-        continue
-    capacitance = entry.get("capacitance_fF")
-    leakage = next((value for key, value in entry.items() if key.startswith("leakage")), None)
-    if isinstance(leakage, dict):
-        leakage = leakage.get("tt", leakage.get("typical", next(iter(leakage.values()), None)))
-    print(name, "nan" if capacitance is None else float(capacitance), "nan" if leakage is None else float(leakage))
+import json, math, sys
+
+path = sys.argv[1]
+TOP = {"generated_by", "about", "method", "corners", "cells"}
+CELL = {"width_um", "height_um", "area_um2", "transistors", "fins", "layout_parasitics", "capacitance_fF",
+        "capacitance_transient_fF", "capacitance_by_frequency_fF", "capacitance_fF_per_um2", "leakage_nW"}
+
+def refuse(message):
+    sys.exit(f"decaps: {path}: {message}")
+
+def unique(pairs):
+    keys = [key for key, _ in pairs]
+    repeated = sorted({key for key in keys if keys.count(key) > 1})
+    if repeated:
+        refuse(f"key {repeated[0]} appears twice in one object")
+    return dict(pairs)
+
+def not_a_number(word):
+    refuse(f"{word} is not a number")
+
+def keys(where, value, expected):
+    if not isinstance(value, dict):
+        refuse(f"{where} is not an object")
+    if expected - value.keys():
+        refuse(f"{where} lacks {', '.join(sorted(expected - value.keys()))}")
+    if value.keys() - expected:
+        refuse(f"{where} has the unknown keys {', '.join(sorted(value.keys() - expected))}")
+
+def positive(where, value):
+    if type(value) not in (int, float) or not math.isfinite(value) or value <= 0:
+        refuse(f"{where} is {json.dumps(value)}, not a positive number")
+    return float(value)
+
+try:
+    with open(path) as stream:
+        table = json.load(stream, object_pairs_hook=unique, parse_constant=not_a_number)
+except (OSError, ValueError) as error:
+    refuse(error)
+keys("the table", table, TOP)
+if not isinstance(table["corners"], dict) or "tt" not in table["corners"]:
+    refuse("corners has no tt corner")
+if not isinstance(table["cells"], dict) or not table["cells"]:
+    refuse("cells holds no cell")
+lines = []
+for name, entry in table["cells"].items():
+    keys(f"cell {name}", entry, CELL)
+    capacitance = positive(f"capacitance_fF of {name}", entry["capacitance_fF"])
+    keys(f"leakage_nW of {name}", entry["leakage_nW"], set(table["corners"]))
+    leakage = positive(f"tt leakage_nW of {name}", entry["leakage_nW"]["tt"])
+    lines.append(f"{name} {capacitance} {leakage}")
+print("\n".join(lines))
 } $path]
 }
 
@@ -275,7 +316,7 @@ for region in plan["regions"]:
     keys = [key for key in ("name", "kind", "unit", "master", "index", "margin_um", "capacitance_fF") if key in region]
     print("  {" + " ".join(f"{key} {{{region[key]}}}" for key in keys) + "}")
 print("}")
-} flow/decap_plan.json]
+} $::env(DECAP_PLAN)]
 set prefix [dict get $plan prefix]
 set share [dict get $plan max_free_share]
 set capacitance [dict create]
@@ -285,8 +326,7 @@ foreach {name value leakage} [read_decap_cells flow/decap_cells.json] {
 set masters {}
 foreach name [dict get $plan cells] {
   set master [$db findMaster $name]
-  if {$master eq "NULL" || ![dict exists $capacitance $name] || ![string is double -strict [dict get $capacitance $name]]
-      || [dict get $capacitance $name] eq "nan"} {
+  if {$master eq "NULL" || ![dict exists $capacitance $name]} {
     error "decaps: no master or no capacitance for $name"
   }
   lappend masters $master
@@ -313,6 +353,14 @@ proc place_decap {master row x name} {
   return $inst
 }
 
+# Index the core rows by their bottom edge
+set core [$block getCoreArea]
+set row_spans [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax] [$box yMax]]
+}
+
 # Fill each region, largest cells first
 # Each pass spreads one size over the region's rows by carrying a share of
 # every piece forward, so that repair and legalization after the tree
@@ -328,6 +376,29 @@ foreach region [dict get $plan regions] {
   if {[catch {region_boxes $block $region} boxes]} {
     error "decaps: $boxes"
   }
+
+  # Clip the boxes to the core rows
+  # A margin can take a box past the core edge, as at the steering unit's
+  # far tap on the south edge. Only the part over the rows is filled, and a
+  # region with no part left there stops the stage.
+  set inside {}
+  foreach box $boxes {
+    lassign $box left bottom right top
+    set left [expr {max($left, [$core xMin])}]
+    set bottom [expr {max($bottom, [$core yMin])}]
+    set right [expr {min($right, [$core xMax])}]
+    set top [expr {min($top, [$core yMax])}]
+    if {$left < $right && $bottom < $top} {
+      lappend inside [list $left $bottom $right $top]
+    }
+  }
+  if {$inside eq ""} {
+    error "decaps: region $name lies outside the core rows"
+  }
+  if {$inside ne $boxes} {
+    puts "decaps: $name clipped to the core rows"
+  }
+  set boxes $inside
   set pieces [region_pieces $block $boxes $taken]
   set free [pieces_area $block $pieces]
   set limit [expr {$share * $free}]
@@ -342,6 +413,7 @@ foreach region [dict get $plan regions] {
   set area 0.0
   set kinds [dict create]
   set number 0
+  set region_cells {}
   set aim [expr {min($share, $planned / $density / max($free, 1e-9))}]
   foreach fraction [list $aim $share] {
     foreach master $masters {
@@ -368,7 +440,7 @@ foreach region [dict get $plan regions] {
           set area [expr {$area - $cell_area}]
         }
         for {set left $start} {$left < $x} {incr left $width} {
-          place_decap $master $row $left $prefix${name}_$number
+          lappend region_cells [place_decap $master $row $left $prefix${name}_$number]
           dict incr kinds [regsub {_ASAP7_75t_[A-Z]+$} [$master getName] {}]
           incr number
         }
@@ -378,6 +450,24 @@ foreach region [dict get $plan regions] {
       }
     }
   }
+
+  # Stop on a decap that is not wholly on one row
+  foreach inst $region_cells {
+    lassign [inst_box $inst] left bottom right top
+    set on_row 0
+    if {[dict exists $row_spans $bottom]} {
+      foreach span [dict get $row_spans $bottom] {
+        lassign $span row_left row_right row_top
+        if {$left >= $row_left && $right <= $row_right && $top <= $row_top} {
+          set on_row 1
+        }
+      }
+    }
+    if {!$on_row} {
+      error "decaps: region $name put [$inst getName] at ($left, $bottom) off the core rows"
+    }
+  }
+
   puts [format "decaps: %-18s %d boxes, %4d cells (%s), %7.1f of %7.1f fF, %6.2f um2 of %7.2f um2 free (%.0f%%)" \
     $name [llength $boxes] $number [join [lmap {kind count} $kinds {string cat "$count $kind"}] ", "] \
     $placed $planned $area $free [expr {100.0 * $area / max($free, 1e-9)}]]

@@ -254,6 +254,24 @@ if problems:
 kinds = {region["name"]: "clock" if region["kind"].startswith("clock") else "logic" for region in plan["regions"]}
 print(f"{NAME}: {len(found)} decap regions")
 
+# Clip the regions to the core
+# A margin can take a box past the core edge, where no decap is placed. The
+# core is the extent of the rows, and rows abut, so the row pitch is their height.
+rows = layout["rows"]
+bottoms = sorted({y for _, y, _, _, _ in rows})
+if len(bottoms) < 2:
+    fail(f"{args.def_file} has {len(bottoms)} row lines, too few for the core")
+row_height = min(upper - lower for lower, upper in zip(bottoms, bottoms[1:]))
+core = (min(x for x, _, _, _, _ in rows), bottoms[0],
+        max(x + count * step for x, _, _, count, step in rows), bottoms[-1] + row_height)
+for region, boxes in found.items():
+    inside = [(max(left, core[0]), max(bottom, core[1]), min(right, core[2]), min(top, core[3]))
+              for left, bottom, right, top in boxes]
+    inside = [box for box in inside if box[0] < box[2] and box[1] < box[3]]
+    if inside != boxes:
+        print(f"{NAME}: region {region} clipped to the core, {len(inside)} of {len(boxes)} boxes left")
+    found[region] = inside
+
 # Find the picture's scale
 size = subprocess.run(["identify", "-format", "%w %h", args.picture], capture_output=True, text=True, check=True)
 width, height = (int(value) for value in size.stdout.split())
