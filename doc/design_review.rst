@@ -712,3 +712,157 @@ mode; the ring tree, whose registers all lie within 30.5 um of its
 multiplexer; the trunk wires in the macro channels; decap leakage against
 the idle ratio (0.12 uW against 549 uW); counting decaps as fill; and the
 spare cells and engineering change 1, which need no site that a decap takes.
+
+Review of the speed grades
+--------------------------
+
+A reviewer who had no part in the 900 MHz grade read the chapter Speed
+grades with the chapters that it relies on (Clocks, Timing modes,
+Floorplan, Spare cells, Decoupling capacitance and Clock trees), the
+constraints with the core period taken from ``CORE_PERIOD_PS``, and the
+grade's limits. The cases were worked on release 1.4's routed base and ECO
+layouts, timed again at 1.111 ns at SS with their extracted parasitics, on
+the kit's Liberty views, and on the first trial build of the grade, which
+reached global route and stopped in the decap stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The grade runs the base's pin placement, which places the pins of
+       each edge's region by the wire length of the netlist at hand. In the
+       trial build 386 of the 414 pins stand elsewhere than in release 1.4,
+       by up to 51.2 um (``upd_data[55]``, median 2.6 um), and the pin order
+       differs on all four edges. Sides and layers match, and the macros and
+       spare cells stand where they did. ``make check-abstract GRADE=900``
+       would fail, and the grade would not drop into the base's place.
+     - major
+     - The grade's floorplan stage places every signal pin with
+       ``place_pin`` at the layer, shape and position of release 1.4's
+       abstract (``PIN_ABSTRACT``) instead of running the pin placer, and
+       stops if a pin stands elsewhere. The second layout of run r14 has
+       all 412 signal pins where the base has them.
+     - run r14, run s08 (``make check-abstract GRADE=900``)
+   * - G2
+     - Synthesis of the patched RTL at 1.111 ns gives 18,857.7 um2, against
+       18,734.5 um2 at 1.25 ns, so synthesis alone adds 123 um2 of the
+       110 um2 that the chapter leaves. The trial reached global route with
+       8,656.1 um2 of standard cells (52.99%), 4.3 um2 under the 8,660.4 um2
+       ceiling, after 1,245 hold buffers. The section Hold allows 1,859. The
+       614 more at 0.073 um2 (``BUFx2``) would add about 45 um2 and take the
+       block to about 53.1%, so the two limits cannot both be met, and no
+       stage stops when the cells pass 53%.
+     - major
+     - The cell area is the binding limit in the chapter. The global
+       route stage prints the utilization and fails above 53% of the core,
+       after the last hold repair. No area recovery was added. A power
+       recovery pass of the repair on the first trial's global-route
+       database changed no cell, and synthesis at a higher effort saved
+       41 um2 for 1 ps of estimated slack, so neither was taken. The
+       layout with the released pins reached 52.96% at global route.
+     - run r14, run s08 (``make own-checks GRADE=900``, utilization)
+   * - G3
+     - The grade's decap plan is to come from ``make decap-budget GRADE=900``
+       on the grade's finished layout, but that layout needs the decap
+       stage, which reads the plan. The trial ran the stage with the base's
+       plan and stopped, because the clock root region reached 2,572.9 of
+       2,957.1 fF in 223.5 um2 of free sites (262 um2 in the base). The
+       root stands at (113.0, 115.4) um in the trial against (136.2, 113.3)
+       um in release 1.4, since the stage derives it from the grade's own
+       placement.
+     - major
+     - The chapter says how the first plan was made: from trial t1 of
+       run r14, routed without decaps, with its full-load activity
+       (``make decap-budget GRADE=900``). The plan holds 78.7 pF in the
+       base's nine regions, and the stage placed every region at its plan
+       on the layout with the released pins.
+     - run r14, run s08 (floorplan check with ``flow/decap_plan_900.json``)
+   * - G4
+     - Release 1.4 misses 124 ends at 1.111 ns, but the ends of the table's
+       four classes add up to 123. The 124th is the enable of the credit
+       unit gate (``u_credit_root_gate.u_gate/ENA``) at -7.9 ps. Its path
+       runs from the core reset synchronizer through twelve buffers and
+       inverters and three OR gates to a gate whose clock arrives 312 ps
+       before the register's (127.6 against 439.2 ps at SS) and whose setup
+       time is 60.2 ps. ``make path-classes`` times register data pins,
+       macro inputs and ports only, so no class covers a clock gate
+       enable, and the statements that all misses lie in four classes and
+       that every other class keeps 18 ps are not shown. The table also
+       leaves out two classes that the command prints, queue configuration
+       (+245 ps) and input ports (-65 ps, 7 ends).
+     - major
+     - ``make path-classes`` now reports the clock gate enables and every
+       end counted once, and the chapter's table lists every class that it
+       prints, with the enable's budget in the text.
+     - run r14 (release 1.4 at 1.111 ns), run s08
+   * - G5
+     - *Jacamar-DSRA interface* gives the core clock as 800 MHz with
+       1.25 ns cycles, and ``TIMER`` counts cycles. With the same ``TIMER``
+       the 900 MHz grade renews every allowance 12.5% more often (the
+       16-bit maximum falls from 81.9 us to 72.8 us), and the core reset's
+       64 cycles last 71.1 ns instead of 80 ns. The chapter calls the
+       grades interchangeable on the chip, but software and the bench's
+       reader are not told that register values depend on the grade.
+     - major
+     - The chapter and *Jacamar-DSRA interface*, section on cycles, say
+       that every count is one of the grade's core clock, and that software
+       writes 9/8 of ``TIMER`` on the 900 MHz grade to keep the re-credit
+       period. The hand-off guide names the grade.
+     - documents
+   * - G6
+     - The chapter's leakage figures are half of the kit's typical Liberty
+       (``INVx1`` 51.2 pW, 503 pW and 5.10 nW, ``SDFHx1`` 271 pW, 2.61 nW
+       and 26.4 nW). Release 1.4's 1,670 SLVT cells leak 35.0 uW, 21 nW
+       each, so ten percent SLVT leaks about 100 uW, not 25 uW. The ratios
+       rise, not fall, once leakage grows by more than 12.5% of the block's
+       own (5.7 uW of 45.7 uW), because the dynamic part of each load grows
+       by the same 12.5%. At ten percent SLVT the idle ratio comes to about
+       8.1% and the quarter ratio to 34.0%, and at the 35% ceiling to 11.0%
+       and 36.1%, against 7.4% and 33.5% in release 1.4. The targets hold,
+       but the chapter's figures and direction do not.
+     - minor
+     - The chapter takes the leakage from the kit's Liberty, states that
+       the ratios rise beyond 5.7 uW of added leakage, and gives the
+       expected ratios at ten percent SLVT and at the ceiling.
+     - run s08 (``make own-checks GRADE=900``, power ratio)
+   * - G7
+     - The half-period budgets of ``scan_in``, ``scan_out``, ``bist_done``
+       and ``bist_fail`` stand in the sign-off configuration (0.625 ns in
+       ``signoff/jacamar_dsra.toml``), not in the limits. Sign-off requires
+       the constraints' ``-max`` to be at least the configured figure, so a
+       900 MHz configuration that keeps 0.625 ns fails against the 555.5 ps
+       that the constraints now set. The chapter names only
+       ``CORE_PERIOD_PS`` as what each configuration sets, and the grade's
+       limits file says that its budgets are those of the 800 MHz grade.
+     - minor
+     - The test ports' budgets moved into the settings that every
+       configuration shares as ``input_pct`` and ``output_pct`` of 50, so
+       they follow the grade's period.
+     - run s08 (sign-off ``sdc`` on all three configurations)
+
+The reviewer found these cases to hold as the chapter states. Every core
+path loses 139 ps, and the class slacks at both periods match the command's
+output. A bit-loading macro's 218 ps clock to output counts as 239.8 ps, and
+the 50 ps macro setup time is not derated. The credit loop runs from a
+queue-state macro's read data to its write data with 17.9 ps of slack at
+1.111 ns, and 19 of its 24 cells are already SLVT. The trial has 3.7% SLVT
+cells (1,809 of 48,606) and 1,245 hold buffers, and with placement estimates
+every class, the gate enables included, meets 1.111 ns (worst +22.3 ps). On
+release 1.4 at 1.111 ns the crossing bounds keep 785.7 ps of slack into the
+ring node and 186.2 ps out of it, the reset and ``bist_start`` wires
+1,032 ps, and the scan ports at half a period 58.5 ps. Shift mode keeps its
+clock, and the core reset's 64 cycles cover the 55 that it needs at
+900 MHz. Static IR drop scales from 1.12% to 1.26% at the workload's power
+(1.58% at 1.25 times). With every gate open at the same period, the trial's
+tree draws 6.588 mW against release 1.4's 6.603 mW from the same clock pin
+load, so the clock power target holds on the trial. The utilization
+arithmetic (8,660.4 um2 for cells, 110.8 um2 to spend) is right, all 981
+macros and spare cells of the trial stand where they did in release 1.4,
+and the spare reach falls to 26.8 um at a tenth of 1.111 ns, which is why
+the chapter asks a later change to time its path.

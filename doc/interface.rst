@@ -7,7 +7,11 @@ must be able to predict every grant, every drop counter and every register
 read. Where two requests can meet on one address or resource, the outcome is
 given, or the order is stated to be free.
 
-Cycles are cycles of the core clock ``clk`` (1.25 ns). An *edge* is a rising
+Cycles are cycles of the core clock ``clk``, 1.25 ns in the 800 MHz grade
+and 1.111 ns in the 900 MHz grade. Every rule below counts cycles and holds
+in both grades. Times in ns that come from a count of cycles, such as the
+re-credit period set by ``TIMER``, are 8/9 as long in the 900 MHz grade, so
+software that wants the same period there writes 9/8 of the count. An *edge* is a rising
 edge of ``clk``. A transfer on a valid/ready interface happens at an edge at
 which both valid and ready are 1. The edge at which a descriptor is
 transferred is called ``D`` below, and the edge at which a command is
@@ -19,7 +23,7 @@ Ports
 ===================  =====  ======  ==========  ==========================================
 Port                 Dir    Width   Clock       Use
 ===================  =====  ======  ==========  ==========================================
-``clk``              in     1                   core clock, 800 MHz
+``clk``              in     1                   core clock, 800 or 900 MHz
 ``rst_n``            in     1                   core reset, asserted low, asynchronous
 ``ring_clk``         in     1                   ring clock, 100 MHz, asynchronous to ``clk``
 ``ring_rst_n``       in     1                   ring reset, asserted low, asynchronous

@@ -875,6 +875,13 @@ RTL that ``make eco`` builds for sign-off, so its netlist holds the change
 from the start and its bench is the patched bench. No RTL is changed for
 speed.
 
+The grades differ for software only in time. Every count of cycles in
+*Jacamar-DSRA interface* is a count of the grade's core clock, so the
+re-credit period that ``TIMER`` sets lasts 8/9 as long on the 900 MHz grade
+(at most 72.8 us instead of 81.9 us), and software writes 9/8 of the count
+there to keep the same period. The core reset's 64 cycles last 71.1 ns, and
+they still cover the ring node's 40 ns.
+
 Core period
 ~~~~~~~~~~~
 
@@ -904,7 +911,10 @@ ring ports, and every port in shift           absolute        4,000 ps     4,000
 ============================================  ==============  ===========  ===========
 
 The port budgets stay absolute because the classifier's and the schedulers'
-own delays do not shrink with this block's clock. The bound between the core
+own delays do not shrink with this block's clock. The half-period budgets
+of the test ports are given to sign-off as 50% of the period
+(``input_pct``, ``output_pct``) in the settings that all configurations
+share, so they follow the grade as the constraints do. The bound between the core
 and the ring stays one core cycle. Every path that it covers enters a
 two-register synchronizer or is data that the four-phase handshake holds
 while the request is up, and a ring cycle (10 ns) lasts nine core cycles at
@@ -937,6 +947,7 @@ capacity store                        +55             -84             14
 sweep                                 +75             -64             14
 grant queues (``gnt*_ready`` at       +74             -65             31
 625 ps)
+clock gate enables                    +131            -8              1
 descriptor pipeline, credit engine    +178            +39             0
 update decoder (``upd_*`` at 560 ps)  +188            +49             0
 output ports                          +206            +67             0
@@ -945,11 +956,20 @@ lane sums                             +237            +98             0
 descriptor pipeline, ingress          +265            +126            0
 steering lookup                       +366            +227            0
 into the other macros                 +376            +237            0
+queue configuration                   +384            +245            0
 bit-loading macros to adder trees     +841            +702            0
+input ports (the ``gnt*_ready`` ends  +74             -65             7
+above)
+every end, each counted once          +50             -89             124
 ====================================  ==============  ==============  =========
 
 Release 1.4 misses 1.111 ns on 124 ends, by at most 89 ps (-4.98 ns in
-total), all of them in four classes. The capacity formation path starts in
+total), 123 of them in four classes. The last is the enable of the credit
+unit's gate, which the core reset drives through twelve buffers and
+inverters and three OR gates. The gate's clock arrives 312 ps before the
+launching register's and its setup time is 60 ps, so an enable's budget is
+the period less that clock difference, the setup time and the
+uncertainty. The capacity formation path starts in
 the sweep in the credit engine and ends in the capacity engine, so it also
 crosses from one unit's clock tree to another's. The capacity store's and
 the sweep's worst paths are carry chains of full-adder cells. The grant
@@ -970,20 +990,28 @@ LVT leaves a path short, so its share follows the missing ends above: a few
 percent of the cells, against a ceiling of 35%.
 
 Leakage at TT grows about tenfold from one flavour to the next (``INVx1``
-26 pW, 252 pW and 2.6 nW; ``SDFHx1`` 135 pW, 1.3 nW and 13 nW). Ten
-percent SLVT, about 4,700 cells at 5 nW, would leak about 25 uW, 0.3% of the
-full-load power of the standard cells at 900 MHz. The idle and quarter-load
-ratios move by less than that. Their dynamic part scales with the clock as
-full load does, and leakage does not, so at 900 MHz both ratios fall a little
-unless leakage grows by more than the tenth of full load that the faster
-clock adds. The targets stay at 15% for idle and 40% for quarter load, decap
-leakage included.
+51 pW, 503 pW and 5.1 nW, ``SDFHx1`` 271 pW, 2.6 nW and 26 nW in the kit's
+typical Liberty). Release 1.4's 1,670 SLVT cells leak 35 uW, about 21 nW
+each. The idle and quarter-load ratios rise with any leakage that the grade
+adds beyond 12.5% of the block's own (5.7 uW of 45.7 uW), because the
+dynamic part of every load grows by the same 900/800 and leakage does not.
+At ten percent SLVT, about 100 uW more, the idle ratio comes to about 8.1%
+and the quarter ratio to 34.0%, and at the 35% ceiling to 11.0% and 36.1%,
+against 7.4% and 33.5% in release 1.4. The targets stay at 15% for idle and
+40% for quarter load, decap leakage included, so the SLVT ceiling and not
+the ratios limits the flavour mix.
 
 The outline is held at 53% utilization with decaps counted as fill. With
 the taps (137.5 um2) and macros (12,158.8 um2) in the 39,541 um2 core, that
 leaves 8,660 um2 for standard cells. Release 1.4's base holds 8,550 um2, so
 the grade has 110 um2 (1.3%) to spend, and the cells that synthesis adds at
-the faster clock count against it.
+the faster clock count against it. Synthesis of the patched RTL at 1.111 ns
+alone gives 123 um2 more than at 1.25 ns (18,857.7 against 18,734.5 um2), and
+the first trial reached global route with 8,656.1 um2 of standard cells,
+52.99% of the core. The cell area is therefore the binding limit of the
+grade. The global route stage, after the last hold repair, fails when the
+cells, taps and macros fill more than 53% of the core, and the hold
+buffers and any later repair must fit in what is left.
 
 Hold
 ~~~~
@@ -993,7 +1021,9 @@ setup repair swaps a flavour. Hold repair keeps its margins (10 ps after the
 tree and 15 ps on global routes, the scan inputs 20 ps earlier) and its
 placement behind setup repair. Release 1.4 needed 1,487 hold buffers (111
 in shift). The grade may need at most 125% of that, 1,859, and the run
-record reports the count with the share in shift mode.
+record reports the count with the share in shift mode. The outline binds
+first: at 0.073 um2 a ``BUFx2``, the 4 um2 that the first trial left under
+53% hold about 60 buffers beyond its 1,245.
 
 Clocks
 ~~~~~~
@@ -1019,8 +1049,14 @@ other macro). Release 1.4 drops 1.40% at 1.25 times. The macros' and cells'
 currents both grow by 900/800, so the grade should drop about 1.6%.
 
 The decap budget is derived again from the grade's own full-load charge
-(``make decap-budget GRADE=900`` on the grade's layout, into
-``flow/decap_plan_900.json``). *Q* = *P* / (*f* *V*) stays nearly the same,
+(``make decap-budget GRADE=900``, into ``flow/decap_plan_900.json``). The
+stage needs the plan before the layout exists, so the first plan comes from
+a trial of the grade routed without decaps, with that trial's full-load
+activity, as the base's came from a trial of run r13. The regions are the
+base's, but the grade's root and trunks stand where its own placement puts
+them, so their free sites, and with them the planned capacitance, differ
+from the base's. With the base's plan the trial's clock root region could
+take only 2,572.9 of 2,957.1 fF, so the base's plan cannot serve. *Q* = *P* / (*f* *V*) stays nearly the same,
 since the power grows with the clock, so the regions and cell counts should
 come out close to the base's and stay limited by the free sites. The
 estimate of the dynamic drop uses the same method as the base's and is
@@ -1029,9 +1065,14 @@ listed as before, since no installed tool analyses dynamic drop.
 Floorplan
 ~~~~~~~~~
 
-The grade uses the base's floorplan, pin placement, spare, clock trunk and
-decap stages unchanged, so its outline (248.40 x 166.32 um), pins, macro
-places and spare groups are the base's. The floorplan check and the own
+The grade uses the base's floorplan, spare, clock trunk and decap stages,
+so its outline (248.40 x 166.32 um), macro places and spare groups are the
+base's. The pins are not left to the pin placer, which places each edge's
+pins by the wire length of the netlist at hand and moved 386 of 414 pins in
+the first trial (by up to 51.2 um). The floorplan stage of the grade places
+every signal pin with its layer, shape and position from release 1.4's
+abstract (``views/jacamar_dsra.lef``, named by ``PIN_ABSTRACT``) and stops
+if any pin stands elsewhere. The floorplan check and the own
 checks run on its layout as on the others, and ``make check-abstract
 GRADE=900`` compares its abstract with release 1.4's and fails on any
 difference in the outline, a pin's name, direction, use, layer or shapes, or
