@@ -153,7 +153,60 @@ set_io_pin_constraint \
 set_io_pin_constraint \
   -pin_names [get_ports {scan_* bist_* test_mode}] \
   -region bottom:$south_low-$south_high
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2.0
+
+# Place the pins, or take them from a released abstract
+# The pin placer places each edge's pins by the netlist's wire length, so
+# another grade's netlist would move them. PIN_ABSTRACT names the abstract
+# whose signal pins the block must keep, layer, shape and place.
+if {[info exists ::env(PIN_ABSTRACT)] && $::env(PIN_ABSTRACT) ne ""} {
+  set stream [open $::env(PIN_ABSTRACT)]
+  set shapes [dict create]
+  set pin ""
+  foreach line [split [read $stream] "\n"] {
+    if {[regexp {^\s*PIN\s+(\S+)} $line -> name]} {
+      set pin $name
+    } elseif {[regexp {^\s*USE\s+(POWER|GROUND)} $line]} {
+      set pin ""
+    } elseif {$pin ne "" && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+      set pin_layer $layer
+    } elseif {$pin ne "" && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x0 y0 x1 y1]} {
+      dict set shapes $pin [list $pin_layer $x0 $y0 $x1 $y1]
+    } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $pin} {
+      set pin ""
+    }
+  }
+  close $stream
+  set ports [lsort [lmap bterm [[ord::get_db_block] getBTerms] {
+    expr {[[$bterm getNet] getSigType] in {POWER GROUND} ? [continue] : [$bterm getName]}
+  }]]
+  if {[lsort [dict keys $shapes]] ne $ports} {
+    error "floorplan: the pins of $::env(PIN_ABSTRACT) are not the block's ports"
+  }
+  dict for {name shape} $shapes {
+    lassign $shape layer x0 y0 x1 y1
+    place_pin -pin_name $name -layer $layer -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
+      -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]] -placed_status
+  }
+
+  # Stop on a pin that the placer moved off its shape
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {![dict exists $shapes [$bterm getName]]} {
+      continue
+    }
+    lassign [dict get $shapes [$bterm getName]] layer x0 y0 x1 y1
+    set want [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]
+    set boxes [lmap bpin [$bterm getBPins] {
+      lmap box [$bpin getBoxes] {list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]}
+    }]
+    if {[join $boxes] ne [list [concat $layer $want]]} {
+      error "floorplan: pin [$bterm getName] stands at [join $boxes], not [concat $layer $want]"
+    }
+  }
+  puts "floorplan: [dict size $shapes] pins placed as in $::env(PIN_ABSTRACT)"
+} else {
+  place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2.0
+}
 
 # Build the power grid
 source flow/pdn.tcl

@@ -46,6 +46,24 @@ detailed_placement
 global_route -end_incremental
 check_placement -verbose
 
+# Stop when the cells outgrow the outline
+# Both grades share an outline sized for 53% of the core, decaps and fill
+# excluded, and this stage's hold repair is the last to add cells.
+set block [ord::get_db_block]
+set used 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![string match DECAP* [$master getName]]} {
+    set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+  }
+}
+set core [$block getCoreArea]
+set utilization [expr {100.0 * $used / (double([$core dx]) * [$core dy])}]
+puts [format "groute: utilization %.2f%% of the core" $utilization]
+if {$utilization > 53.0} {
+  error "groute: the cells fill [format %.2f $utilization]% of the core, over the 53% of the outline"
+}
+
 # Save the repaired block
 global_connect
 write_db $build_dir/5_groute.odb

@@ -17,7 +17,7 @@ define run_stage
 	@grep -E '^(worst slack|tns|Design area)' $(LAYOUT_DIR)/logs/$(2).log || true
 endef
 
-$(LAYOUT_DIR)/2_floorplan.odb: $(LAYOUT_DIR)/synth.v $(LAYOUT_SETUP) flow/floorplan.tcl flow/pdn.tcl
+$(LAYOUT_DIR)/2_floorplan.odb: $(LAYOUT_DIR)/synth.v $(LAYOUT_SETUP) flow/floorplan.tcl flow/pdn.tcl $(PIN_ABSTRACT)
 	$(call run_stage,flow/floorplan.tcl,2_floorplan)
 
 $(LAYOUT_DIR)/3_scan.odb: $(LAYOUT_DIR)/2_floorplan.odb $(LAYOUT_SETUP) flow/scan.tcl flow/scan_chains.tcl

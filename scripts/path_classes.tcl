@@ -1,5 +1,8 @@
 # Worst setup path of each path class
 
+# Classes may share ends (the grant queues and the input ports), and the
+# last class counts every end once.
+
 source [file join [file dirname [info script]] load_layout.tcl]
 set corners [load_layout path_classes]
 set ::clock_tree_built 1
@@ -56,6 +59,9 @@ set classes [list \
   "input ports" [all_inputs] {} \
   "output ports" {} [all_outputs] \
   "into other macros" {} [get_pins -of_objects $other_macros -filter "direction == input"] \
+  "clock gate enables" {} [get_pins -hierarchical */ENA] \
+  "every end" {} [concat [get_pins -hierarchical */D] [get_pins -hierarchical */ENA] \
+    [get_pins -of_objects [concat $queue_state $other_macros] -filter "direction == input"] [all_outputs]] \
 ]
 
 puts [format "path_classes: %-36s %9s %6s  %s" class "slack ps" ends "worst path"]

@@ -18,6 +18,23 @@ model = ["macros/fakeregfile_128x64.sv"]
 name = "fakeram7_128x64"
 model = ["macros/fakeram7_128x64.sv"]
 
+# Test access in the functional modes, quiet and timed as half-cycle core
+# ports, so that the budget follows the grade's period
+[[timing.port]]
+name = "scan_in*"
+modes = ["func", "bist"]
+input_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "bist"]
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = "bist_*"
+modes = ["func", "bist"]
+output_pct = [0.0, 50.0]
+
 # Shift and capture, with every port on the tester's scan_clk
 [[timing.port]]
 name = "desc_*"

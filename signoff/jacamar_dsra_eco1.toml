@@ -31,23 +31,6 @@ name = "bist"
 sdc = ["constraints/bist.sdc"]
 vars = { CORE_PERIOD_PS = "1250" }
 
-# Test access in the functional modes, quiet and timed as half-cycle core
-# ports
-[[timing.port]]
-name = "scan_in*"
-modes = ["func", "bist"]
-input_ns = [0.0, 0.625]
-
-[[timing.port]]
-name = "scan_out*"
-modes = ["func", "bist"]
-output_ns = [0.0, 0.625]
-
-[[timing.port]]
-name = "bist_*"
-modes = ["func", "bist"]
-output_ns = [0.0, 0.625]
-
 # Committed abstract and timing models, which make views-commit copies from
 # the build
 [[rebuilt]]
