@@ -21,10 +21,11 @@ VIEWS_COMMIT_DIR := views/grade-900
 HANDOFF_DIR := doc/grade-900
 DECAP_PLAN := flow/decap_plan_900.json
 PIN_ABSTRACT := views/jacamar_dsra.lef
+GRANT_HOLD_MARGIN := 10
 else
 $(error GRADE is 800 or 900, not $(GRADE))
 endif
-export CORE_PERIOD_PS DECAP_PLAN PIN_ABSTRACT
+export CORE_PERIOD_PS DECAP_PLAN PIN_ABSTRACT GRANT_HOLD_MARGIN
 CORE_PERIOD_NS := $(shell echo 'puts [expr {$(CORE_PERIOD_PS) / 1000.0}]' | tclsh)
 
 BUILD := build/$(NAME)

@@ -392,6 +392,36 @@ while {1} {
 }
 puts "cts: $split shift clock wires split with $trunk_cell"
 
+# Size up weak drivers of long clock nets
+# A clock net is long when its pins span more than three quarters of the
+# trunk spacing. Driven by a gate below x5 or a buffer below x6, such a net
+# of the 900 MHz grade ended within 9 ps of the 60 ps slew limit at TT after
+# routing (a leaf gate driving five buffers over 118 um). Each driver goes
+# one step up only, because a faster branch of the root's own net moved its
+# registers 16 ps earlier. This comes after the repairs, like the steps
+# above.
+set weak {^(ICGx[1-4]|BUFx[2-4])_ASAP7}
+set sized 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regexp $weak $master] || (![string match clkbuf* [$inst getName]] && ![string match ICG* $master])} {
+    continue
+  }
+  set net [output_net $inst]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set box [$net getTermBBox]
+  set span [expr {([$box dx] + [$box dy]) / double([$block getDbUnitsPerMicron])}]
+  if {$span > 0.75 * $trunk_spacing} {
+    set stronger [regsub {^(ICGx[1-4]|BUFx[2-4])_} $master [expr {[string match ICG* $master] ? "ICGx5_" : "BUFx6f_"}]]
+    puts "cts: [$inst getName] $master to $stronger for [format %.1f $span] um of clock net"
+    $inst swapMaster [[ord::get_db] findMaster $stronger]
+    incr sized
+  }
+}
+puts "cts: $sized weak drivers of long clock nets sized up"
+
 # Legalize
 detailed_placement
 check_placement -verbose

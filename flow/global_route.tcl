@@ -38,6 +38,17 @@ foreach {mode clock} {func clk shift scan_clk bist clk} {
   set_mode $mode
   set_input_delay {*}[at_mean_arrival $clock] -min -20 [get_ports {scan_in[*]}]
 }
+
+# Hold the grant inputs earlier in shift mode where the grade asks
+# The 900 MHz grade speeds up the paths from the grant inputs to meet their
+# absolute budget in a shorter cycle. In shift mode, where the tester drives
+# them on scan_clk, gnt2_ready then missed hold by 4.7 ps at SS after
+# routing. A margin on every tester input took 482 hold buffers and the
+# block past 53%, and 20 ps on the grant inputs cost them 33 ps of setup.
+if {[info exists ::env(GRANT_HOLD_MARGIN)] && $::env(GRANT_HOLD_MARGIN) ne ""} {
+  set_mode shift
+  set_input_delay {*}[at_mean_arrival scan_clk] -min -$::env(GRANT_HOLD_MARGIN) [get_ports gnt*_ready]
+}
 set_mode func
 repair_timing -hold -hold_margin 15 {*}$router_options(repair_timing_hold)
 read_constraints

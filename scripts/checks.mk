@@ -24,15 +24,24 @@ process_typical := TT
 .PHONY: own-checks own-checks-bad $(addprefix check-,$(OWN_CHECKS)) $(addsuffix -bad,$(addprefix check-,$(OWN_CHECKS)))
 
 # Run every check, and count them even when some fail
+# A check that fails with a row own:NAME:CHECK in signoff/pending is open,
+# as sign-off treats its own rows, and a listed check that passes fails,
+# since its row must then go.
+OWN_PENDING = grep -q "^own:$(NAME):$$check[[:space:]]" signoff/pending
 own-checks:
-	@passed=0; failed=0; failures=""; \
+	@passed=0; failed=0; open=0; failures=""; opened=""; \
 	for check in $(OWN_CHECKS); do \
 	  echo "own-checks: check-$$check"; \
-	  if $(CHECKS_MAKE) check-$$check; then passed=$$((passed + 1)); \
+	  if $(CHECKS_MAKE) check-$$check; then \
+	    if $(OWN_PENDING); then \
+	      echo "own-checks: check-$$check passes, so its row in signoff/pending must go"; \
+	      failed=$$((failed + 1)); failures="$$failures $$check"; \
+	    else passed=$$((passed + 1)); fi; \
+	  elif $(OWN_PENDING); then open=$$((open + 1)); opened="$$opened $$check"; \
 	  else failed=$$((failed + 1)); failures="$$failures $$check"; fi; \
 	done; \
-	echo "own-checks: failed:$${failures:- none}"; \
-	echo "$$passed passed, $$failed failed"; \
+	echo "own-checks: failed:$${failures:- none}; open, on the pending list:$${opened:- none}"; \
+	echo "$$passed passed, $$open open, $$failed failed"; \
 	test $$failed -eq 0
 
 # Show that every check refuses its bad input
