@@ -1025,18 +1025,46 @@ record reports the count with the share in shift mode. The outline binds
 first: at 0.073 um2 a ``BUFx2``, the 4 um2 that the first trial left under
 53% hold about 60 buffers beyond its 1,245.
 
+The grant inputs need a hold margin of their own in shift mode. The grade
+speeds up the paths from ``gnt*_ready`` to meet their absolute 625 ps budget
+in the shorter cycle, and in shift mode, where the tester drives them on
+``scan_clk`` with no minimum delay, ``gnt2_ready`` missed hold by 4.7 ps at
+SS after routing on the second layout. The global route stage's hold repair
+therefore sees the grant inputs ``GRANT_HOLD_MARGIN`` (10 ps) earlier in
+shift mode. A 20 ps margin cost the grant paths 33 ps of setup, and a margin
+on every tester input took 482 hold buffers and the block past 53%.
+
 Clocks
 ~~~~~~
 
 The grade keeps the designed clock trunk and the unit gates of chapter
-Clock trees unchanged. The stage derives the trunks from the grade's own
-placement, so their sink clusters and lengths may differ from the base's.
+Clock trees. The stage derives the trunks from the grade's own placement,
+so their sink clusters and lengths differ from the base's. One step acts on
+the grade's tree and leaves the base's as it was. After the repairs, a leaf
+gate below x5 or a buffer below x6 that drives a clock net spanning more
+than three quarters of the trunk spacing (86 um) goes one size up. On the
+grade's second layout (run r14) a leaf gate driving five buffers over
+118 um and a ``BUFx4`` driving three over 95 um came within 9 ps of the
+60 ps slew limit at TT. The base has no such net (its longest is 79 um), so
+its tree is unchanged.
+
 The targets are those of the base: skew at most 60 ps at SS, port registers
 within 50 ps of the mean arrival, and no clock pin within 10 ps of its slew
 limit at any corner and mode. The clock power at full load may be at most
 2.93 mW, release 1.4's 2.6 mW target scaled by 900/800. Release 1.4's tree
 draws 2.58 mW at 800 MHz, which gives 2.90 mW at 900 MHz, so the grade's
 tree may not draw more than 1% above the base's per cycle.
+
+The grade misses the skew target. Its tree spreads 69.2 ps at SS (53.1 ps
+at TT), because the tree builder, which is not bounded, spends skew on the
+bit-loading lanes 0 to 3, whose registers come up to 33 ps after the mean.
+The base's delay buffers in front of early leaf nets cannot close the gap
+here. Taken at 10 ps ahead of the mean instead of 20 ps, they went in front
+of 2,376 clock pins, and the hold buffers that followed took the block past
+53% of the core. On the base, a 70 ps bound on the tree builder took 19%
+more clock buffers and 19% more hold buffers (run r13, trials t1 and t4),
+and the grade has neither the area nor the clock power for that. The miss
+stands in ``signoff/pending`` as the project's own row.
 
 Power and IR
 ~~~~~~~~~~~~

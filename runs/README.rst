@@ -172,6 +172,17 @@ this file give the cause and the fix for each run.
      - 0
      - 20,846
      - clock trunk and decap cells, trials
+   * - r14
+     - 900 MHz grade: two layouts and trials t1, t3 to t6 to GDS, whole
+       sign-off of the second layout, slack, power, placement and clocks of
+       trial t6 (the grade's flow)
+     - +63.0 (second layout)
+     - 0
+     - -4.7 (second layout, shift at SS); met on t6
+     - 0
+     - 0
+     - 20,943 (t6)
+     - the 900 MHz grade, first layouts and trials
    * - s05
      - release run, SIGNOFF PASS on both configurations
      - +53.2
