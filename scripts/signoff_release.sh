@@ -32,8 +32,8 @@ record build_900 $make GRADE=900 finish views build/$grade/design.json
 wait $base_build
 
 # Sign off each configuration, then run its own checks beside the next one
-# A sign-off run took up to SIGNOFF_MEMORY of the machine's memory, so two
-# never run at once.
+# A whole sign-off run of the grade took the machine to 22 GB of its 47 GB,
+# and two at once have run out of memory here, so they run one at a time.
 own_checks=()
 for config in $design $eco $grade; do
   case $config in
