@@ -19,7 +19,7 @@ Cells after routing           46,239 (39,124 synthesized), 13 macros
 Signal layers                 M2 to M7
 Supply layers                 M1 and M2 rails, M5 to M9 straps
 Top layers offered to you     M8 and M9 (supply straps only)
-Core clock                    800 MHz
+Core clock                    800 MHz, or 900 MHz in the 900 MHz grade
 Supply                        0.7 V, one domain (VDD, VSS)
 ============================  ==========================================
 
@@ -103,6 +103,44 @@ insertion delay of the block's clock tree included. They leave out:
 Each clock-to-output arc has an early and a late group. The early one carries
 an ``sdf_cond`` and OpenSTA reads the pair as the minimum and maximum. The
 macros' views are typical only, so every corner carries a 10% derate on them.
+
+Speed grades
+------------
+
+From release 1.5 the block comes in two grades that share one abstract.
+Place either in the same site of the chip's floorplan: the outline, every
+pin's name, direction, layer, shape and position, the pin order and the
+supply straps are the same (``make check-abstract GRADE=900`` compares the
+900 MHz grade's abstract with ``views/jacamar_dsra.lef`` and fails on any
+difference). The grades differ in everything inside the outline.
+
+===========================  ==================================  ==================================
+Item                         800 MHz grade (release 1.4 ECO)     900 MHz grade
+===========================  ==================================  ==================================
+core clock ``clk``           1.25 ns                             1.111 ns
+port budgets                 500 ps ``desc_*``, 560 ps           the same, absolute
+                             ``upd_*``, 625 ps ``gnt*``, 4 ns
+                             ring
+test ports in func and bist  625 ps (half a period)              555.5 ps (half a period)
+abstract                     ``views/jacamar_dsra.lef``          ``views/grade-900/jacamar_dsra.lef``,
+                                                                 the same pins and outline
+timing models                ``views/jacamar_dsra_*.lib``        ``views/grade-900/jacamar_dsra_*.lib``
+layout, netlist, SPEF, SDC   ``build/jacamar_dsra_eco1/views``   ``build/jacamar_dsra_900/views``
+power and IR pages           ``doc/power.rst``,                  ``doc/grade-900/power.rst``,
+                             ``doc/ir_drop.rst``                 ``doc/grade-900/ir_drop.rst``
+engineering change 1         made in metal on the base           synthesized in
+===========================  ==================================  ==================================
+
+Use the timing models and the constraints of the grade that you place, and
+time the chip at that grade's core period. The function at the ports is
+the same in both grades, but every count of cycles in *Jacamar-DSRA
+interface* counts the grade's core clock. A ``TIMER`` value gives a
+re-credit period 8/9 as long on the 900 MHz grade, so software writes 9/8 of
+the count there to keep the same period. The 900 MHz grade draws more power
+at full load, since its macros and cells switch 12.5% more often, and its
+static IR drop is larger for the same reason. ``make GRADE=900 views``
+builds its views, and ``make GRADE=900 views-commit`` copies the abstract
+and timing models into ``views/grade-900/``.
 
 Pins
 ----

@@ -982,10 +982,11 @@ structure, clock tree or floorplan.
 Threshold voltage
 ~~~~~~~~~~~~~~~~~
 
-Speed comes from threshold voltage before cell size. Synthesis maps at SS
-with RVT, LVT and SLVT cells at the grade's period, and setup repair in
-layout swaps the flavour of a cell before it sizes it or adds a buffer, so
-that the cell area, and with it the outline, holds. SLVT is used only where
+Speed comes from threshold voltage rather than cell size, so that the cell
+area, and with it the outline, holds. Synthesis maps at SS with RVT, LVT and
+SLVT cells at the grade's period, and setup repair in layout swaps flavours
+as well as sizes (on the first layout the global route stage's repair made
+5,862 flavour swaps against 966 larger cells). SLVT is needed only where
 LVT leaves a path short, so its share follows the missing ends above: a few
 percent of the cells, against a ceiling of 35%.
 

@@ -56,6 +56,20 @@ must then show that the ECO netlist differs from the base netlist at exactly
 the registers that the ECO file names. The `make eco-*` targets run the
 views and own checks on the ECO layout.
 
+## Speed grades
+
+`GRADE=800` (the default) builds the base into `build/jacamar_dsra`, and
+`GRADE=900` builds the 900 MHz grade from the patched RTL into
+`build/jacamar_dsra_900`, with every other target as it is (`make GRADE=900
+finish views own-checks`). The grade's settings stand together at the top of
+the `Makefile`: the core period (`CORE_PERIOD_PS`, which the constraints
+read), the design file, the views and hand-off folders, the decap plan, the
+abstract whose pins the floorplan keeps, and the grant inputs' hold margin.
+A setting that only one grade needs is an exported variable that the other
+leaves unset, so that the base's layout stays as it was. A project check
+that fails and cannot be closed goes in `signoff/pending` as a row
+`own:NAME:CHECK` with its reason, and `make own-checks` counts it as open.
+
 ## Sign-off runs
 
 A sign-off run empties its output folder first, so give every partial run
@@ -63,8 +77,9 @@ its own folder:
 
     signoff run signoff/jacamar_dsra.toml --only slack,electrical --out build/signoff/slack
 
-`make signoff` rebuilds both layouts from an empty folder, and runs the
-whole sign-off of both configurations, each followed by the project's own
+`make signoff` rebuilds the three layouts from an empty folder (the base
+and its ECO beside the 900 MHz grade), and runs the whole sign-off of the
+three configurations one after another, each followed by the project's own
 checks on its layout. Record a
 whole run in `runs/` (a row in `runs/README.rst` and a short record), and
 renew `runs/signoff.csv` with `--record` when its figures moved.
