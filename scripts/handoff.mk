@@ -18,12 +18,13 @@ HANDOFF_DOCS := $(IR_PICTURES) $(HANDOFF_DIR)/ir_drop.rst $(HANDOFF_DIR)/power.r
 handoff-docs: $(HANDOFF_DOCS)
 
 # A speed grade shares the pins and spare groups of the base
-grade-handoff-docs: $(IR_PICTURES) $(HANDOFF_DIR)/ir_drop.rst $(HANDOFF_DIR)/power.rst $(HANDOFF_DIR)/clock_trunk.png \
-  $(HANDOFF_DIR)/layout.png
+grade-handoff-docs: $(LAYOUT_BUILD)/6_final.png $(IR_PICTURES) $(HANDOFF_DIR)/ir_drop.rst $(HANDOFF_DIR)/power.rst \
+  $(HANDOFF_DIR)/clock_trunk.png $(HANDOFF_DIR)/layout.png
 handoff-inputs: ;
 
 # IR drop maps and figures of the sign-off run
 $(IR_PICTURES) $(HANDOFF_DIR)/ir_drop.rst &: handoff-inputs scripts/ir_pictures.py scripts/check_ir_drop.py
+	@mkdir -p $(HANDOFF_DIR)
 	@$(PYTHON) scripts/ir_pictures.py $(CHECK_IR_DIR) --def $(CHECK_DEF) --pictures $(IR_PICTURES) \
 	  --table $(HANDOFF_DIR)/ir_drop.rst --work $(HANDOFF_WORK)/ir --run $(HANDOFF_RUN)
 
