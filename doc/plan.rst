@@ -1113,3 +1113,209 @@ cells) keeps a spare path within a tenth of the period, 123.4 ps for a 30 um
 reach. At 900 MHz a tenth is 111.1 ps, so a later change on the 900 MHz grade
 must time its changed path, as the ECO stage does with its margins, and not
 rely on the reach alone.
+
+Manufacturing test
+------------------
+
+From release 1.6 each netlist that ships comes with a stuck-at pattern set
+for the chip's tester, its fault coverage, and the faults that it leaves
+undetected, sorted by cause. Two netlists ship: the 800 MHz layout with
+engineering change 1 made in metal (``jacamar_dsra_eco1``), which is the
+hand-off, and the 900 MHz grade (``jacamar_dsra_900``). The patterns use the
+scan chains and test mode as built (section Test). No logic was added for
+them.
+
+Test procedure
+~~~~~~~~~~~~~~
+
+Every pattern is applied at the tester period of 10 ns (``scan_clk`` at
+100 MHz). Inputs change at 0 ns, outputs are strobed at 4 ns, and
+``scan_clk`` is high from 5 to 9 ns, so an output is read before the edge
+that changes it.
+
+=============  ===========================================================================
+Step           Pins
+=============  ===========================================================================
+setup          ``test_mode`` 1, ``bist_mode`` 0, ``scan_en`` 1, ``clk`` and ``ring_clk``
+               0; ``rst_n`` and ``ring_rst_n`` 0 for one cycle, then 1 to the end
+load/unload    ``scan_en`` 1, 808 pulses of ``scan_clk``, ``scan_in`` driven and
+               ``scan_out`` strobed in each cycle
+capture        ``scan_en`` 0, every other input at the pattern's value, every output
+               strobed, one pulse of ``scan_clk``
+=============  ===========================================================================
+
+The unload of one pattern is the load of the next, so a pattern costs 809
+cycles. The short chain 15 (805 registers and the lockup latch) takes three
+fill bits at the start of each load. The reset synchronizers are cleared in
+the setup and released by the first two pulses, so ``core_rst`` and
+``ring_rst`` are 0 in every capture.
+
+In the capture every clock gate follows its functional enable, because its
+test enable is ``scan_en``. A register behind a closed gate keeps the bit
+that was shifted in, and that bit is then its expected value. The macros are
+disabled while ``test_mode`` is 1 and are neither read nor written, so their
+read data is unknown. Every register bit that this unknown reaches is masked
+in the expected unload.
+
+Fault model
+~~~~~~~~~~~
+
+A fault is a stuck-at-0 or stuck-at-1 on one logic pin of one standard cell
+instance of the final routed netlist, inputs and outputs alike. Spare cells,
+hold buffers, tie cells and the clock tree are included. Tap, decap and fill
+cells have no logic pins. The macros' pins are not fault sites, because the
+memory BIST tests the macros, but the cells that drive and load them are.
+Faults are not collapsed: an output pin and the input pin that it drives are
+two faults, so every count below is a count of pin faults.
+
+Classes
+~~~~~~~
+
+=====================  ===============================================================
+Class                  Rule
+=====================  ===============================================================
+detected, by the       the chain flush, simulated with the fault, gives a known value
+flush                  at a scan output that differs from the fault-free one
+detected, by a         a capture pattern, simulated with the fault, gives a known value
+pattern                at a scan output or a strobed output that differs from the
+                       fault-free one, which is known there
+untestable, tied       the pin's net is driven by a tie cell, and the fault holds it at
+                       the tied value
+untestable, unused     the pin drives nothing, or is an input of a cell whose outputs
+                       drive nothing (such as a spare flop's clock or an unused
+                       ``FAx1`` output)
+untestable, redundant  a proof that no value of the registers, the inputs and the
+                       macros' read data can make the fault visible at a register, a
+                       clock gate, a macro pin or an output, in any mode
+not detected           every other fault, in the named classes of the report
+=====================  ===============================================================
+
+Fault coverage is the detected faults over all faults. Test coverage is the
+detected faults over all faults less the untestable ones. The not detected
+faults are reported by cause:
+
+- macro inputs: the fault can reach no register and no output, only the
+  address, data, enable or clock pins of a macro;
+- macro outputs: a proof with the macros' read data free finds a pattern,
+  and one with the read data unknown does not;
+- test setup: a proof finds a pattern only with ``test_mode``, ``scan_en``,
+  ``bist_mode`` or a reset at a value that the test setup does not give;
+- scan path: the fault changes the shift, and the flush does not show it;
+- aborted: the proof did not finish within its time limit;
+- not targeted: the pattern steps ended before a proof was tried.
+
+How a fault is simulated
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fault simulator (``scripts/fault_sim.py``) reads the final netlist and
+takes every cell's function from the kit's Liberty files at the typical
+corner: the ``function`` of each output pin, the ``ff`` and ``latch`` groups of
+the registers and latches, and the ``clock_gating_integrated_cell`` type of
+the clock gates. Nothing about a cell's logic is typed in. Values are 0, 1
+and unknown, and an unknown is carried pessimistically. One simulation step
+gives, from the registers' state and the inputs, each register's next state
+at the ``scan_clk`` edge: the edge reaches a register when its clock pin is
+low with ``scan_clk`` low and high with ``scan_clk`` high, and every clock gate
+on the way holds its enable or test enable from the low phase. The lockup
+latch passes its input while its clock is low. The reset synchronizers are
+not on the chains, so their state in a capture is found by stepping them from
+their cleared state through the setup's pulses with the fault in place.
+
+A fault that can change the shift is decided by the flush alone. These are
+the faults that reach a register's scan input, scan enable or clock pin, the
+lockup latch or a scan output, through pins that the shift values leave
+sensitive, except a stuck-at at the value that its net already holds in shift
+(such as a stuck-at-1 on a scan enable). Every other fault leaves the load and
+unload exactly as they are, so a capture pattern detects it when one
+register's captured bit or one strobed output differs.
+
+The flush shifts 0011 repeated through every chain for two loads (1,616
+cycles), which makes every value known after the first load. The simulator
+takes each cycle's state from the fault-free shift and finds the first cycle
+in which the fault changes a known next state or a known scan output. In that
+cycle the faulty circuit still holds the fault-free state, so the change is
+exact. The fault counts as detected when the change is a known opposite value
+at a scan output, or at a register from which no register further down its
+chain, and not the chain's output path, is reached by the fault, so that the
+bit travels out unchanged.
+
+The figures are meant to repeat. Every random choice takes a fixed seed, the
+work is split over a fixed number of processes (eight), and the results are
+merged in fault order.
+
+Pattern set
+~~~~~~~~~~~
+
+The steps run in this order, and each fault is dropped from the list as soon
+as it is detected.
+
+1. The chain flush.
+2. Capture patterns with random loads and inputs, drawn in blocks of 64.
+   Before the block is drawn, each clock gate whose enable the random fill
+   leaves 0 in more than seven of eight patterns gets a load, found by a
+   proof, that opens it, and each pattern of the block takes those loads for a
+   random half of such gates on top of its random fill. The step stops after
+   the block in which fewer than 0.05% of all faults are newly detected. Only
+   patterns that detect at least one new fault are kept.
+3. Aimed patterns. For each fault left, in an order fixed by the seed, a
+   query to the solver Z3 asks for register and input values that make the
+   fault visible with the macros' read data unknown. Each answer is filled at
+   random and simulated against every fault left, and a fault that no answer
+   can be found for is classified by the two further queries of section
+   Classes. The step stops when every fault has had its query, or after 40
+   minutes of solver time per netlist, whichever comes first.
+
+Every fault of each shipping netlist is simulated. No sample is drawn, so
+the figures carry no interval.
+
+Targets
+~~~~~~~
+
+==========================  ================================================
+Figure                      Target
+==========================  ================================================
+test coverage, stuck-at     at least 98% on each shipping netlist
+fault coverage              reported beside the test coverage
+patterns                    reported, with the test time at 100 MHz shift
+==========================  ================================================
+
+The test time is the setup, the flush, and 809 cycles per pattern with one
+more unload, at 10 ns a cycle. ``make signoff`` runs the fault simulation on
+both shipping layouts, and the own check ``test-coverage`` fails below 98%,
+or when the simulation cannot run, reads a cell that it cannot model, or does
+not finish.
+
+Hand-off and checks
+~~~~~~~~~~~~~~~~~~~
+
+``make patterns`` writes each netlist's patterns into the build folder in
+STIL (IEEE 1450), with the chains and their scan pins, the setup, the
+load/unload and capture procedures, and each pattern's loads and expected
+unloads. A masked bit is an ``X`` in the expected data. The file is generated
+and is not committed. It is read back by the gate-level simulator on the final
+netlist with zero delay (the cells' timing is off), applying every vector and
+comparing every strobe, and the read-back passes only with zero mismatches.
+
+The simulator's verdicts are cross-checked in the same gate-level simulation.
+At least 100 faults of each netlist, drawn with a fixed seed from both the
+detected and the not detected faults, are each put into a copy of the netlist
+by tying the faulty pin to its stuck value, and the patterns are replayed from
+the STIL file. A fault that the simulator counts as detected must give a
+mismatch, and one that it counts as not detected must give none. Any
+disagreement fails the run. The fault simulator is itself seen to fail on
+small netlists in ``tests/cases/``, whose faults' detection is known by hand,
+once with a planted error in a cell function and once in the unload
+comparison.
+
+At-speed test
+~~~~~~~~~~~~~
+
+The block offers no at-speed (transition) test. In test mode both tree roots
+select ``scan_clk``, which the tester drives at 100 MHz, so the launch and the
+capture are 10 ns apart, and the core clock gives no pulses while
+``test_mode`` is 1. A transition test would need a launch and a capture pulse
+at 800 or 900 MHz in test mode: an on-chip clock controller on the core
+tree's root, which passes two pulses of ``clk`` when the tester asks for
+them, with the shift left on ``scan_clk``. It would also need the
+multicycle and false paths of the functional mode in the test mode's
+constraints, since the capture would then run at the core period.
