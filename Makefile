@@ -61,10 +61,10 @@ include tools/tools.mk
 include flow/stages.mk
 include flow/decaps.mk
 include scripts/decap.mk
+include scripts/hold.mk
 include scripts/checks.mk
 include flow/views.mk
 include scripts/handoff.mk
-include scripts/hold.mk
 include eco/eco.mk
 include scripts/abstract.mk
 include scripts/path_classes.mk

@@ -315,16 +315,17 @@ unknown were not compared.
 Memory BIST
 -----------
 
-The memory BIST tests all 13 macros with a March C- at 800 MHz, every macro
-in parallel.
+The memory BIST tests all 13 macros with a March C- at the core clock, every
+macro in parallel.
 
 1. Hold ``test_mode`` and ``scan_en`` at 0, release both resets, and set
    ``bist_mode`` to 1. Send no descriptors or update messages from now on.
 2. Raise ``bist_start``. Its rising edge is synchronized into the core
    domain, so it can come at any time.
 3. Wait for ``bist_done`` to rise. The test takes 2,565 core cycles from the
-   synchronized start (bench run ``bist``), about 3.2 us. *Jacamar-DSRA
-   interface* bounds it at 3,000 cycles.
+   synchronized start in either grade (bench run ``bist``), which is about
+   3.2 us at 1.25 ns and about 2.85 us at 1.111 ns in the 900 MHz grade.
+   *Jacamar-DSRA interface* bounds it at 3,000 cycles.
 4. Read ``bist_fail``. If it is 1, read the ``BIST`` register over the ring
    for the fail bit of each macro.
 5. Set ``bist_mode`` to 0. Every macro then holds zeros, so rewrite the
@@ -344,6 +345,7 @@ Known limits of this release
   clock gate that the pattern leaves closed keep their bit at the capture.
 - A core reset shorter than its minimum length has not been simulated.
 - Static IR drop is computed, dynamic drop and electromigration are not.
-- The scan chains are stitched by location, not by clock subtree, so about
-  two thirds of the hold buffers sit on shift paths. Reordering them would
-  recover area and is planned after release 1.0.
+- Shift paths still need some hold buffers, although the chains have
+  followed the clock tree since release 1.1 (section Scan). In run s08 they
+  took 111 of the 1,487 hold buffers on the 800 MHz layout and 29 of the
+  1,106 on the 900 MHz grade.

@@ -69,6 +69,12 @@ def main():
     parser.add_argument("--max-unknown-pct", type=float, default=5.0)
     args = parser.parse_args()
 
+    # Read the decap table before the long steps
+    try:
+        decap_cells = decaps.read_cells(args.decap_cells) if args.decap_cells else None
+    except decaps.DecapError as error:
+        netlist.fail(NAME, error)
+
     # Read the netlist and the three runs
     print(f"{NAME}: reading {args.netlist}")
     try:
@@ -79,7 +85,7 @@ def main():
 
     # Count the decap cells, which no Liberty view covers
     try:
-        _, _, count, capacitance, leakage_nw = decaps.census(args.def_file, args.decap_cells)
+        _, count, capacitance, leakage_nw = decaps.census(args.def_file, decap_cells)
     except (OSError, decaps.DecapError) as error:
         netlist.fail(NAME, error)
     decap_mw = leakage_nw * 1e-6

@@ -14,7 +14,8 @@ PYTHON ?= python3
 MACRO_MODELS ?= $(wildcard macros/*.sv)
 
 CHECKS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
-OWN_CHECKS := scan-shift scan-capture reset-x clock-slew clock-skew utilization vt-mix clock-gating macro-idle power-ratio ir-drop
+OWN_CHECKS := scan-shift scan-capture reset-x clock-slew clock-skew utilization vt-mix clock-gating macro-idle power-ratio \
+  clock-power hold-buffers ir-drop
 CHECK_MODES := func shift bist
 CHECK_CORNERS := slow fast typical
 process_slow := SS
@@ -23,12 +24,27 @@ process_typical := TT
 
 .PHONY: own-checks own-checks-bad $(addprefix check-,$(OWN_CHECKS)) $(addsuffix -bad,$(addprefix check-,$(OWN_CHECKS)))
 
+# Short name of each configuration in the keys of signoff/pending
+# The layout's folder is named after its configuration. The key of an own
+# row is the short name and the check joined by underscores, with no colon,
+# because sign-off reads a key with a colon as one of its own checks
+# (grade900_clock_skew is check-clock-skew on the 900 MHz grade).
+own_short_jacamar_dsra := base800
+own_short_jacamar_dsra_eco1 := eco800
+own_short_jacamar_dsra_900 := grade900
+OWN_CONFIG ?= $(notdir $(LAYOUT_BUILD))
+OWN_SHORT = $(own_short_$(OWN_CONFIG))
+
 # Run every check, and count them even when some fail
-# A check that fails with a row own:NAME:CHECK in signoff/pending is open,
-# as sign-off treats its own rows, and a listed check that passes fails,
-# since its row must then go.
-OWN_PENDING = grep -q "^own:$(NAME):$$check[[:space:]]" signoff/pending
+# A check that fails with its row in signoff/pending is open, as sign-off
+# treats its own rows, and a listed check that passes fails, since its row
+# must then go.
+OWN_PENDING = grep -q "^$(OWN_SHORT)_$$(echo $$check | tr - _)[[:space:]]" signoff/pending
 own-checks:
+	@if [ -z "$(OWN_SHORT)" ]; then \
+	  echo "own-checks: no short name for configuration $(OWN_CONFIG), so its rows in signoff/pending cannot be found"; \
+	  exit 2; \
+	fi
 	@passed=0; failed=0; open=0; failures=""; opened=""; \
 	for check in $(OWN_CHECKS); do \
 	  echo "own-checks: check-$$check"; \
@@ -186,6 +202,33 @@ check-power-ratio-bad:
 	  $(POWER_CASE)/design.spef $(POWER_CASE)/design.sdc --full $(POWER_CASE)/full.json --idle $(POWER_CASE)/idle.json \
 	  --quarter $(POWER_CASE)/quarter.json --work $(CHECKS_DIR)/bad/power)
 
+# Clock power and hold buffer ceilings of each grade
+clock_power_mw_800 := 2.6
+clock_power_mw_900 := 2.93
+hold_buffers_800 := 1736
+hold_buffers_900 := 1859
+
+# Clock power at full load from the power-ratio check's report
+# The report is not a target, so the check comes after that one in
+# OWN_CHECKS and refuses a report older than the layout or the run.
+check-clock-power:
+	@$(PYTHON) scripts/check_clock_power.py $(CHECKS_DIR)/power/full.rpt --run $(ACTIVITY)/test_workload.json \
+	  --period-ns $(CORE_PERIOD_NS) --max-mw $(clock_power_mw_$(GRADE)) \
+	  --newer-than $(ACTIVITY)/test_workload.json $(CHECK_NETLIST) $(CHECK_DEF) $(CHECK_SPEF)
+
+CLOCK_POWER_CASE := tests/cases/clock_power_over
+check-clock-power-bad:
+	$(call expect_failure,clock-power,$(PYTHON) scripts/check_clock_power.py $(CLOCK_POWER_CASE)/full.rpt \
+	  --run $(CLOCK_POWER_CASE)/test_workload.json --period-ns 1.25 --max-mw $(clock_power_mw_800))
+
+# Hold buffers of the final layout, from the hold report
+check-hold-buffers: $(HOLD_DIR)/summary.txt
+	@$(PYTHON) scripts/check_hold_buffers.py $< --max-buffers $(hold_buffers_$(GRADE)) --newer-than $(HOLD_NETLIST)
+
+check-hold-buffers-bad:
+	$(call expect_failure,hold-buffers,$(PYTHON) scripts/check_hold_buffers.py tests/cases/hold_summary_over.txt \
+	  --max-buffers $(hold_buffers_800))
+
 # Static IR drop per rail from the sign-off results, with maps
 check-ir-drop:
 	@$(PYTHON) scripts/check_ir_drop.py $(CHECK_IR_DIR) --maps $(CHECKS_DIR)/ir
@@ -229,3 +272,40 @@ check-floorplan-decaps-fails: $(DECAP_GOOD) $(DECAP_GOOD_PLAN) $(DECAP_CHAINS)
 	else \
 	  echo "check_floorplan gave exit code $$bad on the broken copy and failed: $${failed:-nothing}"; exit 1; \
 	fi
+
+# Readers of the decap table on one in another layout
+# Each must stop before its long steps with exit code 2 and name the key
+# that the table lacks, as the decap stage does.
+DECAP_TABLE_BAD := tests/cases/decap_cells_bad.json
+DECAP_READERS_LOGS := $(BUILD)/tests/decap_readers
+DECAP_READERS := power-ratio power-table floorplan
+.PHONY: decap-readers-bad $(addprefix decap-table-bad-,$(DECAP_READERS))
+
+decap-readers-bad: $(addprefix decap-table-bad-,$(DECAP_READERS))
+
+# Succeed only where the reader stops on the table
+# $(1) names the reader and $(2) is its command with the bad table.
+define refuse_decap_table
+	@mkdir -p $(DECAP_READERS_LOGS)
+	@$(2) > $(DECAP_READERS_LOGS)/$(1).log 2>&1; status=$$?; \
+	reason=$$(grep -m 1 'lacks leakage_nW' $(DECAP_READERS_LOGS)/$(1).log); \
+	if [ $$status -eq 2 ] && [ -n "$$reason" ]; then echo "decap-table-bad-$(1): refused, as it must: $$reason"; \
+	else echo "decap-table-bad-$(1): exit code $$status, log in $(DECAP_READERS_LOGS)/$(1).log"; exit 1; fi
+endef
+
+decap-table-bad-power-ratio:
+	$(call refuse_decap_table,power-ratio,$(PYTHON) scripts/check_power_ratio.py $(POWER_CASE)/design.v \
+	  $(POWER_CASE)/design.def $(POWER_CASE)/design.spef $(POWER_CASE)/design.sdc --full $(POWER_CASE)/full.json \
+	  --idle $(POWER_CASE)/idle.json --quarter $(POWER_CASE)/quarter.json --work $(DECAP_READERS_LOGS)/power \
+	  --decap-cells $(DECAP_TABLE_BAD))
+
+decap-table-bad-power-table:
+	$(call refuse_decap_table,power-table,$(PYTHON) scripts/power_table.py $(POWER_CASE)/design.v \
+	  --def $(POWER_CASE)/design.def --spef $(POWER_CASE)/design.spef --reports $(DECAP_READERS_LOGS)/power \
+	  --full $(POWER_CASE)/full.json --quarter $(POWER_CASE)/quarter.json --idle $(POWER_CASE)/idle.json \
+	  --limits signoff/$(NAME).limits.toml --out $(DECAP_READERS_LOGS)/power.rst --run none \
+	  --decap-cells $(DECAP_TABLE_BAD))
+
+decap-table-bad-floorplan:
+	$(call refuse_decap_table,floorplan,$(PYTHON) scripts/check_floorplan --def tests/cases/floorplan_broken.def \
+	  --chains tests/cases/floorplan_broken_chains.txt --decap-plan $(DECAP_PLAN) --decap-cells $(DECAP_TABLE_BAD))

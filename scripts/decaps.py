@@ -1,6 +1,7 @@
 # Decap cells, plan and regions
 
 import json
+import math
 import re
 from collections import Counter
 
@@ -15,51 +16,64 @@ TRUNK = "clock_trunk_"
 CHANNEL_MIN_UM = 1.0
 CHANNEL_MAX_UM = 30.0
 ROTATED = {"E", "W", "FE", "FW"}
-CAPACITANCE_UNITS = {"aF": 1e-3, "fF": 1.0, "pF": 1e3, "F": 1e15}
-LEAKAGE_UNITS = {"pW": 1e-3, "nW": 1.0, "uW": 1e3, "mW": 1e6, "W": 1e9}
-TYPICAL = ("tt", "typical", "typ", "nom")
+TABLE_KEYS = {"generated_by", "about", "method", "corners", "cells"}
+CELL_KEYS = {"width_um", "height_um", "area_um2", "transistors", "fins", "layout_parasitics", "capacitance_fF",
+             "capacitance_transient_fF", "capacitance_by_frequency_fF", "capacitance_fF_per_um2", "leakage_nW"}
 
 
 class DecapError(Exception):
     pass
 
 
-def scaled(entry, stem, units):
-    for key, value in entry.items():
-        match = re.fullmatch(stem + r"_(\w+)", key, re.I)
-        if match and match.group(1) in units:
-            return value, units[match.group(1)]
-    return None, None
-
-
 def read_cells(path):
-    """Return {cell: (capacitance in fF, leakage at the typical corner in nW)}."""
+    """Return {cell: (capacitance in fF, leakage at the typical corner in nW)}.
+
+    Only the layout that scripts/decap_cells.py writes is read, as in the
+    decap stage. Any other key, nesting or value is refused, because a renamed
+    unit or a quoted number would otherwise be read as something else.
+    """
+    def refuse(message):
+        raise DecapError(f"{path}: {message}")
+
+    def unique(pairs):
+        keys = [key for key, _ in pairs]
+        repeated = sorted({key for key in keys if keys.count(key) > 1})
+        if repeated:
+            refuse(f"key {repeated[0]} appears twice in one object")
+        return dict(pairs)
+
+    def not_a_number(word):
+        refuse(f"{word} is not a number")
+
+    def keys(where, value, expected):
+        if not isinstance(value, dict):
+            refuse(f"{where} is not an object")
+        if expected - value.keys():
+            refuse(f"{where} lacks {', '.join(sorted(expected - value.keys()))}")
+        if value.keys() - expected:
+            refuse(f"{where} has the unknown keys {', '.join(sorted(value.keys() - expected))}")
+
+    def positive(where, value):
+        if type(value) not in (int, float) or not math.isfinite(value) or value <= 0:
+            refuse(f"{where} is {json.dumps(value)}, not a positive number")
+        return float(value)
+
     try:
-        table = json.load(open(path))
+        with open(path) as stream:
+            table = json.load(stream, object_pairs_hook=unique, parse_constant=not_a_number)
     except (OSError, ValueError) as error:
         raise DecapError(f"no decap cell table, {error}")
-    entries = table.get("cells", table) if isinstance(table, dict) else None
-    if not isinstance(entries, dict):
-        raise DecapError(f"{path} holds no cell entries")
+    keys("the table", table, TABLE_KEYS)
+    if not isinstance(table["corners"], dict) or "tt" not in table["corners"]:
+        refuse("corners has no tt corner")
+    if not isinstance(table["cells"], dict) or not table["cells"]:
+        refuse("cells holds no cell")
     cells = {}
-    for name, entry in entries.items():
-        if not DECAP_CELL.match(name) or not isinstance(entry, dict):
-            continue
-        capacitance, factor = scaled(entry, "capacitance", CAPACITANCE_UNITS)
-        if not isinstance(capacitance, (int, float)):
-            raise DecapError(f"{path} gives no capacitance for {name}")
-        capacitance *= factor
-
-        # take the typical corner, whatever the key's case or suffix
-        leakage, leakage_factor = scaled(entry, "leakage", LEAKAGE_UNITS)
-        corner = None
-        if isinstance(leakage, dict):
-            corner = next((value for key, value in leakage.items() if key.lower().startswith(TYPICAL)), None)
-        if not isinstance(corner, (int, float)):
-            raise DecapError(f"{path} gives no typical-corner leakage for {name}")
-        cells[name] = (float(capacitance), float(corner) * leakage_factor)
-    if not cells:
-        raise DecapError(f"{path} holds no decap cells")
+    for name, entry in table["cells"].items():
+        keys(f"cell {name}", entry, CELL_KEYS)
+        capacitance = positive(f"capacitance_fF of {name}", entry["capacitance_fF"])
+        keys(f"leakage_nW of {name}", entry["leakage_nW"], set(table["corners"]))
+        cells[name] = (capacitance, positive(f"tt leakage_nW of {name}", entry["leakage_nW"]["tt"]))
     return cells
 
 
@@ -139,16 +153,18 @@ def count_cells(path):
     return Counter(c["master"] for c in components.values() if DECAP_CELL.match(c["master"]))
 
 
-def census(def_path, table_path):
-    """Return the decap cells of a DEF by kind, their table, and their count, capacitance (fF) and leakage (nW)."""
+def census(def_path, cells):
+    """Return the decap cells of a DEF by kind, and their count, capacitance (fF) and leakage (nW).
+
+    cells is the table of read_cells, or None where none was given.
+    """
     counts = count_cells(def_path)
-    cells = read_cells(table_path) if table_path else {}
-    unknown = sorted(master for master in counts if master not in cells)
+    unknown = sorted(master for master in counts if master not in (cells or {}))
     if unknown:
-        raise DecapError(f"no leakage for the decap cells {', '.join(unknown)}" + ("" if table_path else "; give --decap-cells"))
+        raise DecapError(f"no leakage for the decap cells {', '.join(unknown)}" + ("" if cells is not None else "; give --decap-cells"))
     capacitance = sum(number * cells[master][0] for master, number in counts.items())
     leakage = sum(number * cells[master][1] for master, number in counts.items())
-    return counts, cells, sum(counts.values()), capacitance, leakage
+    return counts, sum(counts.values()), capacitance, leakage
 
 
 def box(component, sizes, units):

@@ -75,10 +75,11 @@ def main():
     parser.add_argument("--max-quarter-pct", type=float, default=40.0)
     args = parser.parse_args()
 
-    # Read the runs, their reports and the macro figures
+    # Read the decap table, then the runs, their reports and the macro figures
     runs = {}
     reports = {}
     try:
+        decap_cells = decaps.read_cells(args.decap_cells) if args.decap_cells else None
         for label, path in (("full", args.full), ("quarter", args.quarter), ("idle", args.idle)):
             print(f"{NAME}: reading {path}")
             newer(path, [args.netlist])
@@ -96,7 +97,7 @@ def main():
         if not masters or any(cell not in macro_mw for cell in masters.values()):
             raise InputError(f"{args.limits} lacks the power of a macro of the netlist")
         active = {label: active_macros(design, run) for label, run in runs.items()}
-        census, decap_cells, count, capacitance, leakage_nw = decaps.census(args.def_file, args.decap_cells)
+        census, count, capacitance, leakage_nw = decaps.census(args.def_file, decap_cells)
     except (OSError, KeyError, ValueError, InputError, netlist.NetlistError, decaps.DecapError) as error:
         netlist.fail(NAME, error)
 

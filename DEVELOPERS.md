@@ -66,9 +66,22 @@ the `Makefile`: the core period (`CORE_PERIOD_PS`, which the constraints
 read), the design file, the views and hand-off folders, the decap plan, the
 abstract whose pins the floorplan keeps, and the grant inputs' hold margin.
 A setting that only one grade needs is an exported variable that the other
-leaves unset, so that the base's layout stays as it was. A project check
-that fails and cannot be closed goes in `signoff/pending` as a row
-`own:NAME:CHECK` with its reason, and `make own-checks` counts it as open.
+leaves unset, so that the base's layout stays as it was.
+
+A project check that fails and cannot be closed goes in `signoff/pending`
+with its reason, and `make own-checks` then counts it as open. Its key has
+no colon, since sign-off reads a key with a colon as one of its own checks.
+The key is the configuration's short name and the check's name, joined by
+underscores, with the dashes of the check's name turned into underscores:
+
+| Configuration | Short name | Example key |
+|---|---|---|
+| `jacamar_dsra` | `base800` | `base800_power_ratio` |
+| `jacamar_dsra_eco1` | `eco800` | `eco800_hold_buffers` |
+| `jacamar_dsra_900` | `grade900` | `grade900_clock_skew` |
+
+`make own-checks` finds the configuration from the name of the layout's
+folder (`OWN_CONFIG` overrides it) and stops on one that has no short name.
 
 ## Sign-off runs
 
