@@ -866,3 +866,125 @@ arithmetic (8,660.4 um2 for cells, 110.8 um2 to spend) is right, all 981
 macros and spare cells of the trial stand where they did in release 1.4,
 and the spare reach falls to 26.8 um at a tenth of 1.111 ns, which is why
 the chapter asks a later change to time its path.
+
+Review of the manufacturing test plan
+-------------------------------------
+
+A reviewer who had no part in release 1.6 worked cases through the chapter
+Manufacturing test of the specification with the final netlist of the
+800 MHz ECO layout of release 1.5, its chain order and the kit's Liberty
+views, using a three-valued simulator of its own for the flush and 1,024
+random captures. Its findings and the fixes follow. Run s09 is the sign-off
+run of release 1.6, and run r15 holds the pattern attempts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - A clock stop, such as ``clkbuf_leaf_12__14540_`` (a ``CKINVDCx8``
+       clocking ``g_lane[4].u_lane.r[222]`` and ``r[225]`` at chain 2
+       positions 803 and 804) or ``test_mode`` stuck at 0, which stops both
+       trees. The first changed cycle always falls on the upstream register
+       of the stopped group, so the flush rule gave not detected, while the
+       last stopped register holds one value through the flush and is
+       certain to show. 5,088 clock-network faults were affected.
+     - major
+     - The flush has three rules (section How a fault is simulated). The
+       held-register rule detects a register whose clock the fault stops
+       for every register state, with the data inputs at the flush's 0,
+       when no later stage of its chain is reached.
+     - ``make fault-sim-case`` (``r1`` clock stuck at 0); run s09, held
+       register counts in the fault simulation log
+   * - F2
+     - ``scan_en`` stuck at 0 at its input buffer and on the branches of its
+       tree, and a gate's ``SE`` stuck at 0 (``clockgate$_1``), came out not
+       detected for the same reason.
+     - major
+     - Branches that reach one register are decided by the lone-register
+       rule, which needs an edge in every cycle and no reached register in
+       the cone of that register's pins. Faults that stop the shift on
+       every register stay not detected (scan path): from the unknown start
+       state every register stays unknown, so no bit can be shown to differ.
+     - run s09 (scan path class)
+   * - F3
+     - ``clockgate$_101`` ``SE`` stuck at 0. Early in the first load the
+       gate's enable is unknown, so the faulty state leaves the fault-free
+       one before the first known change at cycle 634, and the chapter did
+       not say whether a change to unknown counts.
+     - major
+     - A change from a known value to unknown is a change. The first-change
+       rule stops at it, and the lone-register rule requires a clock edge in
+       every cycle, so neither rests on a state that has already left the
+       fault-free one.
+     - ``make fault-sim-case``; run s09
+   * - F4
+     - The 98% target. 6,109 faults reach only macro pins, about 12,090 sit
+       where the macros' unknown read data masks every register, and 5,469
+       sit on the ``core_rst`` and ``ring_rst`` trees at the value that the
+       setup holds, which bounds the test coverage near 94.3%.
+     - major
+     - The target stays at 98%, as the specification sets it, and the
+       chapter states the bound. Captures now hold a reset low in one of
+       sixteen patterns, which clears the synchronizers at once. The miss
+       stands in ``signoff/pending`` with its figure and cause, and a
+       macro bypass in test mode is named as the test change.
+     - run r15 (three attempts); run s09
+   * - F5
+     - The 256 queue configuration gates decode the same nine registers, so
+       in one pattern the loads of about 128 of them disagree and at most
+       one can hold. No rule said which.
+     - minor
+     - For each pattern the gates are taken in a fresh order drawn from the
+       seed, and a load is applied only if it agrees with those already
+       taken. The load of a gate is found from the cone of its clock pulse
+       alone, so it fixes no data bit of the registers behind it.
+     - run r15
+   * - F6
+     - The data inputs during the load, unload and flush, and the test
+       controls in the capture, were not given, and the flush verdicts of
+       ``clockgate$_1``, ``$_285`` and ``$_295`` depend on them.
+     - minor
+     - One table gives every input for each step. Data inputs are 0 in the
+       setup and flush and keep the last capture's values in a load.
+     - ``make patterns`` (STIL test setup and procedures)
+   * - F7
+     - ``_43337_.A`` stuck at 1 (``test_mode`` into a read enable) fits
+       both macro inputs and test setup.
+     - minor
+     - The causes are taken in a stated order, macro inputs before test
+       setup, because the structure alone decides it.
+     - run s09
+   * - F8
+     - 877 logic pins that the netlist leaves open (spare outputs, 44 spare
+       flop ``QN`` pins, 7 ``FAx1`` ``CON`` pins) change the fault count
+       by 1,754 depending on the source of the pin list.
+     - minor
+     - The pins are those of the Liberty view, and the open ones are
+       untestable (unused).
+     - run s09
+   * - F9
+     - With ``RESETN`` stuck at 1 a synchronizer is never cleared.
+     - minor
+     - The synchronizers start unknown and are cleared by the setup's
+       first cycle only where the fault lets them. The verdict is the same.
+     - run s09
+
+The reviewer found these cases to hold as the chapter states. A register
+behind a closed gate keeps its shifted bit, and no gate enable depends on
+macro data. Clock gate ``ENA`` stuck at 0 or 1 and ``SE`` stuck at 1 are
+decided exactly by the capture. ``scan_en`` stuck at 1 is detected by any
+capture, and ``test_mode`` stuck at 1 is a test setup fault. The chip-enable
+loads reach only macro pins. ``scan_lockup_15`` is clocked by the output of
+``clockgate$_276``, its ``D`` and ``Q`` faults and its clock stuck at 1 are
+detected through ``u_ring_node.r[16]``, and its clock stuck at 0 leaves it
+transparent, which the zero-delay model cannot see. ``u_steering.r[14]``
+captures an unknown bit, and the faults on its pins get the right causes.
+The spare flops' clock and data sit on the tie-low net. The cycles per
+pattern (809), the flush (1,616), the three fill bits of chain 15 and the
+test time are right.

@@ -1131,24 +1131,32 @@ Test procedure
 Every pattern is applied at the tester period of 10 ns (``scan_clk`` at
 100 MHz). Inputs change at 0 ns, outputs are strobed at 4 ns, and
 ``scan_clk`` is high from 5 to 9 ns, so an output is read before the edge
-that changes it.
+that changes it. Every input is held as follows.
 
-=============  ===========================================================================
-Step           Pins
-=============  ===========================================================================
-setup          ``test_mode`` 1, ``bist_mode`` 0, ``scan_en`` 1, ``clk`` and ``ring_clk``
-               0; ``rst_n`` and ``ring_rst_n`` 0 for one cycle, then 1 to the end
-load/unload    ``scan_en`` 1, 808 pulses of ``scan_clk``, ``scan_in`` driven and
-               ``scan_out`` strobed in each cycle
-capture        ``scan_en`` 0, every other input at the pattern's value, every output
-               strobed, one pulse of ``scan_clk``
-=============  ===========================================================================
+=================  ==========  ===============  ===============  ===============
+Input              Setup       Flush            Load/unload      Capture
+                   (4 cycles)  (1,616 cycles)   (808 cycles)     (1 cycle)
+=================  ==========  ===============  ===============  ===============
+``test_mode``      1           1                1                1
+``bist_mode``      0           0                0                0
+``clk``,           0           0                0                0
+``ring_clk``
+``scan_clk``       pulse       pulse            pulse            pulse
+``scan_en``        1           1                1                0
+``rst_n``,         0, then 1   1                1                pattern
+``ring_rst_n``
+``scan_in``        0           0011 repeated    load data        0
+other inputs       0           0                last capture's   pattern
+=================  ==========  ===============  ===============  ===============
 
 The unload of one pattern is the load of the next, so a pattern costs 809
 cycles. The short chain 15 (805 registers and the lockup latch) takes three
 fill bits at the start of each load. The reset synchronizers are cleared in
-the setup and released by the first two pulses, so ``core_rst`` and
-``ring_rst`` are 0 in every capture.
+the first setup cycle and released by the next two pulses, so ``core_rst``
+and ``ring_rst`` are 0 in every capture unless the pattern holds a reset
+low. A reset held low in the capture clears its synchronizer at once, so its
+domain captures with its reset in force, and the 808 pulses of the next load
+release it again.
 
 In the capture every clock gate follows its functional enable, because its
 test enable is ``scan_en``. A register behind a closed gate keeps the bit
@@ -1161,12 +1169,15 @@ Fault model
 ~~~~~~~~~~~
 
 A fault is a stuck-at-0 or stuck-at-1 on one logic pin of one standard cell
-instance of the final routed netlist, inputs and outputs alike. Spare cells,
-hold buffers, tie cells and the clock tree are included. Tap, decap and fill
-cells have no logic pins. The macros' pins are not fault sites, because the
-memory BIST tests the macros, but the cells that drive and load them are.
-Faults are not collapsed: an output pin and the input pin that it drives are
-two faults, so every count below is a count of pin faults.
+instance of the final routed netlist, inputs and outputs alike. The pins
+are those of the cell's Liberty view, so an output that the netlist leaves
+open (a spare cell's output, a spare flop's ``QN``, an unused ``FAx1``
+output) is a fault site as well. Spare cells, hold buffers, tie cells and the
+clock tree are included. Tap, decap and fill cells have no logic pins. The
+macros' pins are not fault sites, because the memory BIST tests the macros,
+but the cells that drive and load them are. Faults are not collapsed: an
+output pin and the input pin that it drives are two faults, so every count
+below is a count of pin faults.
 
 Classes
 ~~~~~~~
@@ -1191,17 +1202,19 @@ not detected           every other fault, in the named classes of the report
 =====================  ===============================================================
 
 Fault coverage is the detected faults over all faults. Test coverage is the
-detected faults over all faults less the untestable ones. The not detected
-faults are reported by cause:
+detected faults over all faults less the untestable ones. A fault that no
+step detects gets the first of these causes that applies:
 
+- scan path: the fault changes the shift, and the flush does not show it;
 - macro inputs: the fault can reach no register and no output, only the
   address, data, enable or clock pins of a macro;
-- macro outputs: a proof with the macros' read data free finds a pattern,
-  and one with the read data unknown does not;
+- macro outputs: a pattern detects the fault once the macros' read data
+  is given values (one of 1,024 random patterns so drawn, or a proof with
+  the read data free), and no pattern with the read data unknown was found;
 - test setup: a proof finds a pattern only with ``test_mode``, ``scan_en``,
-  ``bist_mode`` or a reset at a value that the test setup does not give;
-- scan path: the fault changes the shift, and the flush does not show it;
-- aborted: the proof did not finish within its time limit;
+  ``bist_mode`` or a clock at a value that the test setup does not give;
+- redundant (untestable): no proof finds a pattern in any mode;
+- aborted: a proof did not finish within its time limit;
 - not targeted: the pattern steps ended before a proof was tried.
 
 How a fault is simulated
@@ -1230,14 +1243,32 @@ unload exactly as they are, so a capture pattern detects it when one
 register's captured bit or one strobed output differs.
 
 The flush shifts 0011 repeated through every chain for two loads (1,616
-cycles), which makes every value known after the first load. The simulator
-takes each cycle's state from the fault-free shift and finds the first cycle
-in which the fault changes a known next state or a known scan output. In that
-cycle the faulty circuit still holds the fault-free state, so the change is
-exact. The fault counts as detected when the change is a known opposite value
-at a scan output, or at a register from which no register further down its
-chain, and not the chain's output path, is reached by the fault, so that the
-bit travels out unchanged.
+cycles), which makes every fault-free value known after the first load. The
+fault-free state of each cycle is known from the chain order, and the
+simulator steps the faulty circuit from it, one cycle at a time in parallel.
+A fault is detected by the flush under one of three rules, each of which
+holds exactly.
+
+- First change. In the first cycle in which the fault changes a known next
+  state or scan output, whether to the opposite value or to unknown, the
+  faulty circuit still holds the fault-free state. A known opposite value in
+  that cycle, at a scan output or at a register from which the bit leaves
+  by stages that the fault does not reach, is a detection.
+- Held register. The fault stops the clock of a register for every state of
+  the registers (the clock pin gets no edge with every register unknown),
+  and no later stage of its chain or its output path is reached by the
+  fault. The register keeps one value through the flush, and that value
+  reaches the scan output from cycle 808 on, where the fault-free stream
+  shows both values.
+- Lone register. The last register that the fault reaches on a chain sees,
+  at its own pins, no register that the fault can reach or that lies after
+  one on its chain. Its next state computed from the fault-free state is
+  then exact in every cycle, and a known opposite value in any cycle leaves
+  through clean stages to the scan output before the flush ends.
+
+A fault that stops the shift on every register of a chain, such as
+``scan_en`` stuck at 0, leaves every register unknown from the unknown start
+state, so it is counted as not detected (scan path).
 
 The figures are meant to repeat. Every random choice takes a fixed seed, the
 work is split over a fixed number of processes (eight), and the results are
@@ -1251,19 +1282,28 @@ as it is detected.
 
 1. The chain flush.
 2. Capture patterns with random loads and inputs, drawn in blocks of 64.
-   Before the block is drawn, each clock gate whose enable the random fill
-   leaves 0 in more than seven of eight patterns gets a load, found by a
-   proof, that opens it, and each pattern of the block takes those loads for a
-   random half of such gates on top of its random fill. The step stops after
-   the block in which fewer than 0.05% of all faults are newly detected. Only
-   patterns that detect at least one new fault are kept.
-3. Aimed patterns. For each fault left, in an order fixed by the seed, a
-   query to the solver Z3 asks for register and input values that make the
-   fault visible with the macros' read data unknown. Each answer is filled at
-   random and simulated against every fault left, and a fault that no answer
-   can be found for is classified by the two further queries of section
-   Classes. The step stops when every fault has had its query, or after 40
-   minutes of solver time per netlist, whichever comes first.
+   Before the first block is drawn, each clock gate whose pulse the random
+   fill gives in fewer than one of 256 probe patterns in eight gets a load,
+   found by a proof, that opens it and every gate above it. For each
+   pattern the gates are taken in a fresh random order, each with a chance
+   of one half, and a gate's load is applied only if it agrees with the
+   loads already taken, so gates that decode the same registers take turns.
+   Each reset is held low in one capture of sixteen on average. The step
+   stops after the block in which fewer than 0.05% of all faults are newly
+   detected. Only patterns that detect at least one new fault are kept.
+3. Aimed patterns. The faults left that reach only macro pins are set
+   aside first, and 1,024 random patterns with the macros' read data given
+   random values mark the faults that the unknown read data hides. Then,
+   for each fault left, in an order fixed by the seed with the marked
+   faults last, a query to the solver Z3 asks for register and input
+   values, with both resets at 1, that make the fault visible with the
+   read data unknown. Each query has a fixed resource limit, so its answer
+   does not depend on the machine's load. The answers are merged into
+   patterns where they agree (at most 16 to a pattern), filled at random
+   and simulated against every fault left. A fault without an answer is
+   classified by the further queries of section Classes. The step stops
+   when every fault has had its query or after a fixed number of queries
+   per netlist (``FAULT_SIM_OPTIONS``), whichever comes first.
 
 Every fault of each shipping netlist is simulated. No sample is drawn, so
 the figures carry no interval.
@@ -1279,11 +1319,22 @@ fault coverage              reported beside the test coverage
 patterns                    reported, with the test time at 100 MHz shift
 ==========================  ================================================
 
-The test time is the setup, the flush, and 809 cycles per pattern with one
-more unload, at 10 ns a cycle. ``make signoff`` runs the fault simulation on
-both shipping layouts, and the own check ``test-coverage`` fails below 98%,
-or when the simulation cannot run, reads a cell that it cannot model, or does
-not finish.
+The test time is the setup (4 cycles), the flush (1,616), and 809 cycles per
+pattern with one more unload (808), at 10 ns a cycle. ``make signoff`` runs
+the fault simulation on both shipping layouts, and the own check
+``test-coverage`` fails below 98%, or when the simulation cannot run, reads
+a cell that it cannot model, or does not finish.
+
+The target may not be reachable in the test mode as built. On the 800 MHz
+netlist about 6,100 faults reach only macro pins, about 12,000 sit where the
+macros' unknown read data masks every register that they reach, and about
+5,500 sit on the reset trees at the value that the test setup holds. These
+bound the test coverage near 94% before any pattern is drawn, and 1.3%
+of it returns with captures that hold a reset low. The rest needs a test
+change to the design, such as a bypass of each macro in test mode that
+passes its write data and address to its read data, which is left to a later
+release. The figures of the release run and what limits them are in the
+record of the run.
 
 Hand-off and checks
 ~~~~~~~~~~~~~~~~~~~
