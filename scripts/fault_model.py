@@ -118,6 +118,7 @@ class Model:
         self.latches = []
         self.unknown_sources = set()
         self.macro_inputs = set()
+        self.macro_of_net = {}
         self._build()
 
     # Give every net a number
@@ -159,6 +160,7 @@ class Model:
                         self.unknown_sources.add(self.net(net))
                     else:
                         self.macro_inputs.add(self.net(net))
+                        self.macro_of_net.setdefault(self.net(net), instance.name)
                 continue
             cell = self.cells.get(instance.cell)
             if cell is None:

@@ -1036,18 +1036,21 @@ def aimed_step(design, faults, settled, patterns, generator, jobs, resource_limi
     hidden = sorted(masked)
     generator.shuffle(hidden)
     order += hidden
-    for index in order[queries:]:
-        faults[index].category = MACRO_OUTPUTS if faults[index].macro_witness else NOT_TARGETED
-    log(f"{len(order)} faults left for aimed patterns, {min(queries, len(order))} of them to be queried")
-    order = order[:queries]
+    log(f"{len(order)} faults left for aimed patterns, at most {queries} of them to be queried")
     STATE.update(design=design, settled=settled, resource_limit=resource_limit)
     started = time.time()
     position = 0
     number = 0
     unexplained = 0
-    while position < len(order):
-        part = [index for index in order[position:position + round_size] if faults[index].category is None]
-        position += round_size
+    queried = 0
+    while position < len(order) and queried < queries:
+        # Take the next faults that the patterns so far leave undetected
+        part = []
+        while position < len(order) and len(part) < min(round_size, queries - queried):
+            if faults[order[position]].category is None:
+                part.append(order[position])
+            position += 1
+        queried += len(part)
         if not part:
             continue
         results = parallel(query_worker, part, jobs, faults)
@@ -1167,6 +1170,44 @@ def unit_of(instance):
     return ".".join(parts[:2]) if len(parts) > 2 else parts[0] if len(parts) > 1 else "top level"
 
 
+def net_units(design):
+    """Name each net after the unit of the first register, macro or port that it reaches."""
+    model = design.model
+    units = [None] * len(model.names)
+    for bit, net in model.outputs.items():
+        units[net] = "output ports"
+    for net, name in model.macro_of_net.items():
+        units[net] = unit_of(name)
+    for net, flops in enumerate(model.flop_loads):
+        for index in flops:
+            if units[net] is None:
+                units[net] = unit_of(model.flops[index].instance.name)
+    for index in reversed(model.order):
+        node = model.nodes[index]
+        found = units[node.output]
+        if found is None:
+            continue
+        for net in node.inputs:
+            if units[net] is None:
+                units[net] = found
+    return units
+
+
+def fault_unit(design, units, fault):
+    """The unit that a fault sits in, by its instance name or the logic that it feeds."""
+    if "." in fault.instance:
+        return unit_of(fault.instance)
+    model = design.model
+    instance = design.design.by_name[fault.instance]
+    for pin, name in sorted(instance.pins.items()):
+        direction = design.cells[instance.cell].directions.get(pin)
+        net = model.ids.get(name)
+        if direction == "output" and net is not None and units[net]:
+            return units[net]
+    net = model.ids.get(instance.pins.get(fault.pin, ""))
+    return (units[net] if net is not None else None) or "top level"
+
+
 def summarize(design, faults, patterns, flush_cycles, unexplained, started, arguments):
     counts = Counter(fault.category for fault in faults)
     total = len(faults)
@@ -1174,9 +1215,10 @@ def summarize(design, faults, patterns, flush_cycles, unexplained, started, argu
     untestable = sum(counts[name] for name in UNTESTABLE)
     cycles = SETUP_CYCLES + flush_cycles + len(patterns.states) * (design.shift_cycles + 1) + design.shift_cycles
     by_unit = Counter()
+    units = net_units(design)
     for fault in faults:
         if fault.category not in DETECTED and fault.category not in UNTESTABLE:
-            by_unit[(fault.category, unit_of(fault.instance))] += 1
+            by_unit[(fault.category, fault_unit(design, units, fault))] += 1
     return {
         "netlist": os.path.abspath(design.path),
         "faults": total,
@@ -1189,7 +1231,7 @@ def summarize(design, faults, patterns, flush_cycles, unexplained, started, argu
         "patterns_by_step": dict(Counter(patterns.step)),
         "test_cycles": cycles,
         "test_time_us": cycles * PERIOD_NS / 1000,
-        "undetected_by_unit": [[name, unit, count] for (name, unit), count in by_unit.most_common(25)],
+        "undetected_by_unit": [[name, unit, count] for (name, unit), count in by_unit.most_common(40)],
         "unexplained_answers": unexplained,
         "seed": arguments.seed,
         "jobs": arguments.jobs,
