@@ -63,6 +63,8 @@ include flow/decaps.mk
 include scripts/decap.mk
 include scripts/hold.mk
 include scripts/checks.mk
+include scripts/patterns.mk
+include scripts/faults.mk
 include flow/views.mk
 include scripts/handoff.mk
 include eco/eco.mk
@@ -143,7 +145,8 @@ early: $(BUILD)/3_place.def $(if $(filter 900,$(GRADE)),$(BUILD)/design.json)
 # Landing checks, in order. The summary counts the steps that ran, and the
 # first failure ends the run, since later steps build on earlier ones.
 CI_STEPS := synth ci-signoff eco-ci-signoff place $(BUILD)/equiv.passed early check-floorplan check-floorplan-fails \
-  check-floorplan-spares-fails check-floorplan-decaps-fails decap-table-bad check-abstract-fails grade-early
+  check-floorplan-spares-fails check-floorplan-decaps-fails decap-table-bad decap-readers-bad check-abstract-fails \
+  fault-sim-case fault-sim-case-bad check-test-coverage-bad grade-early
 
 # The 900 MHz grade's constraints and taps on its placed design
 .PHONY: grade-early

@@ -1348,14 +1348,19 @@ netlist with zero delay (the cells' timing is off), applying every vector and
 comparing every strobe, and the read-back passes only with zero mismatches.
 
 The simulator's verdicts are cross-checked in the same gate-level simulation.
-At least 100 faults of each netlist, drawn with a fixed seed from both the
-detected and the not detected faults, are each put into a copy of the netlist
-by tying the faulty pin to its stuck value, and the patterns are replayed from
-the STIL file. A fault that the simulator counts as detected must give a
-mismatch, and one that it counts as not detected must give none. Any
-disagreement fails the run. The fault simulator is itself seen to fail on
-small netlists in ``tests/cases/``, whose faults' detection is known by hand,
-once with a planted error in a cell function and once in the unload
+100 faults of each netlist, drawn with a fixed seed, 85 from the detected
+and 15 from the not detected faults, are each put into a copy of the netlist
+by tying the faulty pin to its stuck value, and the patterns are replayed
+from the STIL file. A fault that the simulator counts as detected must give
+a mismatch, and one that it counts as not detected must give none. Any
+disagreement fails the run, with one stated exception: a scan path fault
+that the replay shows is reported and stays counted as not detected,
+because the flush rules are exact but not complete, and a later load can
+show such a fault from a known state. The count of those goes into the
+record. A full replay takes about 13 minutes, which sets the share of not
+detected faults in the sample. The fault simulator is itself seen to fail on
+small netlists in ``tests/cases/``, whose faults' detection is known by
+hand, once with a planted error in a cell function and once in the unload
 comparison.
 
 At-speed test

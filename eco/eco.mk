@@ -71,7 +71,7 @@ $(ECO_BUILD)/scan_chains.txt: $(BUILD)/scan_chains.txt
 
 # Equivalence with the routed release 1.1 netlist, which must differ at
 # exactly the changed registers
-.PHONY: eco-equiv eco-equiv-bad
+.PHONY: eco-equiv eco-equiv-bad eco-test-patterns eco-fault-sim eco-pattern-checks
 eco-equiv: $(ECO_BUILD)/equiv/changed.txt
 
 $(ECO_BUILD)/equiv/changed.txt: $(BUILD)/6_final.v $(ECO_BUILD)/6_final.v $(BUILD)/synth/synth_registers.tsv \
@@ -118,3 +118,13 @@ eco-handoff-docs: $(ECO_BUILD)/6_final.png
 $(ECO_BUILD)/6_final.png: $(ECO_BUILD)/6_final.def flow/picture.tcl
 	LAYOUT_DEF=$< LAYOUT_PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -exit -no_splash flow/picture.tcl > $(ECO_BUILD)/logs/picture_6_final.log 2>&1
+
+# Patterns of the ECO layout, the 800 MHz hand-off
+eco-test-patterns: eco $(ECO_BUILD)/scan_chains.txt
+	$(ECO_MAKE) test-patterns
+
+eco-fault-sim: eco $(ECO_BUILD)/scan_chains.txt
+	$(ECO_MAKE) fault-sim
+
+eco-pattern-checks: eco $(ECO_BUILD)/scan_chains.txt
+	$(ECO_MAKE) pattern-checks

@@ -1107,6 +1107,46 @@ def aimed_step(design, faults, settled, patterns, generator, jobs, resource_limi
     return unexplained
 
 
+# Compaction
+def compact(design, faults, patterns, settled, jobs):
+    """Simulate the patterns in reverse order and keep those that detect a fault first.
+
+    A pattern drawn early often detects only faults that later patterns
+    detect as well, so every pattern-detected fault keeps a pattern that
+    detects it and the rest go.
+    """
+    detected = [fault.index for fault in faults if fault.category == DETECTED_PATTERN]
+    for index in detected:
+        faults[index].category = None
+    count = len(patterns.states)
+    essential = {}
+    width = 256
+    for end in range(count, 0, -width):
+        start = max(0, end - width)
+        numbers = list(range(end - 1, start - 1, -1))
+        chosen = [(patterns.states[number], patterns.inputs[number]) for number in numbers]
+        states, inputs = pattern_words(design, chosen)
+        candidates = [index for index in detected if faults[index].category is None]
+        first, _, _ = simulate_block(design, faults, candidates, states, inputs, len(numbers), settled, jobs)
+        for index, bit in first.items():
+            if bit is not None:
+                faults[index].category = DETECTED_PATTERN
+                essential.setdefault(numbers[bit], []).append(index)
+    lost = [index for index in detected if faults[index].category is None]
+    if lost:
+        raise fault_model.ModelError(f"{len(lost)} faults lost their detection when the patterns were simulated "
+                                     f"again in reverse order")
+    kept = Patterns()
+    for number in sorted(essential):
+        for index in essential[number]:
+            faults[index].first = len(kept.states)
+        kept.states.append(patterns.states[number])
+        kept.inputs.append(patterns.inputs[number])
+        kept.step.append(patterns.step[number])
+    log(f"compaction kept {len(kept.states)} of {count} patterns")
+    return kept
+
+
 # Hand-off files
 def write_patterns(design, patterns, flush, settled, path):
     model = design.model
@@ -1252,6 +1292,7 @@ def main():
     parser.add_argument("--resource-limit", type=int, default=20000000, help="solver resource count of one query")
     parser.add_argument("--round", type=int, default=512, help="faults queried between two fault simulations")
     parser.add_argument("--no-aimed", action="store_true", help="stop after the random patterns")
+    parser.add_argument("--no-compaction", action="store_true", help="keep every pattern that the steps kept")
     parser.add_argument("--no-gate-loads", action="store_true", help="draw the random loads without gate-opening loads")
     parser.add_argument("--reset-captures", action="store_true", help="hold each reset low in one capture of sixteen")
     arguments = parser.parse_args()
@@ -1309,6 +1350,8 @@ def main():
         for fault in faults:
             if fault.category is None:
                 fault.category = MACRO_OUTPUTS if fault.macro_witness else NOT_TARGETED
+        if not arguments.no_compaction:
+            patterns = compact(design, faults, patterns, settled, arguments.jobs)
 
         # Write the results
         log(f"writing {len(patterns.states)} patterns")

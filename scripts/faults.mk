@@ -9,7 +9,7 @@ FAULT_SIM_SOURCES := scripts/fault_sim.py scripts/fault_model.py scripts/fault_q
 TEST_COVERAGE_MIN := 98
 FAULT_CASE_DIR := $(BUILD)/tests/fault_sim
 
-.PHONY: fault-sim check-test-coverage check-test-coverage-bad fault-sim-case fault-sim-case-bad
+.PHONY: test-patterns pattern-checks fault-sim check-test-coverage check-test-coverage-bad fault-sim-case fault-sim-case-bad
 
 # The shipping layouts hold the coverage target among their own checks
 ifneq ($(filter eco800 grade900,$(OWN_SHORT)),)
@@ -37,12 +37,19 @@ check-test-coverage-bad:
 
 # Fault simulator on the netlist judged by hand, and refusing two planted errors
 fault-sim-case:
+	@mkdir -p $(FAULT_CASE_DIR)
 	@$(PYTHON) tests/fault_sim_case.py --work $(FAULT_CASE_DIR)/none
 
 fault-sim-case-bad:
+	@mkdir -p $(FAULT_CASE_DIR)
 	@for plant in cell unload; do \
 	  $(PYTHON) tests/fault_sim_case.py --work $(FAULT_CASE_DIR)/$$plant --plant $$plant > $(FAULT_CASE_DIR).$$plant.log 2>&1; \
 	  status=$$?; grep "^fault_sim_case" $(FAULT_CASE_DIR).$$plant.log | tail -n 4; \
 	  if [ $$status -ne 1 ]; then echo "fault-sim-case-bad: exit code $$status with a planted $$plant error"; exit 1; fi; \
 	  echo "fault-sim-case-bad: the planted $$plant error changed the verdicts, as it must"; \
 	done
+
+# Patterns of a shipping layout, read back and cross-checked
+pattern-checks: patterns check-patterns cross-check
+
+test-patterns: fault-sim pattern-checks

@@ -31,6 +31,20 @@ base_build=$!
 record build_900 $make GRADE=900 finish views build/$grade/design.json
 wait $base_build
 
+# Simulate the faults of both shipping netlists beside the sign-off runs,
+# at six processes so that the two stay within the machine, then read
+# their patterns back and cross-check them. The own checks of a shipping
+# layout read its coverage, so they wait for the fault simulations only.
+record fault_sims sh -c "$make eco-fault-sim FAULT_SIM_JOBS=6 && $make GRADE=900 fault-sim FAULT_SIM_JOBS=6" &
+fault_sims=$!
+rm -f $logs/fault_sims.status
+(
+  while [ ! -f $logs/fault_sims.status ]; do sleep 20; done
+  record pattern_checks sh -c "$make -j 2 eco-pattern-checks CROSS_CHECK_JOBS=6 &&
+    $make -j 2 GRADE=900 pattern-checks CROSS_CHECK_JOBS=6"
+) &
+pattern_checks=$!
+
 # Sign off each configuration, then run its own checks beside the next one
 # A whole sign-off run of the grade took the machine to 22 GB of its 47 GB,
 # and two at once have run out of memory here, so they run one at a time.
@@ -45,14 +59,17 @@ for config in $design $eco $grade; do
       FLOORPLAN_OPTIONS=--decap-plan=flow/decap_plan_900.json" ;;
   esac
   record $config signoff run signoff/$config.toml $flags -j $jobs
+  if [ $config = $eco ]; then
+    wait $fault_sims
+  fi
   record $config.own $checks &
   own_checks+=($!)
 done
-wait "${own_checks[@]}"
+wait "${own_checks[@]}" $pattern_checks
 
 # Show each run's end and fail if any failed
 status=0
-for run in build_800 build_900 $design $design.own $eco $eco.own $grade $grade.own; do
+for run in build_800 build_900 fault_sims pattern_checks $design $design.own $eco $eco.own $grade $grade.own; do
   echo "signoff: ==== $run, log in $logs/$run.log"
   tail -n 25 $logs/$run.log
   test "$(cat $logs/$run.status)" = 0 || status=1
