@@ -10,6 +10,9 @@ flags=${SIGNOFF_FLAGS:-}
 jobs=${SIGNOFF_JOBS:-8}
 make="${MAKE:-make} --no-print-directory"
 
+# Time the hold reports of the own checks at four threads
+export HOLD_THREADS=4
+
 # Record a step's exit code beside its log
 record() {
   local name=$1
