@@ -895,12 +895,16 @@ run of release 1.6, and run r15 holds the pattern attempts.
        last stopped register holds one value through the flush and is
        certain to show. 5,088 clock-network faults were affected.
      - major
-     - The flush has three rules (section How a fault is simulated). The
-       held-register rule detects a register whose clock the fault stops
-       for every register state, with the data inputs at the flush's 0,
-       when no later stage of its chain is reached.
-     - ``make fault-sim-case`` (``r1`` clock stuck at 0); run s09, held
-       register counts in the fault simulation log
+     - The reviewer's fix, counting such a fault as detected when the last
+       stopped register sees both values in the fault-free flush, was taken
+       first as a held-register rule, and the gate-level cross-check of run
+       s09 refused it: started from unknown, the stopped register stays
+       unknown, so no replay shows a value there. Such faults now form the
+       not detected class clock stopped, reported beside the coverage, and
+       the flush detects by the first-change and lone-register rules
+       alone (section How a fault is simulated).
+     - run s09 (cross-check disagreements on stopped clocks); ``make
+       fault-sim-case`` (``r1`` clock stuck at 0 is clock stopped)
    * - F2
      - ``scan_en`` stuck at 0 at its input buffer and on the branches of its
        tree, and a gate's ``SE`` stuck at 0 (``clockgate$_1``), came out not

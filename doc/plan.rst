@@ -1205,6 +1205,11 @@ Fault coverage is the detected faults over all faults. Test coverage is the
 detected faults over all faults less the untestable ones. A fault that no
 step detects gets the first of these causes that applies:
 
+- clock stopped: the fault stops a register's clock for every state of the
+  registers, so the register keeps its unknown start value through the
+  test. A tester sees a constant where the flush passes both values, but no
+  simulation from the unknown start shows a value there, so the fault is
+  not counted as detected;
 - scan path: the fault changes the shift, and the flush does not show it;
 - macro inputs: the fault can reach no register and no output, only the
   address, data, enable or clock pins of a macro;
@@ -1246,7 +1251,7 @@ The flush shifts 0011 repeated through every chain for two loads (1,616
 cycles), which makes every fault-free value known after the first load. The
 fault-free state of each cycle is known from the chain order, and the
 simulator steps the faulty circuit from it, one cycle at a time in parallel.
-A fault is detected by the flush under one of three rules, each of which
+A fault is detected by the flush under one of two rules, each of which
 holds exactly.
 
 - First change. In the first cycle in which the fault changes a known next
@@ -1254,17 +1259,16 @@ holds exactly.
   faulty circuit still holds the fault-free state. A known opposite value in
   that cycle, at a scan output or at a register from which the bit leaves
   by stages that the fault does not reach, is a detection.
-- Held register. The fault stops the clock of a register for every state of
-  the registers (the clock pin gets no edge with every register unknown),
-  and no later stage of its chain or its output path is reached by the
-  fault. The register keeps one value through the flush, and that value
-  reaches the scan output from cycle 808 on, where the fault-free stream
-  shows both values.
 - Lone register. The last register that the fault reaches on a chain sees,
   at its own pins, no register that the fault can reach or that lies after
-  one on its chain. Its next state computed from the fault-free state is
-  then exact in every cycle, and a known opposite value in any cycle leaves
-  through clean stages to the scan output before the flush ends.
+  one on its chain, and gets a clock edge in every cycle. Its next state
+  computed from the fault-free state is then exact in every cycle, and a
+  known opposite value in any cycle leaves through clean stages to the scan
+  output before the flush ends.
+
+A fault that stops the clock of the last register that it reaches on a
+chain, for every state of the registers and with the data inputs at the
+flush's 0, and that neither rule detects, is classed as clock stopped.
 
 A fault that stops the shift on every register of a chain, such as
 ``scan_en`` stuck at 0, leaves every register unknown from the unknown start
@@ -1282,9 +1286,10 @@ as it is detected.
 
 1. The chain flush.
 2. Capture patterns with random loads and inputs, drawn in blocks of 64.
-   Before the first block is drawn, each clock gate whose pulse the random
-   fill gives in fewer than one of 256 probe patterns in eight gets a load,
-   found by a proof, that opens it and every gate above it. For each
+   Before the first block is drawn, each clock gate that passes a pulse in
+   fewer than one in eight of 256 random probe patterns gets a load, found
+   by a proof on the cone of its pulse alone, that opens it and every gate
+   above it. For each
    pattern the gates are taken in a fresh random order, each with a chance
    of one half, and a gate's load is applied only if it agrees with the
    loads already taken, so gates that decode the same registers take turns.
@@ -1302,8 +1307,11 @@ as it is detected.
    patterns where they agree (at most 16 to a pattern), filled at random
    and simulated against every fault left. A fault without an answer is
    classified by the further queries of section Classes. The step stops
-   when every fault has had its query or after a fixed number of queries
-   per netlist (``FAULT_SIM_OPTIONS``), whichever comes first.
+   when every fault has had its query or after 4,096 queries per netlist,
+   whichever comes first.
+4. Compaction. The kept patterns are simulated again in reverse order, and
+   only those that detect some fault first in that order stay, so every
+   fault detected by a pattern keeps one that detects it.
 
 Every fault of each shipping netlist is simulated. No sample is drawn, so
 the figures carry no interval.

@@ -7,7 +7,7 @@ import sys
 
 NAME = "check_test_coverage"
 CLASS_KEYS = ("detected_flush", "detected_pattern", "untestable_tied", "untestable_unused", "untestable_redundant",
-              "macro_inputs", "macro_outputs", "test_setup", "scan_path", "aborted", "not_targeted")
+              "clock_stopped", "macro_inputs", "macro_outputs", "test_setup", "scan_path", "aborted", "not_targeted")
 
 
 def cannot_run(message):

@@ -13,6 +13,7 @@ ROWS = (
     ("untestable_tied", "untestable, tied"),
     ("untestable_unused", "untestable, unused"),
     ("untestable_redundant", "untestable, redundant"),
+    ("clock_stopped", "not detected, clock stopped"),
     ("scan_path", "not detected, scan path"),
     ("macro_inputs", "not detected, macro inputs"),
     ("macro_outputs", "not detected, macro outputs"),

@@ -37,10 +37,11 @@ MACRO_INPUTS = "macro_inputs"
 MACRO_OUTPUTS = "macro_outputs"
 TEST_SETUP = "test_setup"
 SCAN_PATH = "scan_path"
+CLOCK_STOPPED = "clock_stopped"
 ABORTED = "aborted"
 NOT_TARGETED = "not_targeted"
-CLASSES = (DETECTED_FLUSH, DETECTED_PATTERN, TIED, UNUSED, REDUNDANT, MACRO_INPUTS, MACRO_OUTPUTS, TEST_SETUP,
-           SCAN_PATH, ABORTED, NOT_TARGETED)
+CLASSES = (DETECTED_FLUSH, DETECTED_PATTERN, TIED, UNUSED, REDUNDANT, CLOCK_STOPPED, MACRO_INPUTS, MACRO_OUTPUTS,
+           TEST_SETUP, SCAN_PATH, ABORTED, NOT_TARGETED)
 DETECTED = (DETECTED_FLUSH, DETECTED_PATTERN)
 UNTESTABLE = (TIED, UNUSED, REDUNDANT)
 
@@ -570,14 +571,20 @@ def run_flush(design, faults, settled, shift_values, jobs):
     results = parallel(flush_worker, candidates, jobs, faults)
     rules = Counter()
     for index, rule in results:
-        if rule is not None:
+        rules[rule] += 1
+        if rule == "held register":
+            # A stopped register keeps its unknown start value, which no
+            # simulation from that start can show, so the fault is not
+            # counted as detected although a tester sees it.
+            faults[index].category = CLOCK_STOPPED
+        elif rule is not None:
             faults[index].category = DETECTED_FLUSH
             faults[index].first = "flush"
-            rules[rule] += 1
         else:
             faults[index].category = SCAN_PATH
-    log(f"the flush detects {sum(rules.values())} of {len(candidates)} faults that can change the shift "
-        f"({', '.join(f'{count} by {rule}' for rule, count in sorted(rules.items()))})")
+    log(f"the flush detects {rules['first change'] + rules['lone register']} of {len(candidates)} faults that can "
+        f"change the shift ({rules['first change']} by first change, {rules['lone register']} by lone register); "
+        f"{rules['held register']} stop a register's clock and stay not detected")
     flush = {"scan_in": [stream] * design.count,
              "scan_out": ["".join(bit_of(one, zero, cycle) for cycle in range(width))
                           for one, zero in (outputs[chain] for chain in range(design.count))]}
@@ -673,6 +680,7 @@ def flush_worker(indices):
                     rule = "first change"
 
         # Held and lone registers, at the last place that the fault reaches on a chain
+        held = False
         if rule is None:
             shift_changed = None
             for chain, (low, high) in sorted(fault.reach.items()):
@@ -685,8 +693,8 @@ def flush_worker(indices):
                 shift_value = accessor((shift_one, shift_zero), shift_changed)
                 _, edge_zero = model.flop_edge(flop, shift_value, 1, flop_overrides(fault, flop_index, 1))
                 if edge_zero:
-                    rule = "held register"
-                    break
+                    held = True
+                    continue
                 cone = register_cone(design, flop_index)
                 if any(other in fault.reach and place >= fault.reach[other][0] for other, place in cone):
                     continue
@@ -703,6 +711,8 @@ def flush_worker(indices):
                     bits &= bits - 1
                 if rule:
                     break
+        if rule is None and held:
+            rule = "held register"
         results.append((index, rule))
     return results
 
