@@ -53,3 +53,10 @@ fault-sim-case-bad:
 pattern-checks: patterns check-patterns cross-check
 
 test-patterns: fault-sim pattern-checks
+
+# Coverage table of the integration notes, from both shipping layouts
+COVERAGE_RUN ?= $(HANDOFF_RUN)
+.PHONY: coverage-doc
+coverage-doc:
+	$(PYTHON) scripts/coverage_table.py --run $(COVERAGE_RUN) --out doc/test_coverage.rst \
+	  --summaries build/$(DESIGN)_eco1/test/summary.json build/$(DESIGN)_900/test/summary.json
