@@ -298,8 +298,7 @@ Chains     Length                      Clock tree
 
 Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. The scan register has
 only an inverted output and each register drives the next one's scan input from
-it, so a bit is inverted at every step along the chain. Your pattern tool must
-model this from the netlist. The chain order file
+it, so a bit is inverted at every step along the chain. The chain order file
 ``jacamar_dsra_scan_chains.txt`` among the views lists each chain's registers
 in shift order with their cell and clock tree, and is written by the layout
 flow. In shift and capture both trees run on ``scan_clk``, and the lockup latch
@@ -307,10 +306,36 @@ flow. In shift and capture both trees run on ``scan_clk``, and the lockup latch
 part of chain 15.
 
 Shift at up to 100 MHz with ``scan_en`` at 1, then capture with one pulse of
-``scan_clk`` and ``scan_en`` at 0. ``make own-checks`` simulates both on the
-final netlist. In run s07 the capture check compared 203,195 captured bits of
-16 patterns with none differing, and 3,605 bits that a disabled macro leaves
-unknown were not compared.
+``scan_clk`` and ``scan_en`` at 0. The same chains and test mode serve both
+grades.
+
+Stuck-at patterns
+~~~~~~~~~~~~~~~~~
+
+Each shipping netlist comes with its own stuck-at pattern set in STIL
+(IEEE 1450), which ``make patterns`` builds into the layout's ``test``
+folder: ``build/jacamar_dsra_eco1/test/jacamar_dsra_eco1.stil`` for the
+800 MHz hand-off (``make eco-test-patterns`` builds it with its checks) and
+``build/jacamar_dsra_900/test/jacamar_dsra_900.stil`` for the 900 MHz grade
+(``make GRADE=900 test-patterns``). The patterns are generated and not
+committed. Each file holds the 16 chains with their scan pins, the test
+setup, the ``load_unload`` and ``capture`` procedures, a chain test (the
+flush) and each pattern's loads, capture inputs, expected outputs and
+expected unloads. A bit that the disabled macros leave unknown is an ``X``
+in the expected data and must not be compared. Retarget the file to the
+chip's scan ports in your pattern tool. The test setup, the timing of a
+tester cycle and the value of every input in each step are given in
+*Jacamar-DSRA specification*, chapter Manufacturing test.
+
+Every pattern was simulated on the final netlist with zero delay before it
+shipped, and the file was read back in the gate-level simulator with no
+mismatch. The coverage of each netlist is given below, and the undetected
+faults by cause in the run record named there.
+
+.. include:: test_coverage.rst
+
+At-speed (transition) test is not offered: in test mode both tree roots
+select ``scan_clk``, so launch and capture are one tester cycle apart.
 
 Memory BIST
 -----------
@@ -340,9 +365,11 @@ Known limits of this release
   estimates.
 - The timing models describe mode ``func`` alone, and drop the bounds on
   the asynchronous inputs (section Views).
-- Scan capture has been simulated with 16 pseudo-random patterns, not with
-  ATPG patterns, and no fault coverage has been computed. Registers behind a
-  clock gate that the pattern leaves closed keep their bit at the capture.
+- The stuck-at test coverage is under the 98% target on both shipping
+  netlists (section Stuck-at patterns). The faults that reach only the
+  macros' pins, and those that the macros' unknown read data hides, need a
+  test change to the design, such as a macro bypass in test mode. No
+  transition patterns are offered.
 - A core reset shorter than its minimum length has not been simulated.
 - Static IR drop is computed, dynamic drop and electromigration are not.
 - Shift paths still need some hold buffers, although the chains have

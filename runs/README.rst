@@ -183,6 +183,16 @@ this file give the cause and the fix for each run.
      - 0
      - 20,943 (t6)
      - the 900 MHz grade, first layouts and trials
+   * - r15
+     - stuck-at fault simulation of the release 1.5 netlists, three
+       pattern attempts on the 800 MHz ECO netlist (no layout run)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - stuck-at patterns, three attempts
    * - s05
      - release run, SIGNOFF PASS on both configurations
      - +53.2

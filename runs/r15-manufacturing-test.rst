@@ -15,16 +15,24 @@ passed 56,088 of the 99,406 faults that can change the shift. The
 reviewer's cases (design review F1 to F3) showed why: a stopped clock first
 changes the upstream register of its group, and early in the first load a
 gate's enable is unknown, so the first change is often to unknown. Two more
-exact rules, a held register and a lone register, brought the flush to
-90,010 on the ECO netlist:
+rules, a held register and a lone register, brought the flush to 90,010 on
+the ECO netlist. The held-register rule counted a register whose clock the
+fault stops as detected, since its one value meets both values of the
+flush at the scan output. The gate-level cross-check of run s09 refused it:
+from the unknown start the stopped register stays unknown in simulation, so
+no replay shows a value there. From commit 3ea51ad those faults form the
+not detected class clock stopped, and the figures below are of that commit
+(the capture patterns are the same, because these faults never reached the
+capture steps):
 
 ==========================  =======
 Rule                        Faults
 ==========================  =======
 first change                56,088
-held register               30,983
 lone register               2,939
-not detected (scan path)    9,396
+not detected, clock         30,983
+stopped
+not detected, scan path     9,396
 ==========================  =======
 
 Of the 9,396, 7,560 are a register's ``SE`` stuck at 0. In 5,735 of them
@@ -47,9 +55,11 @@ Figure                      1: random     2: + aimed    3: + reset
                             with gate     patterns      captures
                             loads
 ==========================  ============  ============  ============
-detected by the flush       90,010        90,010        90,010
+detected by the flush       59,027        59,027        59,027
 detected by a pattern       234,092       254,172       262,891
 untestable, redundant       0             1,514         1,685
+not detected, clock         30,983        30,983        30,983
+stopped
 not detected, macro inputs  (not sorted)  6,092         6,092
 not detected, macro         (not sorted)  13,435        10,258
 outputs
@@ -57,9 +67,14 @@ not detected, test setup    (not sorted)  530           176
 not detected, aborted       -             240           246
 not detected, not targeted  79,584        37,693        32,328
 patterns                    1,777         2,145         2,247
-test coverage               78.46%        83.63%        85.78%
-fault coverage              77.23%        82.01%        84.09%
+test coverage               70.96%        76.10%        78.25%
+fault coverage              69.84%        74.63%        76.71%
 ==========================  ============  ============  ============
+
+The runs of the attempts counted the stopped clocks as detected (by the
+held-register rule), and the table moves those 30,983 faults to their
+class; no other figure changes with it. Compaction, added after these
+runs, keeps 1,902 of attempt 3's 2,247 patterns with the same coverage.
 
 Attempt 1 draws random loads and inputs with the loads that open the 327 of
 342 rarely open clock gates that a proof could open. Before the gate loads
@@ -98,6 +113,8 @@ Cause                       Largest units                       Faults
 not targeted                memory BIST controller, capacity    32,328
                             engine, credit engine, capacity
                             store
+clock stopped               every unit, the clock pins and      30,983
+                            gates of the chains' registers
 macro outputs               capacity engine and its lanes,      10,258
                             memory BIST, credit engine,
                             steering

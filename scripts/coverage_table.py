@@ -85,7 +85,7 @@ def main():
              f"{'Figure':<{width}}  {cell('800 MHz (ECO)')}  {cell('900 MHz grade')}".rstrip(), rule]
     for label, values in rows:
         lines.append(f"{label:<{width}}  {cell(values[0])}  {values[1]}".rstrip())
-    lines += [rule, "", f"Run {args.run}, from ``make eco-test-patterns`` and ``make GRADE=900 test-patterns``.", ""]
+    lines += [rule, "", f"Fault simulation of each shipping netlist, run {args.run}.", ""]
     with open(args.out, "w") as stream:
         stream.write("\n".join(lines))
     print(f"{NAME}: wrote {args.out}")

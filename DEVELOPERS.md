@@ -83,6 +83,22 @@ underscores, with the dashes of the check's name turned into underscores:
 `make own-checks` finds the configuration from the name of the layout's
 folder (`OWN_CONFIG` overrides it) and stops on one that has no short name.
 
+## Stuck-at patterns
+
+`make eco-test-patterns` and `make GRADE=900 test-patterns` simulate every
+stuck-at fault of a shipping netlist (`scripts/fault_sim.py`, about 25
+minutes at eight processes), write its STIL file, replay it on the final
+netlist and cross-check 100 sampled faults in the gate-level simulator
+(about an hour, most of it the 15 full replays of not detected faults).
+The fault simulator takes every random choice from `FAULT_SIM_SEED` and
+gives the same figures at any `FAULT_SIM_JOBS`, and its solver queries stop
+at a resource count, not a time. After changing it, run `make
+fault-sim-case fault-sim-case-bad`: a two-chain netlist in
+`tests/cases/fault_sim/` whose faults are judged by hand, and two planted
+errors that must change verdicts. A run of `--no-aimed` (random patterns
+only) takes about five minutes and is the quick way to judge a change to
+the random step.
+
 ## Sign-off runs
 
 A sign-off run empties its output folder first, so give every partial run
