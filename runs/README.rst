@@ -229,3 +229,14 @@ this file give the cause and the fix for each run.
      - 0
      - 20,846 and 20,943
      - release 1.5
+   * - s09
+     - release run, SIGNOFF PASS on all three configurations; stuck-at
+       patterns of both shipping netlists, cross-check failed on the ECO
+       netlist's stopped clocks
+     - +61.4 (800 MHz ECO), +31.1 (900 MHz grade)
+     - 0
+     - +6.9, +7.9
+     - 0
+     - 0
+     - 20,846 and 20,943
+     - release 1.6
