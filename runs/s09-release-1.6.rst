@@ -165,7 +165,13 @@ detected and the replay, started unknown, shows only as unknown. The one
 that did not finish is a sixth (``u_credit_engine.u_queue_config.r[1064]``
 clock stuck at 1), whose replay was stopped by hand after 78 minutes so
 that the release run could end: the check's time-out, 300 s plus one
-second for each 100 cycles, would have let it run 4.4 hours. Commit
+second for each 100 cycles, would have let it run 4.4 hours. The replay
+had not hung. With that clock stuck the gate-level run carries unknowns
+through much of the block and ran at 50 to 100 cycles a second, alone on
+one CPU, against about 2,000 for a fault-free replay, so it would have
+needed five hours or more and hit the time-out. A draw that takes such a
+fault cannot finish in a release run, which the next cross-check must
+allow for. Commit
 3ea51ad makes all six not detected (clock stopped), against which the five
 replays agree. A fresh draw against the corrected list was not replayed in
 this session, and the grade's cross-check did not run, because the
