@@ -1187,6 +1187,10 @@ Class                  Rule
 =====================  ===============================================================
 detected, by the       the chain flush, simulated with the fault, gives a known value
 flush                  at a scan output that differs from the fault-free one
+detected, by the       the fault holds the last register or latch that it reaches on
+chain test             a chain at one value through the flush, for every start state
+                       (rule Held element below), so the unload differs from the
+                       fault-free flush whatever the power-up state
 detected, by a         a capture pattern, simulated with the fault, gives a known value
 pattern                at a scan output or a strobed output that differs from the
                        fault-free one, which is known there
@@ -1205,11 +1209,6 @@ Fault coverage is the detected faults over all faults. Test coverage is the
 detected faults over all faults less the untestable ones. A fault that no
 step detects gets the first of these causes that applies:
 
-- clock stopped: the fault stops a register's clock for every state of the
-  registers, so the register keeps its unknown start value through the
-  test. A tester sees a constant where the flush passes both values, but no
-  simulation from the unknown start shows a value there, so the fault is
-  not counted as detected;
 - scan path: the fault changes the shift, and the flush does not show it;
 - macro inputs: the fault can reach no register and no output, only the
   address, data, enable or clock pins of a macro;
@@ -1219,8 +1218,7 @@ step detects gets the first of these causes that applies:
 - test setup: a proof finds a pattern only with ``test_mode``, ``scan_en``,
   ``bist_mode`` or a clock at a value that the test setup does not give;
 - redundant (untestable): no proof finds a pattern in any mode;
-- aborted: a proof did not finish within its time limit;
-- not targeted: the pattern steps ended before a proof was tried.
+- aborted: a proof did not finish within its resource limit.
 
 How a fault is simulated
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1252,7 +1250,7 @@ cycles), which makes every fault-free value known after the first load. The
 fault-free state of each cycle is known from the chain order, and the
 simulator steps the faulty circuit from it, one cycle at a time in parallel.
 A fault is detected by the flush under one of two rules, each of which
-holds exactly.
+holds exactly, and by the chain test under a third.
 
 - First change. In the first cycle in which the fault changes a known next
   state or scan output, whether to the opposite value or to unknown, the
@@ -1266,9 +1264,48 @@ holds exactly.
   known opposite value in any cycle leaves through clean stages to the scan
   output before the flush ends.
 
-A fault that stops the clock of the last register that it reaches on a
-chain, for every state of the registers and with the data inputs at the
-flush's 0, and that neither rule detects, is classed as clock stopped.
+Held element. This rule is the chain test's detection by implication. Let
+E be the last register or lockup latch that the fault reaches on a chain,
+with d stages after it. The rule applies when both of these hold in the
+faulty circuit in shift (``scan_en``, ``test_mode`` and the resets as in the
+flush, the data inputs at 0, every scan input unknown):
+
+- E holds its value. For a register, with its own state set to 0 and then
+  to 1 and every other register and latch unknown, it gets no clock edge or
+  its next state equals its state, and its asynchronous pins are known
+  inactive. For the lockup latch, its enable is known closed in both phases
+  of the clock with every register unknown.
+- Every stage after E shifts. Its clock edge and scan enable are known with
+  every register unknown, so it takes its scan input in every cycle. The
+  fault does not reach these stages or the scan output, since E is the last
+  place that it reaches.
+
+Three-valued simulation is monotone, so a value that it finds with every
+other register unknown is the value for every state of those registers.
+By induction over the cycles, E keeps its start value s in every cycle for
+every start state, and from cycle d on the scan output shows s, or its
+complement where the path from E inverts, at every strobe. The fault-free
+unload is known from cycle n of the flush on (n is the chain's length) and
+carries the flush word 0011, so any four strobes from there on hold both
+values. The flush lasts two loads of the longest chain (1,616 cycles), so
+every chain has at least 808 such strobes, and at least one of them
+differs, whichever value E started with.
+
+The rule covers: a stuck clock pin or clock net that stops the last
+affected register of a chain, also where the same net stops registers on
+other chains (one chain is enough), the last stopped register sitting first,
+last or anywhere on its chain, and with an inverted scan output; a clock
+gate output stuck at 0, or its clock input stuck at either value; the lockup
+latch's clock stuck at 1 (closed); a scan enable pin stuck at 0 where the
+register's data input then returns its own output in shift, for example
+through an enable that the flush holds. It does not cover: a clock that stops
+only for some register states (the clock edge is then unknown with the other
+registers unknown); the lockup latch's clock stuck at 0, which leaves it
+transparent and changes only the timing of the shift, not its values; a
+register whose next state depends on other registers that the fault also
+reaches; and ``scan_en`` stuck at 0 at its root, which makes every register
+capture functional data. Such faults stay not detected (scan path) unless
+one of the other two rules or the patterns show them.
 
 A fault that stops the shift on every register of a chain, such as
 ``scan_en`` stuck at 0, leaves every register unknown from the unknown start
@@ -1302,13 +1339,15 @@ as it is detected.
    for each fault left, in an order fixed by the seed with the marked
    faults last, a query to the solver Z3 asks for register and input
    values, with both resets at 1, that make the fault visible with the
-   read data unknown. Each query has a fixed resource limit, so its answer
-   does not depend on the machine's load. The answers are merged into
-   patterns where they agree (at most 16 to a pattern), filled at random
-   and simulated against every fault left. A fault without an answer is
-   classified by the further queries of section Classes. The step stops
-   when every fault has had its query or after 4,096 queries per netlist,
-   whichever comes first.
+   read data unknown. Each query has the same fixed resource limit
+   (3,000,000 of the solver's resource units), so its answer does not
+   depend on the machine's load. The answers are merged into patterns
+   where they agree (at most 16 to a pattern), filled at random and
+   simulated against every fault left. A fault without an answer is
+   classified by the further queries of section Classes. The rounds of
+   queries between two simulations grow from 512 to 4,096 faults as the
+   answers thin out. Every fault that the earlier steps leave gets its
+   query, so no fault ends the steps untargeted.
 4. Compaction. The kept patterns are simulated again in reverse order, and
    only those that detect some fault first in that order stay, so every
    fault detected by a pattern keeps one that detects it.
@@ -1355,18 +1394,25 @@ and is not committed. It is read back by the gate-level simulator on the final
 netlist with zero delay (the cells' timing is off), applying every vector and
 comparing every strobe, and the read-back passes only with zero mismatches.
 
-The simulator's verdicts are cross-checked in the same gate-level simulation.
-100 faults of each netlist, drawn with a fixed seed, 85 from the detected
-and 15 from the not detected faults, are each put into a copy of the netlist
-by tying the faulty pin to its stuck value, and the patterns are replayed
-from the STIL file. A fault that the simulator counts as detected must give
-a mismatch, and one that it counts as not detected must give none. Any
-disagreement fails the run, with one stated exception: a scan path fault
-that the replay shows is reported and stays counted as not detected,
-because the flush rules are exact but not complete, and a later load can
-show such a fault from a known state. The count of those goes into the
-record. A full replay takes about 13 minutes, which sets the share of not
-detected faults in the sample. The fault simulator is itself seen to fail on
+The simulator's verdicts are cross-checked in the same gate-level
+simulation. At least 100 faults of each netlist are drawn with a fixed seed,
+from every class in proportion to its size and at least one from each class
+that has faults. Each is put into a copy of the netlist by tying the faulty
+pin to its stuck value, and the patterns are replayed from the STIL file.
+
+- A fault detected by the chain test is replayed from three known start
+  states of every register and latch (all 0, all 1, and one random draw with
+  a fixed seed), and each replay must give a mismatch.
+- Any other detected fault is replayed from the unknown start and must give
+  a mismatch. Its replay stops at the first one.
+- A fault that is not detected or untestable is replayed from the unknown
+  start through every pattern and must give none. A scan path fault that
+  the replay shows is reported and stays counted as not detected, because
+  the flush rules are exact but not complete and a later load can show such
+  a fault from a known state. The count of those goes into the record.
+
+Every replay has a time-out, and a replay that times out fails the check,
+as does any disagreement. The fault simulator is itself seen to fail on
 small netlists in ``tests/cases/``, whose faults' detection is known by
 hand, once with a planted error in a cell function and once in the unload
 comparison.
