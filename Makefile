@@ -144,9 +144,11 @@ early: $(BUILD)/3_place.def $(if $(filter 900,$(GRADE)),$(BUILD)/design.json)
 
 # Landing checks, in order. The summary counts the steps that ran, and the
 # first failure ends the run, since later steps build on earlier ones.
-CI_STEPS := synth ci-signoff eco-ci-signoff place $(BUILD)/equiv.passed early check-floorplan check-floorplan-fails \
-  check-floorplan-spares-fails check-floorplan-decaps-fails decap-table-bad decap-readers-bad check-abstract-fails \
-  fault-sim-case fault-sim-case-bad check-test-coverage-bad grade-early
+# Three lanes that share no build step run side by side
+CI_LANES := layout:synth,place,$(BUILD)/equiv.passed,early,check-floorplan,check-floorplan-fails,$\
+check-floorplan-spares-fails,check-floorplan-decaps-fails,check-abstract-fails \
+  signoff:ci-signoff,eco-ci-signoff \
+  cases:decap-table-bad,decap-readers-bad,fault-sim-case,fault-sim-case-bad,check-test-coverage-bad,grade-early
 
 # The 900 MHz grade's constraints and taps on its placed design
 .PHONY: grade-early
@@ -161,15 +163,8 @@ ci-signoff:
 eco-ci-signoff: eco-sources
 	signoff run $(ECO_CONFIG) --only lock,design,bench -j 8 --out build/signoff/$(ECO).ci
 
-ci:
-	@passed=0; failed=""; left=""; \
-	for step in $(CI_STEPS); do \
-	  if [ -n "$$failed" ]; then left="$$left $$step"; continue; fi; \
-	  echo "ci: step $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$step; fi; \
-	done; \
-	echo "ci: $$passed of $(words $(CI_STEPS)) steps passed; failed: $${failed:-none}; not run:$${left:- none}"; \
-	test -z "$$failed"
+ci: eco-sources
+	@scripts/ci.sh $(BUILD)/ci $(CI_LANES)
 
 # Whole sign-off from a clean build: the 800 MHz base, its ECO and the
 # 900 MHz grade, each followed by the project's own checks, which run even

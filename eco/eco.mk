@@ -128,3 +128,8 @@ eco-fault-sim: eco $(ECO_BUILD)/scan_chains.txt
 
 eco-pattern-checks: eco $(ECO_BUILD)/scan_chains.txt
 	$(ECO_MAKE) pattern-checks
+
+# Bad-input cases of the pattern checks on the ECO layout's own patterns
+.PHONY: eco-bad-cases
+eco-bad-cases: eco $(ECO_BUILD)/scan_chains.txt
+	$(ECO_MAKE) check-patterns-bad cross-check-bad

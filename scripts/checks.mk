@@ -39,6 +39,10 @@ OWN_SHORT = $(own_short_$(OWN_CONFIG))
 # A check that fails with its row in signoff/pending is open, as sign-off
 # treats its own rows, and a listed check that passes fails, since its row
 # must then go.
+# Run a share of the checks where asked, such as those that need no sign-off output
+OWN_SKIP ?=
+OWN_ONLY ?=
+OWN_RUN = $(if $(OWN_ONLY),$(filter $(OWN_ONLY),$(OWN_CHECKS)),$(filter-out $(OWN_SKIP),$(OWN_CHECKS)))
 OWN_PENDING = grep -q "^$(OWN_SHORT)_$$(echo $$check | tr - _)[[:space:]]" signoff/pending
 own-checks:
 	@if [ -z "$(OWN_SHORT)" ]; then \
@@ -46,7 +50,7 @@ own-checks:
 	  exit 2; \
 	fi
 	@passed=0; failed=0; open=0; failures=""; opened=""; \
-	for check in $(OWN_CHECKS); do \
+	for check in $(OWN_RUN); do \
 	  echo "own-checks: check-$$check"; \
 	  if $(CHECKS_MAKE) check-$$check; then \
 	    if $(OWN_PENDING); then \
@@ -78,8 +82,8 @@ define expect_failure
 	@mkdir -p $(CHECKS_DIR)/bad
 	@$(2) > $(CHECKS_DIR)/bad/$(1).log 2>&1; status=$$?; \
 	tail -n 3 $(CHECKS_DIR)/bad/$(1).log; \
-	if [ $$status -eq 1 ]; then echo "check-$(1)-bad: refused, as it must"; \
-	else echo "check-$(1)-bad: exit code $$status where 1 was due"; exit 1; fi
+	if [ $$status -eq 1 ]; then echo "$@: refused, as it must"; \
+	else echo "$@: exit code $$status where 1 was due"; exit 1; fi
 endef
 
 # Extract parasitics from the final layout

@@ -22,8 +22,13 @@ record() {
   echo $? > $logs/$name.status
 }
 
+# Wait for a step that runs in another lane
+await() {
+  while [ ! -f $logs/$1.status ]; do sleep 20; done
+}
+
 # Start from empty builds
-rm -rf build/$design build/$eco build/$grade $logs/$design $logs/$eco $logs/$grade
+rm -rf build/$design build/$eco build/$grade $logs
 mkdir -p $logs
 $make eco-sources || exit 1
 
@@ -34,45 +39,53 @@ base_build=$!
 record build_900 $make GRADE=900 finish views build/$grade/design.json
 wait $base_build
 
-# Simulate the faults of both shipping netlists beside the sign-off runs,
-# at six processes so that the two stay within the machine, then read
-# their patterns back and cross-check them. The own checks of a shipping
-# layout read its coverage, so they wait for the fault simulations only.
-record fault_sims sh -c "$make eco-fault-sim FAULT_SIM_JOBS=6 && $make GRADE=900 fault-sim FAULT_SIM_JOBS=6" &
-fault_sims=$!
-rm -f $logs/fault_sims.status
+# Test lane: the fault simulations of both shipping netlists side by side,
+# then their STIL read-back and cross-check, then the bad-input cases that
+# need a whole build. Each runs at a fixed number of processes.
 (
-  while [ ! -f $logs/fault_sims.status ]; do sleep 20; done
-  record pattern_checks sh -c "$make -j 2 eco-pattern-checks CROSS_CHECK_JOBS=6 &&
-    $make -j 2 GRADE=900 pattern-checks CROSS_CHECK_JOBS=6"
+  record fault_sim_800 $make eco-fault-sim FAULT_SIM_JOBS=4 &
+  record fault_sim_900 $make GRADE=900 fault-sim FAULT_SIM_JOBS=4
+  wait
+  record pattern_checks_800 $make -j 2 eco-pattern-checks CROSS_CHECK_JOBS=4 &
+  record pattern_checks_900 $make -j 2 GRADE=900 pattern-checks CROSS_CHECK_JOBS=4
+  wait
+  record bad_cases sh -c "$make own-checks-bad views-check-bad eco-equiv-bad &&
+    $make eco-bad-cases"
 ) &
-pattern_checks=$!
+test_lane=$!
 
-# Sign off each configuration, then run its own checks beside the next one
+# Own-check lane: the base at once, each shipping layout once its coverage
+# is known. The IR drop check reads the sign-off run's maps, so it follows
+# each sign-off run.
+(
+  record $design.own $make own-checks check-floorplan OWN_SKIP=ir-drop FLOORPLAN_DEF=build/$design/6_final.def \
+    FLOORPLAN_CHAINS=build/$design/scan_chains.txt FLOORPLAN_OPTIONS=--decap-plan=flow/decap_plan.json
+  await fault_sim_800
+  record $eco.own $make eco-own-checks eco-check-floorplan eco-equiv OWN_SKIP=ir-drop
+  await fault_sim_900
+  record $grade.own $make GRADE=900 own-checks check-floorplan check-abstract OWN_SKIP=ir-drop \
+    FLOORPLAN_DEF=build/$grade/6_final.def FLOORPLAN_CHAINS=build/$grade/scan_chains.txt \
+    FLOORPLAN_OPTIONS=--decap-plan=flow/decap_plan_900.json
+) &
+own_lane=$!
+
+# Sign off each configuration in turn, each followed by its IR drop check
 # A whole sign-off run of the grade took the machine to 22 GB of its 47 GB,
 # and two at once have run out of memory here, so they run one at a time.
-own_checks=()
 for config in $design $eco $grade; do
-  case $config in
-    $design) checks="$make own-checks check-floorplan FLOORPLAN_DEF=build/$design/6_final.def
-      FLOORPLAN_CHAINS=build/$design/scan_chains.txt FLOORPLAN_OPTIONS=--decap-plan=flow/decap_plan.json" ;;
-    $eco) checks="$make eco-own-checks eco-check-floorplan eco-equiv" ;;
-    $grade) checks="$make GRADE=900 own-checks check-floorplan check-abstract
-      FLOORPLAN_DEF=build/$grade/6_final.def FLOORPLAN_CHAINS=build/$grade/scan_chains.txt
-      FLOORPLAN_OPTIONS=--decap-plan=flow/decap_plan_900.json" ;;
-  esac
   record $config signoff run signoff/$config.toml $flags -j $jobs
-  if [ $config = $eco ]; then
-    wait $fault_sims
-  fi
-  record $config.own $checks &
-  own_checks+=($!)
+  case $config in
+    $design) record $config.ir $make own-checks OWN_ONLY=ir-drop ;;
+    $eco) record $config.ir $make eco-own-checks OWN_ONLY=ir-drop ;;
+    $grade) record $config.ir $make GRADE=900 own-checks OWN_ONLY=ir-drop ;;
+  esac
 done
-wait "${own_checks[@]}" $pattern_checks
+wait $test_lane $own_lane
 
-# Show each run's end and fail if any failed
+# Show each step's end and fail if any failed
 status=0
-for run in build_800 build_900 fault_sims pattern_checks $design $design.own $eco $eco.own $grade $grade.own; do
+for run in build_800 build_900 fault_sim_800 fault_sim_900 pattern_checks_800 pattern_checks_900 bad_cases \
+    $design $design.own $design.ir $eco $eco.own $eco.ir $grade $grade.own $grade.ir; do
   echo "signoff: ==== $run, log in $logs/$run.log"
   tail -n 25 $logs/$run.log
   test "$(cat $logs/$run.status)" = 0 || status=1
