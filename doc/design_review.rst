@@ -992,3 +992,159 @@ captures an unknown bit, and the faults on its pins get the right causes.
 The spare flops' clock and data sit on the tie-low net. The cycles per
 pattern (809), the flush (1,616), the three fill bits of chain 15 and the
 test time are right.
+
+Review of the held-element rule
+-------------------------------
+
+Before the fault simulator took the held-element rule of release 1.7 (the
+chain test's detection by implication), a reviewer who had no part in it
+worked the cases of the chapter Manufacturing test through the rule on the
+final netlist of the 800 MHz ECO layout of release 1.6, its chain order
+and the kit's Liberty views, using the project's fault model. It applied the
+rule as the chapter words it to the 40,379 faults that release 1.6 put into
+the classes clock stopped and scan path, and stepped single faults cycle by
+cycle through the setup and 1,000 flush cycles, in one three-valued lane
+from the unknown start and in 63 lanes from random power-up states of every
+register and the lockup latch. None of its findings makes the rule count
+a fault that some power-up state would not show. Run s10 is the sign-off
+run of release 1.7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F10
+     - ``scan_en`` stuck at 0 at its root (``input172`` ``A`` or ``Y``,
+       ``rebuffer5194``) does not leave every register unknown, as the
+       chapter says. In the first setup cycle the reset synchronizers are
+       cleared, and with ``scan_en`` at 0 every gate follows its functional
+       enable, which includes the reset, so the registers take their reset
+       value during the setup. Stepped from the all-unknown start through the
+       setup, every scan output is known in every flush cycle and differs
+       from the fault-free unload on all 16 chains from cycle 804 (807 on
+       chain 15). Started at the flush instead, with the synchronizers
+       released, no scan output is known in 300 cycles, so the setup is the
+       cause. A branch shows a known difference as well. ``rebuffer6576``
+       ``Y`` stuck at 0 (23 registers and 9 gates on chains 13 to 15) differs
+       on chain 14 from cycle 809. The release run puts all of these into
+       scan path, because the flush rules start from the fault-free state
+       after the setup and never step the faulty circuit through it.
+     - major
+     - The sentence is gone, and the chapter now lists ``scan_en`` stuck at 0
+       at its root or on a branch among the faults that the rule does not
+       cover. Stepping the faulty circuit through the setup and the flush is
+       not made in release 1.7, so these faults stay not detected (scan
+       path), which understates the coverage. The cross-check replays them
+       from the STIL file, setup included, and counts the scan path faults
+       that it shows.
+     - run s10 (scan path class and the cross-check's count of shown scan
+       path faults); open in the README
+   * - F11
+     - The lockup latch's clock stuck at 1 is listed as covered, but the
+       rule does not reach it as worded. The reach of a fault passes through
+       the latch's output, so for ``scan_lockup_15`` ``CLK`` stuck at 1 the
+       last element reached on chain 15 is ``u_ring_node.r[16]`` at position
+       699, which shifts, and the rule fails. The same holds for
+       ``clockgate$_276`` ``GCLK`` and ``CLK`` stuck at 1 and
+       ``clkbuf_leaf_10_clock_trunk_credit7004`` ``A`` and ``Y`` stuck at 1,
+       all scan path today. From 63 random power-up states,
+       ``scan_lockup_15`` ``CLK``, ``clockgate$_276`` ``GCLK`` and the
+       buffer's ``Y`` stuck at 1 are each seen on chain 15 every time.
+     - minor
+     - The lockup latch is never taken as E. The chapter lists every fault
+       on the latch's clock among the faults that the rule does not cover,
+       and these six stay scan path.
+     - run s10 (scan path class)
+   * - F12
+     - The second condition does not say what the lockup latch must do when
+       it stands after E. ``clockgate$_276`` ``GCLK`` and ``CLK`` stuck at 0
+       and ``clkbuf_leaf_10_clock_trunk_credit7004`` ``A`` and ``Y`` stuck at
+       0 stop ``u_credit_engine.u_queue_config.r[5473]`` (chain 15, position
+       697) and leave ``scan_lockup_15`` open in both phases. The latch
+       then has neither an edge nor a scan enable, so the rule as written
+       cannot count these four, although every random power-up state shows
+       ``GCLK`` stuck at 0 on chain 15. The condition also says "known"
+       where it means an edge and a scan enable that are known to be 1.
+     - minor
+     - The condition now asks for a clock edge known to be 1 and a scan
+       input that is passed, and for a known enable of the lockup latch in
+       both phases where it stands after E. The four faults reach the latch
+       themselves, so E is not the last element that they reach, and they
+       stay scan path, as the chapter now says.
+     - run s10 (scan path class)
+   * - F13
+     - The model takes a clock gate's output as ``CLK`` and (``ENA`` or
+       ``SE``), but the gate holds a latch of its own that only opens while
+       ``CLK`` is low. With ``CLK`` held at 1 (``clockgate$_276`` ``CLK``
+       stuck at 1, or any clock net above a gate stuck at 1) the output
+       keeps the power-up value of that latch, 0 or 1, while the three-valued
+       check says 1. For a register this makes no difference, since either
+       value stops it. For ``scan_lockup_15`` it does, because with the gate
+       powered up at 0 the latch is transparent, not closed. The verdict
+       survives only because the register before the latch sits behind the
+       same clock (``r[5473]`` on ``clockgate$_276``, and ``r[1226]`` on
+       ``clknet_leaf_21_clock_trunk_capacity5928`` in the 900 MHz grade).
+     - minor
+     - Taken: since the lockup latch is never taken as E (F11), the
+       unknown start value of a gate's own latch can no longer make a
+       latch count as held. A register behind such a gate is stopped
+       whichever value the gate keeps.
+     - ``make fault-sim-case`` (register cases); run s10
+   * - F14
+     - A gate that closes for one value of its own register is missed
+       although every power-up state shows it. ``clockgate$_285`` ``SE``
+       stuck at 0 leaves ``u_credit_engine.g_channel[2].u_grant_queue.r[266]``
+       (chain 7, position 765) and the 32 registers before it behind the
+       same gate without an edge while the state of ``r[266]`` is 0, and
+       lets all of them shift while it is 1. ``r[266]`` takes a 0 from the
+       flush within four cycles of its arrival and keeps it, and all 63
+       random power-up states show the fault. The fault stays scan path.
+     - minor
+     - Not made in release 1.7. The chapter lists a gate that closes on its
+       own register's value among the faults that the rule does not cover,
+       and such a fault stays scan path.
+     - run s10 (scan path class)
+   * - F15
+     - ``scan_lockup_15`` ``CLK`` stuck at 0 is listed in the release's
+       fault list as untestable (redundant). The chapter says it stays not
+       detected (scan path), since a transparent lockup latch changes the
+       timing of the shift between the core and ring trees and the
+       zero-delay proof cannot show that. As untestable it leaves the
+       denominator of the test coverage.
+     - minor
+     - Taken. A stuck-at on a pin of the lockup latch that changes its value
+       in shift now reaches the latch's place on its chain, so the flush
+       decides it and, undetected, it is scan path.
+     - run s10 (fault list entry of ``scan_lockup_15``)
+
+The reviewer found these cases to hold as the chapter states. A clock buffer stuck at
+either value that stops registers on two chains is covered through either
+chain (``clkbuf_leaf_0__14156_`` ``Y`` stuck at 1, chains 6 and 7), and a gate
+output stuck at 0 over several chains is covered as well (``clockgate$_101``
+``GCLK``, chains 13 and 14). A stopped register first on its chain
+(``u_capacity_engine.g_lane[5].u_lane.r[357]``, chain 0, position 0) and last
+on it (``u_update_decoder.r[166]``, chain 1, position 807) are covered.
+Every chain register is an ``SDFH`` cell with only ``QN``, so every stopped
+register has an inverted scan output, and the rule, stated on the cell's own
+state, holds for all of them. For the buffer, the gate and the first
+register, all 63 random power-up states show a difference and the unknown
+start shows none, which is what the chapter's argument predicts. Of the 30,983 faults in class clock stopped,
+30,979 meet both conditions exactly, and the other four are those of F12.
+Clocks that stop only for some states (``clockgate$_276`` ``SE`` stuck at 0)
+are left out, as the chapter says. The edge model is safe for this netlist,
+because no stuck-at on the clock muxes (``AO32``) or on the inverter pairs of the
+trees can invert a clock. The case of a register that returns its own
+output through an enable that the flush holds is sound, but in this netlist
+it applies to no register, because none of the 12,925 ``SE`` stuck-at-0
+faults holds both start values. No chain register has an asynchronous pin,
+and the four reset synchronizers, the only registers that do, are off the
+chains and are cleared by the setup's first cycle for every power-up state.
+Chain 15 (805 registers and the lockup latch) is read correctly with three
+fill bits. The flush of 1,616 cycles gives every chain at least 808 strobes
+with a known fault-free value, and a held register at position 0 reaches
+the scan output by cycle 807.

@@ -1265,20 +1265,18 @@ holds exactly, and by the chain test under a third.
   output before the flush ends.
 
 Held element. This rule is the chain test's detection by implication. Let
-E be the last register or lockup latch that the fault reaches on a chain,
-with d stages after it. The rule applies when both of these hold in the
-faulty circuit in shift (``scan_en``, ``test_mode`` and the resets as in the
-flush, the data inputs at 0, every scan input unknown):
+E be the last register that the fault reaches on a chain, with d stages
+after it. The rule applies when both of these hold in the faulty circuit in
+shift (``scan_en``, ``test_mode`` and the resets as in the flush, the data
+inputs at 0, every scan input unknown):
 
-- E holds its value. For a register, with its own state set to 0 and then
-  to 1 and every other register and latch unknown, it gets no clock edge or
-  its next state equals its state, and its asynchronous pins are known
-  inactive. For the lockup latch, its enable is known closed in both phases
-  of the clock with every register unknown.
-- Every stage after E shifts. Its clock edge and scan enable are known with
-  every register unknown, so it takes its scan input in every cycle. The
-  fault does not reach these stages or the scan output, since E is the last
-  place that it reaches.
+- E holds its value. With E's own state set to 0 and then to 1 and every
+  other register and latch unknown, E gets no clock edge or its next state
+  equals its state, and its asynchronous pins are known inactive.
+- Every stage after E shifts. The fault does not reach it, its clock edge
+  is known to be 1 and it passes its scan input (or its complement) with
+  every register unknown, and the lockup latch, where it stands after E,
+  has a known enable in both phases of the clock.
 
 Three-valued simulation is monotone, so a value that it finds with every
 other register unknown is the value for every state of those registers.
@@ -1291,29 +1289,40 @@ values. The flush lasts two loads of the longest chain (1,616 cycles), so
 every chain has at least 808 such strobes, and at least one of them
 differs, whichever value E started with.
 
-The rule covers: a stuck clock pin or clock net that stops the last
+The rule covers a stuck clock pin or clock net that stops the last
 affected register of a chain, also where the same net stops registers on
-other chains (one chain is enough), the last stopped register sitting first,
-last or anywhere on its chain, and with an inverted scan output; a clock
-gate output stuck at 0, or its clock input stuck at either value; the lockup
-latch's clock stuck at 1 (closed); a scan enable pin stuck at 0 where the
-register's data input then returns its own output in shift, for example
-through an enable that the flush holds. It does not cover: a clock that stops
-only for some register states (the clock edge is then unknown with the other
-registers unknown); the lockup latch's clock stuck at 0, which leaves it
-transparent and changes only the timing of the shift, not its values; a
-register whose next state depends on other registers that the fault also
-reaches; and ``scan_en`` stuck at 0 at its root, which makes every register
-capture functional data. Such faults stay not detected (scan path) unless
-one of the other two rules or the patterns show them.
+other chains (one chain is enough), with the last stopped register first,
+last or anywhere on its chain, and with an inverted scan output (every
+chain register drives its scan path from ``QN``). It covers a clock gate
+output stuck at 0, or its clock input stuck at either value, and a scan
+enable pin stuck at 0 where the register's data input then returns its own
+output in shift, for example through an enable that the flush holds (no
+register of either netlist has such a data input). It does not cover the
+following faults, which stay not detected (scan path) unless another rule
+or a pattern shows them:
 
-A fault that stops the shift on every register of a chain, such as
-``scan_en`` stuck at 0, leaves every register unknown from the unknown start
-state, so it is counted as not detected (scan path).
+- a clock that stops only for some register states, whose edge is then
+  unknown with the other registers unknown, such as a clock gate's test
+  enable stuck at 0. A gate that closes on its own register's value is
+  among them, although the flush soon loads that value;
+- any fault on the lockup latch's clock. Stuck at 0 leaves it transparent,
+  which changes only the timing of the shift. Stuck at 1 closes it, but the
+  fault then reaches the register after it, and a clock gate's output
+  with its clock stuck at 1 keeps the start value of the gate's own latch,
+  which the model does not know, so the lockup latch is never taken as E;
+- a stopped register before the lockup latch where the same fault also
+  reaches the latch, as when the latch's clock gate output is stuck at 0;
+- ``scan_en`` stuck at 0 at its root or on a branch of its tree. With
+  ``scan_en`` at 0 every clock gate follows its functional enable, so the
+  registers take their reset values in the setup, and stepped cycle by
+  cycle from the unknown start through the setup and the flush the faulty
+  circuit shows known differences. The simulator does not step a faulty
+  circuit through the setup in this release.
 
 The figures are meant to repeat. Every random choice takes a fixed seed, the
-work is split over a fixed number of processes (eight), and the results are
-merged in fault order.
+work is split over a fixed number of processes (four in the release run),
+and the results are merged in fault order, so they do not depend on that
+number either.
 
 Pattern set
 ~~~~~~~~~~~
@@ -1340,8 +1349,11 @@ as it is detected.
    faults last, a query to the solver Z3 asks for register and input
    values, with both resets at 1, that make the fault visible with the
    read data unknown. Each query has the same fixed resource limit
-   (3,000,000 of the solver's resource units), so its answer does not
-   depend on the machine's load. The answers are merged into patterns
+   (1,000,000 of the solver's resource units), so its answer does not
+   depend on the machine's load. Faults whose faulty circuits are the same
+   share one query: a stuck input that forces its cell's output whatever
+   the other inputs is that output stuck, and a net whose only load is one
+   logic pin is that pin stuck. The answers are merged into patterns
    where they agree (at most 16 to a pattern), filled at random and
    simulated against every fault left. A fault without an answer is
    classified by the further queries of section Classes. The rounds of
