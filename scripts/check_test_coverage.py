@@ -6,8 +6,8 @@ import json
 import sys
 
 NAME = "check_test_coverage"
-CLASS_KEYS = ("detected_flush", "detected_pattern", "untestable_tied", "untestable_unused", "untestable_redundant",
-              "clock_stopped", "macro_inputs", "macro_outputs", "test_setup", "scan_path", "aborted", "not_targeted")
+CLASS_KEYS = ("detected_flush", "detected_chain", "detected_pattern", "untestable_tied", "untestable_unused",
+              "untestable_redundant", "macro_inputs", "macro_outputs", "test_setup", "scan_path", "aborted")
 
 
 def cannot_run(message):
@@ -36,7 +36,7 @@ def main():
         cannot_run(f"unknown classes {sorted(set(classes) - set(CLASS_KEYS))}")
     if sum(counts.values()) != total or total <= 0:
         cannot_run(f"the classes add up to {sum(counts.values())}, not to the {total} faults listed")
-    detected = counts["detected_flush"] + counts["detected_pattern"]
+    detected = counts["detected_flush"] + counts["detected_chain"] + counts["detected_pattern"]
     untestable = counts["untestable_tied"] + counts["untestable_unused"] + counts["untestable_redundant"]
     coverage = 100 * detected / (total - untestable)
     if abs(coverage - 100 * reported) > 0.001:

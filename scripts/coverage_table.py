@@ -9,17 +9,16 @@ NAME = "coverage_table"
 ROWS = (
     ("faults", "stuck-at faults (pins of the Liberty views, uncollapsed)"),
     ("detected_flush", "detected by the flush"),
+    ("detected_chain", "detected by the chain test (held element)"),
     ("detected_pattern", "detected by a capture pattern"),
     ("untestable_tied", "untestable, tied"),
     ("untestable_unused", "untestable, unused"),
     ("untestable_redundant", "untestable, redundant"),
-    ("clock_stopped", "not detected, clock stopped"),
     ("scan_path", "not detected, scan path"),
     ("macro_inputs", "not detected, macro inputs"),
     ("macro_outputs", "not detected, macro outputs"),
     ("test_setup", "not detected, test setup"),
     ("aborted", "not detected, aborted"),
-    ("not_targeted", "not detected, not targeted"),
 )
 
 

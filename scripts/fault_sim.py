@@ -29,6 +29,7 @@ UNOBSERVED = "unobserved"
 
 # Classes of the report, in its order
 DETECTED_FLUSH = "detected_flush"
+DETECTED_CHAIN = "detected_chain"
 DETECTED_PATTERN = "detected_pattern"
 TIED = "untestable_tied"
 UNUSED = "untestable_unused"
@@ -37,12 +38,10 @@ MACRO_INPUTS = "macro_inputs"
 MACRO_OUTPUTS = "macro_outputs"
 TEST_SETUP = "test_setup"
 SCAN_PATH = "scan_path"
-CLOCK_STOPPED = "clock_stopped"
 ABORTED = "aborted"
-NOT_TARGETED = "not_targeted"
-CLASSES = (DETECTED_FLUSH, DETECTED_PATTERN, TIED, UNUSED, REDUNDANT, CLOCK_STOPPED, MACRO_INPUTS, MACRO_OUTPUTS,
-           TEST_SETUP, SCAN_PATH, ABORTED, NOT_TARGETED)
-DETECTED = (DETECTED_FLUSH, DETECTED_PATTERN)
+CLASSES = (DETECTED_FLUSH, DETECTED_CHAIN, DETECTED_PATTERN, TIED, UNUSED, REDUNDANT, MACRO_INPUTS, MACRO_OUTPUTS,
+           TEST_SETUP, SCAN_PATH, ABORTED)
+DETECTED = (DETECTED_FLUSH, DETECTED_CHAIN, DETECTED_PATTERN)
 UNTESTABLE = (TIED, UNUSED, REDUNDANT)
 
 STATE = {}
@@ -478,11 +477,13 @@ def shift_analysis(design, faults, settled):
             node = model.nodes[node_index]
             for position, stuck in pins.items():
                 net = node.inputs[position]
-                if sensitive[node_index][position] and ((stuck and not one[net]) or (not stuck and not zero[net])):
+                changes = (stuck and not one[net]) or (not stuck and not zero[net])
+                if sensitive[node_index][position] and changes:
                     merge(reach[node.output])
-                    if node.instance.name in latch_places:
-                        chain, place = latch_places[node.instance.name]
-                        add_place(places, chain, place, place)
+                # A fault on the lockup latch changes the shift even where it changes only its timing
+                if changes and node.instance.name in latch_places:
+                    chain, place = latch_places[node.instance.name]
+                    add_place(places, chain, place, place)
         if fault.flop_pin:
             flop_index, pin = fault.flop_pin
             flop = model.flops[flop_index]
@@ -559,36 +560,134 @@ def run_flush(design, faults, settled, shift_values, jobs):
     outputs = {chain: (good[0][net], good[1][net]) for chain, net in enumerate(design.scan_out)}
     log(f"flush of {width} cycles simulated, the model shifts every chain as listed")
 
-    # Hold the data inputs at the flush's 0 with every register unknown, for the held-register rule
+    # Hold the data inputs at the flush's 0 with every register and scan input unknown, for the held-element rule
     held_sources = design.port_sources(1, scan_enable=1)
     held_sources.update({model.inputs[bit]: (0, 1) for bit in design.pattern_inputs})
     held_sources.update(settled)
     held_values = model.simulate(held_sources, 1)
     state_of = {model.flops[index].state: index for index in design.chain_flops}
     STATE.update(design=design, good=good, mask=mask, next_state=next_state, width=width,
-                 shift_values=held_values, state_of=state_of, cones={})
+                 shift_values=held_values, state_of=state_of, cones={},
+                 shifting=shifting_stages(design, held_values),
+                 place_of={(flop.chain, flop.position): index for index, flop in enumerate(model.flops)
+                           if flop.chain is not None})
     candidates = [fault.index for fault in faults if fault.category is None and fault.reach]
     results = parallel(flush_worker, candidates, jobs, faults)
     rules = Counter()
     for index, rule in results:
         rules[rule] += 1
-        if rule == "held register":
-            # A stopped register keeps its unknown start value, which no
-            # simulation from that start can show, so the fault is not
-            # counted as detected although a tester sees it.
-            faults[index].category = CLOCK_STOPPED
+        if rule == "held element":
+            faults[index].category = DETECTED_CHAIN
+            faults[index].first = "chain"
         elif rule is not None:
             faults[index].category = DETECTED_FLUSH
             faults[index].first = "flush"
         else:
             faults[index].category = SCAN_PATH
     log(f"the flush detects {rules['first change'] + rules['lone register']} of {len(candidates)} faults that can "
-        f"change the shift ({rules['first change']} by first change, {rules['lone register']} by lone register); "
-        f"{rules['held register']} stop a register's clock and stay not detected")
+        f"change the shift ({rules['first change']} by first change, {rules['lone register']} by lone register), "
+        f"the chain test {rules['held element']} more by a held element")
     flush = {"scan_in": [stream] * design.count,
              "scan_out": ["".join(bit_of(one, zero, cycle) for cycle in range(width))
                           for one, zero in (outputs[chain] for chain in range(design.count))]}
     return flush
+
+
+def chain_latches(design):
+    """Chain place, node and enable function of each latch on the chains."""
+    model = design.model
+    nodes = {}
+    for index, node in enumerate(model.nodes):
+        if not node.twin:
+            nodes[node.instance.name] = index
+    latches = {}
+    for chain, elements in enumerate(design.elements):
+        for position, name in enumerate(elements):
+            if name not in nodes:
+                continue
+            instance = design.design.by_name[name]
+            cell = design.cells[instance.cell]
+            if not cell.latch:
+                continue
+            tree = liberty.parse_expression(cell.latch["enable"])
+            pins = sorted(liberty.variables(tree))
+            function = fault_model.compile_function("enable", pins, [tree])[0]
+            nets = [model.ids[instance.pins[pin]] for pin in pins]
+            latches[(chain, position)] = (function, nets)
+    return latches
+
+
+def shifting_stages(design, shift_values):
+    """Chain places that take their scan input in every cycle of the shift, from every state.
+
+    Each flop must get a known edge and pass a known scan input bit with
+    every register and data input unknown, and each latch must have a known
+    enable in both phases.
+    """
+    model = design.model
+    value = accessor(shift_values, {})
+    latches = chain_latches(design)
+    shifting = set()
+    for chain, elements in enumerate(design.elements):
+        for position, name in enumerate(elements):
+            if (chain, position) in latches:
+                function, nets = latches[(chain, position)]
+                known = True
+                for phase in (0, 1):
+                    arguments = []
+                    for net in nets:
+                        arguments.extend(value(model.twin[net] if phase and net in model.twin else net))
+                    one, zero = function(1, *arguments)
+                    known = known and bool(one | zero)
+                if known:
+                    shifting.add((chain, position))
+                continue
+            flop = next((model.flops[index] for index, _ in design.chains[chain]["stages"]
+                         if model.flops[index].position == position), None)
+            if flop is None:
+                continue
+            # The state may be the scan input's complement (a QN flop)
+            edge_one, _ = model.flop_edge(flop, value, 1)
+            low = model.flop_next(flop, value, 1, {"SI": as_rails(0, 1)})
+            high = model.flop_next(flop, value, 1, {"SI": as_rails(1, 1)})
+            passes = bool(edge_one) and (low, high) in (((0, 1), (1, 0)), ((1, 0), (0, 1)))
+            if model.asynchronous(flop, value, 1) is not None:
+                clear, preset = model.asynchronous(flop, value, 1)
+                passes = passes and bool(clear[1]) and bool(preset[1])
+            if passes:
+                shifting.add((chain, position))
+    count = sum(len(elements) for elements in design.elements)
+    log(f"{len(shifting)} of {count} chain elements shift from every state")
+    return shifting
+
+
+def held_element(design, fault, chain, place, shift_changed_of):
+    """True when the register at a chain place keeps its start value through the flush, for every start state.
+
+    The lockup latch is never taken as held, because a clock gate whose
+    clock is stuck at 1 keeps its own latch's start value, which the model
+    does not know, so the lockup latch behind it may be open.
+    """
+    model = design.model
+    flop_index = STATE["place_of"].get((chain, place))
+    if flop_index is None:
+        return False
+    flop = model.flops[flop_index]
+    if flop.state in fault.forced:
+        return False
+    for bit in (0, 1):
+        changed = shift_changed_of((flop.state, bit))
+        value = accessor(STATE["shift_values"], changed)
+        overrides = dict(flop_overrides(fault, flop_index, 1) or {})
+        overrides["@state"] = as_rails(bit, 1)
+        _, edge_zero = model.flop_edge(flop, value, 1, overrides)
+        one, zero = model.flop_next(flop, value, 1, overrides)
+        if not (edge_zero or (one if bit else zero)):
+            return False
+        levels = model.asynchronous(flop, value, 1, overrides)
+        if levels is not None and not (levels[0][1] and levels[1][1]):
+            return False
+    return True
 
 
 def register_cone(design, flop_index):
@@ -623,11 +722,13 @@ def flush_worker(indices):
 
     first change: in the first cycle that the fault changes, the faulty
     circuit still holds the fault-free state, so a known opposite value
-    there is real. held register: a register whose clock the fault stops
-    for every state keeps one value through the flush. lone register: a
-    register whose pins see no register that the fault can reach takes the
-    next state computed from the fault-free state in every cycle. In each
-    rule the bit must leave through stages that the fault does not reach.
+    there is real. lone register: a register whose pins see no register
+    that the fault can reach takes the next state computed from the
+    fault-free state in every cycle. held element: the last element that
+    the fault reaches on a chain keeps its start value for every start
+    state, and the clean stages after it pass that one value to the scan
+    output, where the fault-free flush shows both. In each rule the bit
+    must leave through stages that the fault does not reach.
     """
     design = STATE["design"]
     faults = STATE["faults"]
@@ -636,8 +737,7 @@ def flush_worker(indices):
     mask = STATE["mask"]
     width = STATE["width"]
     shift_one, shift_zero = STATE["shift_values"]
-    place_of = {(flop.chain, flop.position): index for index, flop in enumerate(model.flops)
-                if flop.chain is not None}
+    place_of = STATE["place_of"]
     results = []
     for index in indices:
         fault = faults[index]
@@ -679,22 +779,31 @@ def flush_worker(indices):
                 if rule is None and (bits >> cycle) & 1 and clean_below(flop) and leaves_in_time(flop, cycle):
                     rule = "first change"
 
-        # Held and lone registers, at the last place that the fault reaches on a chain
+        # Held elements and lone registers, at the last place that the fault reaches on a chain
         held = False
         if rule is None:
-            shift_changed = None
+            shift_changes = {}
+
+            def shift_changed_of(extra):
+                if extra not in shift_changes:
+                    forced = dict(fault.settled)
+                    if extra is not None:
+                        forced[extra[0]] = as_rails(extra[1], 1)
+                    shift_changes[extra] = faulty_values(model, (shift_one, shift_zero), 1, fault, forced)
+                return shift_changes[extra]
+
             for chain, (low, high) in sorted(fault.reach.items()):
+                if high >= len(design.elements[chain]):
+                    continue
+                clean = all((chain, place) in STATE["shifting"]
+                            for place in range(high + 1, len(design.elements[chain])))
+                if clean and held_element(design, fault, chain, high, shift_changed_of):
+                    held = True
+                    continue
                 flop_index = place_of.get((chain, high))
                 if flop_index is None:
                     continue
                 flop = model.flops[flop_index]
-                if shift_changed is None:
-                    shift_changed = faulty_values(model, (shift_one, shift_zero), 1, fault, fault.settled)
-                shift_value = accessor((shift_one, shift_zero), shift_changed)
-                _, edge_zero = model.flop_edge(flop, shift_value, 1, flop_overrides(fault, flop_index, 1))
-                if edge_zero:
-                    held = True
-                    continue
                 cone = register_cone(design, flop_index)
                 if any(other in fault.reach and place >= fault.reach[other][0] for other, place in cone):
                     continue
@@ -712,7 +821,7 @@ def flush_worker(indices):
                 if rule:
                     break
         if rule is None and held:
-            rule = "held register"
+            rule = "held element"
         results.append((index, rule))
     return results
 
@@ -1012,7 +1121,64 @@ def query_worker(indices):
     return results
 
 
-def aimed_step(design, faults, settled, patterns, generator, jobs, resource_limit, queries, round_size):
+def equivalence_keys(design, faults):
+    """Give faults whose faulty circuits are the same one key.
+
+    A stuck input that forces its cell's output whatever the other inputs
+    equals that output stuck, and a net with one logic pin as its only load
+    equals that pin stuck. Faults on clock nets, flop pins, or with settled
+    flops keep a key of their own.
+    """
+    model = design.model
+    paired = set(model.twin) | set(model.twin.values())
+    single_load = {}
+    for net, loads in enumerate(model.fanout):
+        if len(loads) == 1 and not model.flop_loads[net] and net not in model.output_of_net \
+                and net not in model.macro_inputs and net not in paired:
+            single_load[net] = loads[0]
+
+    def forced_output(node_index, position, stuck):
+        node = model.nodes[node_index]
+        if node.twin or node.output in paired or len(model.instance_nodes[node.instance.name]) != 1:
+            return None
+        arguments = []
+        for place in range(len(node.inputs)):
+            arguments.extend(as_rails(stuck, 1) if place == position else (0, 0))
+        one, zero = node.function(1, *arguments)
+        return 1 if one else 0 if zero else None
+
+    keys = []
+    for fault in faults:
+        key = ("own", fault.index)
+        current = None
+        if fault.flop_pin or fault.settled or fault.resettle:
+            pass
+        elif len(fault.forced) == 1 and not fault.overrides:
+            current = next(iter(fault.forced.items()))
+        elif not fault.forced and len(fault.overrides) == 1:
+            node_index, pins = next(iter(fault.overrides.items()))
+            if len(pins) == 1:
+                position, stuck = next(iter(pins.items()))
+                net = model.nodes[node_index].inputs[position]
+                if single_load.get(net) == (node_index, position):
+                    current = (net, stuck)
+                else:
+                    value = forced_output(node_index, position, stuck)
+                    if value is not None:
+                        current = (model.nodes[node_index].output, value)
+        while current is not None and current[0] in single_load:
+            node_index, position = single_load[current[0]]
+            value = forced_output(node_index, position, current[1])
+            if value is None:
+                break
+            current = (model.nodes[node_index].output, value)
+        if current is not None and current[0] not in paired:
+            key = ("net",) + current
+        keys.append(key)
+    return keys
+
+
+def aimed_step(design, faults, settled, patterns, generator, jobs, resource_limit, round_size, round_limit):
     """Ask the solver for each fault left, and simulate its answers."""
     left = [fault.index for fault in faults if fault.category is None]
 
@@ -1046,20 +1212,35 @@ def aimed_step(design, faults, settled, patterns, generator, jobs, resource_limi
     hidden = sorted(masked)
     generator.shuffle(hidden)
     order += hidden
-    log(f"{len(order)} faults left for aimed patterns, at most {queries} of them to be queried")
+    log(f"{len(order)} faults left for aimed patterns, each to be queried")
     STATE.update(design=design, settled=settled, resource_limit=resource_limit)
     started = time.time()
     position = 0
     number = 0
     unexplained = 0
     queried = 0
-    while position < len(order) and queried < queries:
-        # Take the next faults that the patterns so far leave undetected
+    keys = equivalence_keys(design, faults)
+    known = {}
+    shared = 0
+    while position < len(order):
+        # Take the next faults that the patterns so far leave undetected, one query for each faulty circuit
         part = []
-        while position < len(order) and len(part) < min(round_size, queries - queried):
-            if faults[order[position]].category is None:
-                part.append(order[position])
+        leaders = {}
+        followers = {}
+        while position < len(order) and len(part) < round_size:
+            index = order[position]
             position += 1
+            key = keys[index]
+            if faults[index].category is not None:
+                continue
+            if key in known:
+                faults[index].category = known[key]
+                shared += 1
+            elif key in leaders:
+                followers.setdefault(key, []).append(index)
+            else:
+                leaders[key] = index
+                part.append(index)
         queried += len(part)
         if not part:
             continue
@@ -1070,6 +1251,10 @@ def aimed_step(design, faults, settled, patterns, generator, jobs, resource_limi
                 cubes.append((index, cube))
             else:
                 faults[index].category = verdict
+                known[keys[index]] = verdict
+                for other in followers.get(keys[index], []):
+                    faults[other].category = verdict
+                    shared += 1
 
         # Merge compatible answers into patterns and fill the rest at random
         chosen = []
@@ -1108,10 +1293,18 @@ def aimed_step(design, faults, settled, patterns, generator, jobs, resource_limi
                     if faults[index].category is None:
                         unexplained += 1
                         faults[index].category = ABORTED
+        # Query again a fault that its leader's pattern did not detect
+        for key, indices in followers.items():
+            order.extend(index for index in indices if faults[index].category is None)
         number += 1
         left = sum(1 for fault in faults if fault.category is None)
-        log(f"aimed round {number}: {len(cubes)} answers, {len(patterns.states)} patterns in all, {left} faults "
-            f"left, {time.time() - started:.0f} s")
+        log(f"aimed round {number}: {len(part)} queries, {len(cubes)} answers, {len(patterns.states)} patterns in "
+            f"all, {left} faults left, {time.time() - started:.0f} s")
+
+        # Query more faults between two simulations once the answers thin out
+        if len(cubes) * 8 < len(part):
+            round_size = min(2 * round_size, round_limit)
+    log(f"{queried} queries in all, {shared} faults took the verdict of an equivalent fault's query")
     if unexplained:
         log(f"{unexplained} answers of the solver did not detect their fault in simulation; they count as aborted")
     return unexplained
@@ -1298,10 +1491,9 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--block", type=int, default=64)
     parser.add_argument("--stop-share", type=float, default=0.0005)
-    parser.add_argument("--aimed-queries", type=int, default=4096, help="faults queried at most in the aimed step")
-    parser.add_argument("--resource-limit", type=int, default=20000000, help="solver resource count of one query")
-    parser.add_argument("--round", type=int, default=512, help="faults queried between two fault simulations")
-    parser.add_argument("--no-aimed", action="store_true", help="stop after the random patterns")
+    parser.add_argument("--resource-limit", type=int, default=1000000, help="solver resource count of one query")
+    parser.add_argument("--round", type=int, default=512, help="faults queried between two fault simulations at first")
+    parser.add_argument("--round-limit", type=int, default=4096, help="faults queried between two simulations at most")
     parser.add_argument("--no-compaction", action="store_true", help="keep every pattern that the steps kept")
     parser.add_argument("--no-gate-loads", action="store_true", help="draw the random loads without gate-opening loads")
     parser.add_argument("--reset-captures", action="store_true", help="hold each reset low in one capture of sixteen")
@@ -1353,13 +1545,12 @@ def main():
                                                               arguments.resource_limit)
         random_step(design, faults, settled, patterns, generator, cubes, arguments.jobs, arguments.block,
                     arguments.stop_share, 4 if arguments.reset_captures else 0)
-        unexplained = 0
-        if not arguments.no_aimed:
-            unexplained = aimed_step(design, faults, settled, patterns, generator, arguments.jobs,
-                                     arguments.resource_limit, arguments.aimed_queries, arguments.round)
-        for fault in faults:
-            if fault.category is None:
-                fault.category = MACRO_OUTPUTS if fault.macro_witness else NOT_TARGETED
+        unexplained = aimed_step(design, faults, settled, patterns, generator, arguments.jobs,
+                                 arguments.resource_limit, arguments.round, arguments.round_limit)
+        left = [fault for fault in faults if fault.category is None]
+        if left:
+            raise fault_model.ModelError(f"{len(left)} faults ended the steps without a class, such as "
+                                         f"{left[0].instance}/{left[0].pin} stuck-at-{left[0].stuck}")
         if not arguments.no_compaction:
             patterns = compact(design, faults, patterns, settled, arguments.jobs)
 

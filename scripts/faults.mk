@@ -35,14 +35,14 @@ check-test-coverage-bad:
 	$(call expect_failure,test-coverage,$(PYTHON) scripts/check_test_coverage.py tests/cases/coverage_short.json \
 	  --min-percent $(TEST_COVERAGE_MIN))
 
-# Fault simulator on the netlist judged by hand, and refusing two planted errors
+# Fault simulator on the netlist judged by hand, and refusing three planted errors
 fault-sim-case:
 	@mkdir -p $(FAULT_CASE_DIR)
 	@$(PYTHON) tests/fault_sim_case.py --work $(FAULT_CASE_DIR)/none
 
 fault-sim-case-bad:
 	@mkdir -p $(FAULT_CASE_DIR)
-	@for plant in cell unload; do \
+	@for plant in cell unload held; do \
 	  $(PYTHON) tests/fault_sim_case.py --work $(FAULT_CASE_DIR)/$$plant --plant $$plant > $(FAULT_CASE_DIR).$$plant.log 2>&1; \
 	  status=$$?; grep "^fault_sim_case" $(FAULT_CASE_DIR).$$plant.log | tail -n 4; \
 	  if [ $$status -ne 1 ]; then echo "fault-sim-case-bad: exit code $$status with a planted $$plant error"; exit 1; fi; \

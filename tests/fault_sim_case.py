@@ -33,10 +33,15 @@ def plant_unload():
     fault_sim.opposite = lambda good_one, good_zero, one, zero: good_one & zero
 
 
+def plant_held():
+    """Take every last reached element as held, whatever its clock and data."""
+    fault_sim.held_element = lambda *arguments: True
+
+
 def main():
     parser = argparse.ArgumentParser(description="run the fault simulator on the hand-judged netlist")
     parser.add_argument("--work", required=True)
-    parser.add_argument("--plant", choices=("none", "cell", "unload"), default="none")
+    parser.add_argument("--plant", choices=("none", "cell", "unload", "held"), default="none")
     args = parser.parse_args()
 
     # Plant the error, if any, and run
@@ -44,9 +49,11 @@ def main():
         plant_cell()
     elif args.plant == "unload":
         plant_unload()
+    elif args.plant == "held":
+        plant_held()
     print(f"{NAME}: running the fault simulator on {CASE}/small.v, planted error: {args.plant}")
     sys.argv = ["fault_sim.py", os.path.join(CASE, "small.v"), os.path.join(CASE, "small_chains.txt"),
-                "--out", args.work, "--jobs", "1", "--no-aimed"]
+                "--out", args.work, "--jobs", "1"]
     try:
         fault_sim.main()
     except SystemExit as stop:
