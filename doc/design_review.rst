@@ -1035,15 +1035,13 @@ run of release 1.7.
        scan path, because the flush rules start from the fault-free state
        after the setup and never step the faulty circuit through it.
      - major
-     - The sentence is gone, and the chapter now lists ``scan_en`` stuck at 0
-       at its root or on a branch among the faults that the rule does not
-       cover. Stepping the faulty circuit through the setup and the flush is
-       not made in release 1.7, so these faults stay not detected (scan
-       path), which understates the coverage. The cross-check replays them
-       from the STIL file, setup included, and counts the scan path faults
-       that it shows.
-     - run s10 (scan path class and the cross-check's count of shown scan
-       path faults); open in the README
+     - Taken. The sentence is gone, and every fault that the flush rules
+       leave in scan path is stepped cycle by cycle with the fault in place
+       from the all-unknown state through the setup and the whole flush, in
+       three values, and a known difference at a strobe counts as detected
+       by the flush (section How a fault is simulated).
+     - run s10 (faults detected by stepping, and the cross-check's replays of
+       the flush class)
    * - F11
      - The lockup latch's clock stuck at 1 is listed as covered, but the
        rule does not reach it as worded. The reach of a fault passes through

@@ -1314,10 +1314,17 @@ or a pattern shows them:
   reaches the latch, as when the latch's clock gate output is stuck at 0;
 - ``scan_en`` stuck at 0 at its root or on a branch of its tree. With
   ``scan_en`` at 0 every clock gate follows its functional enable, so the
-  registers take their reset values in the setup, and stepped cycle by
-  cycle from the unknown start through the setup and the flush the faulty
-  circuit shows known differences. The simulator does not step a faulty
-  circuit through the setup in this release.
+  registers take their reset values in the setup, and the faulty circuit
+  then shows known differences in the flush (below).
+
+Every fault that the three rules leave in scan path is then stepped cycle
+by cycle, with the fault in place, from every register and latch unknown
+through the setup and the whole flush, exactly as the tester applies them,
+in three values. A scan output that is known and opposite to a known value
+of the expected unload is a detection by the flush. The faults are stepped
+side by side, one to a bit of each word, with the fault-free circuit in bit
+0, whose scan outputs must agree with the expected unload wherever both
+are known.
 
 The figures are meant to repeat. Every random choice takes a fixed seed, the
 work is split over a fixed number of processes (four in the release run),
@@ -1350,7 +1357,9 @@ as it is detected.
    values, with both resets at 1, that make the fault visible with the
    read data unknown. Each query has the same fixed resource limit
    (1,000,000 of the solver's resource units), so its answer does not
-   depend on the machine's load. Faults whose faulty circuits are the same
+   depend on the machine's load. A query longer than 1,500,000 characters
+   is not sent, because in trials every such query ran out of resources
+   after seconds of reading. Both count as aborted. Faults whose faulty circuits are the same
    share one query: a stuck input that forces its cell's output whatever
    the other inputs is that output stuck, and a net whose only load is one
    logic pin is that pin stuck. The answers are merged into patterns

@@ -276,12 +276,17 @@ class Query:
         return ("false", "false")
 
 
-def solve(text, resource_limit, solver="z3", guard_seconds=300):
+def solve(text, resource_limit, size_limit=None, solver="z3", guard_seconds=300):
     """Return ('sat', {net: value}), ('unsat', None) or ('unknown', None).
 
     The solver stops at a fixed resource count, so its answer does not
     depend on the machine's load. The time guard only catches a hung run.
+    A query longer than the size limit is not sent and is unknown, because
+    reading it alone takes the solver seconds and such queries ran out of
+    resources in every trial.
     """
+    if size_limit is not None and len(text) > size_limit:
+        return "unknown", None
     text = f"(set-option :rlimit {resource_limit})\n" + text
     try:
         result = subprocess.run([solver, "-smt2", "-in", f"-T:{guard_seconds}"], input=text, capture_output=True,

@@ -690,6 +690,137 @@ def held_element(design, fault, chain, place, shift_changed_of):
     return True
 
 
+def evaluate_lanes(model, sources, mask, net_force, node_force):
+    """Evaluate every net with each lane's fault forced, as simulate does for one circuit."""
+    one = [0] * len(model.names)
+    zero = [0] * len(model.names)
+    one[model.one] = mask
+    zero[model.zero] = mask
+    for net, (high, low) in sources.items():
+        one[net] = high
+        zero[net] = low
+    for net, (high, low) in net_force.items():
+        if net not in model.driver:
+            keep = ~(high | low)
+            one[net] = (one[net] & keep) | high
+            zero[net] = (zero[net] & keep) | low
+    nodes = model.nodes
+    for index in model.order:
+        node = nodes[index]
+        arguments = []
+        pins = node_force.get(index)
+        for position, net in enumerate(node.inputs):
+            high, low = one[net], zero[net]
+            if pins and position in pins:
+                forced_high, forced_low = pins[position]
+                keep = ~(forced_high | forced_low)
+                high, low = (high & keep) | forced_high, (low & keep) | forced_low
+            arguments.append(high)
+            arguments.append(low)
+        high, low = node.function(mask, *arguments)
+        forced = net_force.get(node.output)
+        if forced:
+            keep = ~(forced[0] | forced[1])
+            high, low = (high & keep) | forced[0], (low & keep) | forced[1]
+        one[node.output] = high
+        zero[node.output] = low
+    return one, zero
+
+
+def step_worker(batches):
+    """Step a batch of faulty circuits, one lane each, through the setup and the flush.
+
+    Lane 0 is the fault-free circuit. Every register and latch starts
+    unknown, the setup clears the reset synchronizers, and a lane is
+    detected where its scan output is known and opposite to a known value
+    of the flush's expected unload.
+    """
+    design = STATE["design"]
+    faults = STATE["faults"]
+    model = design.model
+    expected = STATE["flush_out"]
+    stream = STATE["flush_in"]
+    results = []
+    for batch in batches:
+        mask = (1 << (len(batch) + 1)) - 1
+        net_force = {}
+        node_force = {}
+        pin_force = {}
+        for lane, index in enumerate(batch, 1):
+            fault = faults[index]
+            bit = 1 << lane
+            for net, stuck in fault.forced.items():
+                net_force.setdefault(net, [0, 0])[0 if stuck else 1] |= bit
+            for node_index, pins in fault.overrides.items():
+                for position, stuck in pins.items():
+                    node_force.setdefault(node_index, {}).setdefault(position, [0, 0])[0 if stuck else 1] |= bit
+            if fault.flop_pin:
+                key = (fault.flop_pin[1], fault.stuck)
+                lanes = pin_force.setdefault(fault.flop_pin[0], {})
+                lanes[key] = lanes.get(key, 0) | bit
+        net_force = {net: tuple(rails) for net, rails in net_force.items()}
+        node_force = {node: {position: tuple(rails) for position, rails in pins.items()}
+                      for node, pins in node_force.items()}
+        state = {flop.state: (0, 0) for flop in model.flops}
+        detected = 0
+        for cycle in range(SETUP_CYCLES + len(stream)):
+            flush_cycle = cycle - SETUP_CYCLES
+            sources = design.port_sources(mask, scan_enable=1, resets=0 if cycle == 0 else 1)
+            for bit in design.pattern_inputs:
+                sources[model.inputs[bit]] = (0, mask)
+            for net in design.scan_in:
+                sources[net] = as_rails(int(stream[flush_cycle]) if flush_cycle >= 0 else 0, mask)
+            sources.update(state)
+            one, zero = evaluate_lanes(model, sources, mask, net_force, node_force)
+
+            # Compare the scan outputs before the edge
+            if flush_cycle >= 0:
+                for chain, net in enumerate(design.scan_out):
+                    want = expected[chain][flush_cycle]
+                    if want == "X":
+                        continue
+                    if (zero[net] if want == "1" else one[net]) & 1:
+                        raise fault_model.ModelError(f"the stepped flush disagrees with the chain order at chain "
+                                                     f"{chain}, cycle {flush_cycle}")
+                    detected |= zero[net] if want == "1" else one[net]
+
+            # Take the edge, with each lane's stuck flop pin
+            def value(net):
+                return one[net], zero[net]
+
+            new_state = {}
+            for flop_index, flop in enumerate(model.flops):
+                high, low = model.apply_asynchronous(flop, value, mask, model.flop_next(flop, value, mask))
+                for (pin, stuck), lanes in pin_force.get(flop_index, {}).items():
+                    overrides = {pin: as_rails(stuck, mask)}
+                    faulty = model.apply_asynchronous(flop, value, mask, model.flop_next(flop, value, mask, overrides),
+                                                      overrides)
+                    high = (high & ~lanes) | (faulty[0] & lanes)
+                    low = (low & ~lanes) | (faulty[1] & lanes)
+                new_state[flop.state] = (high, low)
+            state = new_state
+        results.extend((index, bool((detected >> lane) & 1)) for lane, index in enumerate(batch, 1))
+    return results
+
+
+def step_scan_path(design, faults, flush, jobs):
+    """Step every scan path fault through the setup and the flush, cycle by cycle."""
+    candidates = [fault.index for fault in faults if fault.category == SCAN_PATH]
+    if not candidates:
+        return
+    STATE.update(design=design, flush_out=flush["scan_out"], flush_in=flush["scan_in"][0])
+    size = (len(candidates) + jobs - 1) // jobs
+    batches = [candidates[start:start + size] for start in range(0, len(candidates), size)]
+    found = 0
+    for index, shown in parallel(step_worker, batches, jobs, faults):
+        if shown:
+            faults[index].category = DETECTED_FLUSH
+            faults[index].first = "flush"
+            found += 1
+    log(f"stepped through the setup and the flush from the unknown start, {found} of {len(candidates)} scan path "
+        f"faults show a known difference")
+
+
 def register_cone(design, flop_index):
     """Chain places of the registers whose state reaches a register's pins."""
     cones = STATE["cones"]
@@ -1028,7 +1159,7 @@ def gate_worker(gates):
     for name, rest in gates:
         # Ask for a pulse at the gate's output, with its clock low at rest
         text, _ = query.encode_pulse(rest, design.model.twin[rest])
-        verdict, values = fault_query.solve(text, STATE["resource_limit"])
+        verdict, values = fault_query.solve(text, STATE["resource_limit"], STATE["size_limit"])
         results.append((name, cube_of(design, values) if verdict == "sat" else None))
     return results
 
@@ -1095,10 +1226,10 @@ def query_worker(indices):
                 results.append((index, MACRO_INPUTS, None))
                 continue
             encoded = query.encode(fault, fault_query.FREE)
-            verdict = fault_query.solve(encoded[0], STATE["resource_limit"])[0] if encoded else "unsat"
+            verdict = fault_query.solve(encoded[0], STATE["resource_limit"], STATE["size_limit"])[0] if encoded else "unsat"
             results.append((index, {"sat": TEST_SETUP, "unsat": REDUNDANT}.get(verdict, ABORTED), None))
             continue
-        verdict, values = fault_query.solve(encoded[0], STATE["resource_limit"])
+        verdict, values = fault_query.solve(encoded[0], STATE["resource_limit"], STATE["size_limit"])
         if verdict == "sat":
             results.append((index, "sat", cube_of(design, values)))
             continue
@@ -1108,7 +1239,7 @@ def query_worker(indices):
         if fault.macro_witness:
             results.append((index, MACRO_OUTPUTS, None))
             continue
-        verdict, _ = fault_query.solve(query.encode(fault, fault_query.MACROS)[0], STATE["resource_limit"])
+        verdict, _ = fault_query.solve(query.encode(fault, fault_query.MACROS)[0], STATE["resource_limit"], STATE["size_limit"])
         if verdict == "sat":
             results.append((index, MACRO_OUTPUTS, None))
             continue
@@ -1116,7 +1247,7 @@ def query_worker(indices):
             results.append((index, ABORTED, None))
             continue
         encoded = query.encode(fault, fault_query.FREE)
-        verdict = fault_query.solve(encoded[0], STATE["resource_limit"])[0] if encoded else "unsat"
+        verdict = fault_query.solve(encoded[0], STATE["resource_limit"], STATE["size_limit"])[0] if encoded else "unsat"
         results.append((index, {"sat": TEST_SETUP, "unsat": REDUNDANT}.get(verdict, ABORTED), None))
     return results
 
@@ -1492,6 +1623,7 @@ def main():
     parser.add_argument("--block", type=int, default=64)
     parser.add_argument("--stop-share", type=float, default=0.0005)
     parser.add_argument("--resource-limit", type=int, default=1000000, help="solver resource count of one query")
+    parser.add_argument("--size-limit", type=int, default=1500000, help="characters of a query at most")
     parser.add_argument("--round", type=int, default=512, help="faults queried between two fault simulations at first")
     parser.add_argument("--round-limit", type=int, default=4096, help="faults queried between two simulations at most")
     parser.add_argument("--no-compaction", action="store_true", help="keep every pattern that the steps kept")
@@ -1499,6 +1631,7 @@ def main():
     parser.add_argument("--reset-captures", action="store_true", help="hold each reset low in one capture of sixteen")
     arguments = parser.parse_args()
     started = time.time()
+    STATE["size_limit"] = arguments.size_limit
     os.makedirs(arguments.out, exist_ok=True)
     generator = random.Random(arguments.seed)
 
@@ -1538,6 +1671,7 @@ def main():
 
         shift_values = shift_analysis(design, faults, settled)
         flush = run_flush(design, faults, settled, shift_values, arguments.jobs)
+        step_scan_path(design, faults, flush, arguments.jobs)
 
         # Capture patterns
         patterns = Patterns()

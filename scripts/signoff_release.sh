@@ -39,27 +39,29 @@ base_build=$!
 record build_900 $make GRADE=900 finish views build/$grade/design.json
 wait $base_build
 
-# Test lane: the fault simulations of both shipping netlists side by side,
-# then their STIL read-back and cross-check, then the bad-input cases that
-# need a whole build. Each runs at a fixed number of processes.
+# Test lane: the fault simulation of each shipping netlist, then its STIL
+# read-back and cross-check, side by side for the two netlists, and the
+# pattern checks' own bad-input cases on the ECO's patterns. Each runs at a
+# fixed number of processes.
 (
-  record fault_sim_800 $make eco-fault-sim FAULT_SIM_JOBS=4 &
-  record fault_sim_900 $make GRADE=900 fault-sim FAULT_SIM_JOBS=4
-  wait
-  record pattern_checks_800 $make -j 2 eco-pattern-checks CROSS_CHECK_JOBS=4 &
+  (
+    record fault_sim_800 $make eco-fault-sim FAULT_SIM_JOBS=6
+    record pattern_checks_800 $make -j 2 eco-pattern-checks CROSS_CHECK_JOBS=4
+    record bad_patterns $make eco-bad-cases
+  ) &
+  record fault_sim_900 $make GRADE=900 fault-sim FAULT_SIM_JOBS=6
   record pattern_checks_900 $make -j 2 GRADE=900 pattern-checks CROSS_CHECK_JOBS=4
   wait
-  record bad_cases sh -c "$make own-checks-bad views-check-bad eco-equiv-bad &&
-    $make eco-bad-cases"
 ) &
 test_lane=$!
 
-# Own-check lane: the base at once, each shipping layout once its coverage
-# is known. The IR drop check reads the sign-off run's maps, so it follows
-# each sign-off run.
+# Own-check lane: the base at once, then the bad-input cases that need a
+# whole build, then each shipping layout once its coverage is known. The IR
+# drop check reads the sign-off run's maps, so it follows each sign-off run.
 (
   record $design.own $make own-checks check-floorplan OWN_SKIP=ir-drop FLOORPLAN_DEF=build/$design/6_final.def \
     FLOORPLAN_CHAINS=build/$design/scan_chains.txt FLOORPLAN_OPTIONS=--decap-plan=flow/decap_plan.json
+  record bad_cases $make own-checks-bad views-check-bad eco-equiv-bad
   await fault_sim_800
   record $eco.own $make eco-own-checks eco-check-floorplan eco-equiv OWN_SKIP=ir-drop
   await fault_sim_900
@@ -84,7 +86,7 @@ wait $test_lane $own_lane
 
 # Show each step's end and fail if any failed
 status=0
-for run in build_800 build_900 fault_sim_800 fault_sim_900 pattern_checks_800 pattern_checks_900 bad_cases \
+for run in build_800 build_900 fault_sim_800 fault_sim_900 pattern_checks_800 pattern_checks_900 bad_patterns bad_cases \
     $design $design.own $design.ir $eco $eco.own $eco.ir $grade $grade.own $grade.ir; do
   echo "signoff: ==== $run, log in $logs/$run.log"
   tail -n 25 $logs/$run.log
