@@ -1415,28 +1415,62 @@ and is not committed. It is read back by the gate-level simulator on the final
 netlist with zero delay (the cells' timing is off), applying every vector and
 comparing every strobe, and the read-back passes only with zero mismatches.
 
-The simulator's verdicts are cross-checked in the same gate-level
-simulation. At least 100 faults of each netlist are drawn with a fixed seed,
-from every class in proportion to its size and at least one from each class
-that has faults. Each is put into a copy of the netlist by tying the faulty
-pin to its stuck value, and the patterns are replayed from the STIL file.
+The simulator's verdicts are cross-checked in the same gate-level simulation.
+At least 100 faults of each netlist are drawn with a fixed seed, each class
+in proportion to its size and every class that has faults at least once.
+The untestable classes are not drawn. Each fault is put into a copy of the
+netlist by tying the faulty pin to its stuck value, and the patterns are
+replayed from the STIL file as follows.
 
-- A fault detected by the chain test is replayed from three known start
-  states of every register and latch (all 0, all 1, and one random draw with
-  a fixed seed), and each replay must give a mismatch.
-- Any other detected fault is replayed from the unknown start and must give
-  a mismatch. Its replay stops at the first one.
-- A fault that is not detected or untestable is replayed from the unknown
-  start through every pattern and must give none. A scan path fault that
-  the replay shows is reported and stays counted as not detected, because
-  the flush rules are exact but not complete and a later load can show such
-  a fault from a known state. The count of those goes into the record.
+=======================  ======================  ===================  ==================
+Class                    Start state of the      Cycles replayed      Agrees when
+                         registers and latches
+=======================  ======================  ===================  ==================
+detected, chain test     all 0, all 1 and one    setup and flush      every replay gives
+                         seeded draw                                  a mismatch
+detected, by the flush   unknown                 setup and flush      a mismatch
+detected, by a pattern   unknown                 every pattern        a mismatch
+not detected             unknown                 every pattern        no mismatch
+=======================  ======================  ===================  ==================
 
-Every replay has a time-out, and a replay that times out fails the check,
-as does any disagreement. The fault simulator is itself seen to fail on
-small netlists in ``tests/cases/``, whose faults' detection is known by
-hand, once with a planted error in a cell function and once in the unload
-comparison.
+A replay stops at its first mismatch. A chain-test fault holds the last
+register that it reaches on a chain at its start value through the flush,
+so it shows only from a known start, and then from every one. Its replays
+end with the flush, because past it a stopped clock replays slowly even
+from a known start (49 cycles a second from all 0 on one). Before those
+replays a probe run reads every flop and latch output just after the first
+input vector from each start state, and the check fails unless every flop
+output is at the start value (at both values in the seeded draw) and every
+latch output is known. The latches are transparent while ``scan_clk`` is
+low, so they take their data at once. The fault-free netlist is replayed
+from each start state as well and must give no mismatch and no unknown
+output.
+
+Any disagreement fails the run, with one stated exception: a scan path fault
+that the replay shows is reported and stays counted as not detected, because
+the flush rules are exact but not complete, and a later load can show such a
+fault from a known state. The count of those goes into the record. A replay
+is stopped after 120 s plus its cycles at 700 cycles a second (39 minutes
+for every pattern of the 800 MHz netlist, 2 minutes for the flush), and a
+stopped replay fails the check. A full replay ran at 1,500 to 2,800 cycles a
+second, by the machine's load, and the check with six replays side by side
+took 54 minutes on the 800 MHz netlist and 38 on the grade's, beside other
+jobs, most of it the replays of the not detected faults. A stopped clock
+replayed from the unknown start ran at 50 to 140 cycles a second, because
+its unknowns spread through the block, so such a fault cannot be judged in a
+release run from the unknown start.
+
+The check prints a table of the drawn, agreeing and failing faults and their
+replay times by class, and writes it as ``cross_check.json`` beside its log.
+``make cross-check-bad`` runs it on three lists of two faults, each with one
+planted error (a capture-pattern detection listed as a chain-test detection,
+an unused pin's fault listed as a flush detection, and an early pattern
+detection listed as not detected), and each must fail.
+
+The fault simulator is itself seen to fail on small netlists in
+``tests/cases/``, whose faults' detection is known by hand, once with a
+planted error in a cell function, once in the unload comparison and once
+in the held-element rule.
 
 At-speed test
 ~~~~~~~~~~~~~

@@ -190,8 +190,13 @@ class Result:
 
 
 def replay(bench, run_dir, netlist_path, sources, simulator, timeout, threads=None, stop_on_mismatch=False,
-           echo=None):
-    """Run the testbench on one netlist and read its report."""
+           echo=None, start=None, stop=None):
+    """Run the testbench on one netlist and read its report.
+
+    start gives the registers' start state (0, 1 or random:SEED) in place of
+    unknown. Setting the event stop ends the run early, which is then
+    reported as not finished.
+    """
     os.makedirs(run_dir, exist_ok=True)
     file_list = os.path.join(run_dir, "files.f")
     with open(file_list, "w") as stream:
@@ -201,6 +206,8 @@ def replay(bench, run_dir, netlist_path, sources, simulator, timeout, threads=No
     command = [simulator, TESTBENCH, file_list, "--stop", f"{(bench.cycles + 2) * bench.vectors.period:.0f}"]
     if threads:
         command += ["--threads", str(threads)]
+    if start is not None:
+        command += ["--start", start]
     if stop_on_mismatch:
         command.append("+stop_on_mismatch")
     result = Result()
@@ -214,6 +221,15 @@ def replay(bench, run_dir, netlist_path, sources, simulator, timeout, threads=No
 
         watchdog = threading.Timer(timeout, expire)
         watchdog.start()
+        if stop is not None:
+            def watch():
+                while not stop.wait(1):
+                    if process.poll() is not None:
+                        return
+                if process.poll() is None:
+                    process.kill()
+
+            threading.Thread(target=watch, daemon=True).start()
         for line in process.stdout:
             log.write(line)
             line = line.rstrip()

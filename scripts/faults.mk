@@ -59,4 +59,6 @@ COVERAGE_RUN ?= $(HANDOFF_RUN)
 .PHONY: coverage-doc
 coverage-doc:
 	$(PYTHON) scripts/coverage_table.py --run $(COVERAGE_RUN) --out doc/test_coverage.rst \
-	  --summaries build/$(DESIGN)_eco1/test/summary.json build/$(DESIGN)_900/test/summary.json
+	  --summaries build/$(DESIGN)_eco1/test/summary.json build/$(DESIGN)_900/test/summary.json \
+	  --cross-checks build/$(DESIGN)_eco1/checks/cross_check/cross_check.json \
+	  build/$(DESIGN)_900/checks/cross_check/cross_check.json

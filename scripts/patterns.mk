@@ -5,7 +5,9 @@ PATTERNS_JSON := $(PATTERNS_DIR)/patterns.json
 PATTERNS_STIL := $(PATTERNS_DIR)/$(notdir $(LAYOUT_BUILD)).stil
 FAULT_LIST := $(PATTERNS_DIR)/faults.tsv
 CROSS_CHECK_JOBS ?= 6
-CROSS_CHECK_SAMPLE ?= --detected 85 --not-detected 15
+CROSS_CHECK_SIZE ?= 100
+CROSS_CHECK_MIN_RATE ?= 700
+BAD_FAULT_PLANTS := chain detected not-detected
 
 .PHONY: patterns check-patterns check-patterns-bad cross-check cross-check-bad
 
@@ -27,12 +29,20 @@ check-patterns-bad: $(PATTERNS_STIL)
 
 # Replay faulty netlist copies against the fault simulator's verdicts
 CROSS_CHECK = $(PYTHON) scripts/cross_check.py --stil $(PATTERNS_STIL) --netlist $(CHECK_NETLIST) \
-  --simulator $(SIMULATE) --macro-models $(MACRO_MODELS) --jobs $(CROSS_CHECK_JOBS) $(CROSS_CHECK_SAMPLE)
+  --simulator $(SIMULATE) --macro-models $(MACRO_MODELS) --jobs $(CROSS_CHECK_JOBS) --min-rate $(CROSS_CHECK_MIN_RATE)
 
 cross-check: $(PATTERNS_STIL) $(FAULT_LIST)
-	@$(CROSS_CHECK) $(FAULT_LIST) --work $(CHECKS_DIR)/cross_check
+	@$(CROSS_CHECK) $(FAULT_LIST) --size $(CROSS_CHECK_SIZE) --work $(CHECKS_DIR)/cross_check
 
+# Refuse a planted error of each kind, on a list of two faults
 cross-check-bad: $(PATTERNS_STIL) $(FAULT_LIST)
 	@mkdir -p $(CHECKS_DIR)/bad
-	@$(PYTHON) tests/bad_faults.py $(FAULT_LIST) $(CHECKS_DIR)/bad/faults.tsv
-	$(call expect_failure,cross-check,$(CROSS_CHECK) $(CHECKS_DIR)/bad/faults.tsv --work $(CHECKS_DIR)/bad/cross_check)
+	@for plant in $(BAD_FAULT_PLANTS); do \
+	  $(PYTHON) tests/bad_faults.py $(FAULT_LIST) $(CHECKS_DIR)/bad/faults_$$plant.tsv --plant $$plant || exit 2; \
+	done
+	$(call expect_failure,cross-check-chain,$(CROSS_CHECK) $(CHECKS_DIR)/bad/faults_chain.tsv --size 2 \
+	  --work $(CHECKS_DIR)/bad/cross_check_chain)
+	$(call expect_failure,cross-check-detected,$(CROSS_CHECK) $(CHECKS_DIR)/bad/faults_detected.tsv --size 2 \
+	  --work $(CHECKS_DIR)/bad/cross_check_detected)
+	$(call expect_failure,cross-check-not-detected,$(CROSS_CHECK) $(CHECKS_DIR)/bad/faults_not-detected.tsv --size 2 \
+	  --work $(CHECKS_DIR)/bad/cross_check_not_detected)

@@ -88,8 +88,12 @@ folder (`OWN_CONFIG` overrides it) and stops on one that has no short name.
 `make eco-test-patterns` and `make GRADE=900 test-patterns` simulate every
 stuck-at fault of a shipping netlist (`scripts/fault_sim.py`, about 25
 minutes at eight processes), write its STIL file, replay it on the final
-netlist and cross-check 100 sampled faults in the gate-level simulator
-(about an hour, most of it the 15 full replays of not detected faults).
+netlist and cross-check 100 faults, drawn by class, in the gate-level
+simulator (about an hour at six replays side by side, most of it the full
+replays of the not detected faults). The cross-check writes its table by
+class to `cross_check.json` beside its log in the layout's `checks/`
+folder, and `make cross-check-bad` shows it refusing three planted errors
+in a few minutes.
 The fault simulator takes every random choice from `FAULT_SIM_SEED` and
 gives the same figures at any `FAULT_SIM_JOBS`, and its solver queries stop
 at a resource count, not a time. After changing it, run `make
