@@ -11,7 +11,14 @@ large, fast disk before your first build, and never commit it:
     mkdir -p /var/cache/jacamar_dsra/build
     ln -sfn /var/cache/jacamar_dsra/build build
 
-CI and a release run start from an empty `build/`.
+CI and a release run start from an empty `build/`. `make ci` runs its steps
+in three lanes side by side (layout, sign-off's RTL checks, small cases),
+each stopping at its first failure, and prints every step's time; the lanes
+are listed in `CI_LANES` in the Makefile. `make signoff` runs the three
+sign-off runs one after another and, beside them, a test lane (fault
+simulation, STIL read-back and cross-check of each shipping netlist) and an
+own-check lane, with the IR drop check after each sign-off run, because it
+reads that run's maps.
 
 ## Stages
 
