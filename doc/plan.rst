@@ -1472,6 +1472,114 @@ The fault simulator is itself seen to fail on small netlists in
 planted error in a cell function, once in the unload comparison and once
 in the held-element rule.
 
+Macro bypass
+~~~~~~~~~~~~
+
+A later release can give every macro wrapper a bypass for test mode,
+which recovers most of the macro classes. While ``test_mode`` is 1 the macro stays disabled, as now, and the
+wrapper's read data comes from the bypass instead. The bypass carries the
+wrapper's write data after the BIST multiplexer, with the chip enable, the
+write enable and the address exclusive-ORed into its lowest bits. The
+enables are taken before the gate that holds the macro off, so their logic
+is seen as well. In functional and BIST mode the read data is the macro's,
+and the memory BIST still tests every macro through the same multiplexer.
+
+=======================  ======  =========  ===================================  ========
+Wrapper                  Macros  Read bits  Folded into the low bits             Register
+=======================  ======  =========  ===================================  ========
+SRAM 256 x 128           6       128        chip enable, write enable, address   none
+SRAM 256 x 64            4       64         chip enable, write enable, address   none
+SRAM 128 x 64            1       64         chip enable, write enable, address   none
+register file 128 x 64   2       64         read enable and address, write       64 bits
+                                            enable and address
+=======================  ======  =========  ===================================  ========
+
+Each pattern has one capture cycle, and the SRAM bypasses use it without a
+register: the loaded registers drive the write side, and the registers
+behind the read data capture the result at the same edge. The logic in
+front of the macro is then observed, and the logic behind it is
+controlled, in one capture. The register file bypass has a register,
+because the credit engine computes the granted macro's write data from its
+read data in the same cycle, and a bypass without a register would close
+that loop. The register is on the scan chains like every other, so the
+shift sets the read data and the capture stores the write side. The
+wrapper's registers sit behind a clock gate of their own that opens only in
+BIST, test mode and reset, so the bypass takes no clock in functional use.
+
+With the bypass no bit of the expected unload is masked for the macros.
+The test procedure keeps its steps, but the 128 register bits join the
+chains, so a load takes 816 cycles instead of 808 and the flush 1,632
+instead of 1,616.
+
+Cost
+^^^^
+
+Run r16 built both grades with the bypass through placement and on to the
+global route stage, and compared them with release 1.6's layouts at the
+same stages. Utilization counts standard cells, taps and macros, with decap
+cells as fill. The slack figures are from placement at SS with ideal
+clocks and the placement parasitics estimate, so you must confirm them on
+the routed layouts.
+
+=================================  ======================  ======================
+Figure (run r16)                   800 MHz                 900 MHz
+=================================  ======================  ======================
+cells added at placement           2,749                   3,521
+cell area added at placement       262.7 um2 (3.2%)        281.5 um2 (3.4%)
+utilization at global route,       53.35% (52.72%          53.62% (52.97%
+present outline                    without)                without)
+worst setup slack, macro read      +96.0 ps (+115.3 ps     +43.6 ps (+37.3 ps
+to register                        without)                without)
+worst setup slack, credit loop     +156.5 ps (+137.1 ps    +145.2 ps (+179.1 ps
+                                   without)                without)
+=================================  ======================  ======================
+
+Both grades then exceed the 53% of the present outline, and the spare
+cells (106.5 um2) are too small to make up the difference, so the outline
+grows by one 2.16 um step each way:
+
+=====  ===================================  ===================================
+Item   Present                              With the bypass
+=====  ===================================  ===================================
+core   244.08 x 162.00 um (39,541 um2)      246.24 x 164.16 um (40,423 um2)
+die    248.40 x 166.32 um (41,314 um2)      250.56 x 168.48 um (42,214 um2)
+=====  ===================================  ===================================
+
+The pins keep their sides and their order. Because the outline changes,
+both grades get a new abstract, and the 900 MHz grade can no longer be
+held to release 1.4's abstract.
+
+Two things must be settled before the change goes in. With the wrapper's
+clock gate in place, synthesis gave 1,441 bits of the capacity engine no
+leaf clock gate (387 leaf gates against 428). Those bits then take the
+capacity engine's clock whenever its unit gate is open, and the clock power
+of the trial was not measured. The scan stitching must also keep the ring
+node's first synchronizer stage for ``core_rst`` off the chain ends, since
+the new register order put it last on chain 15 of the placed layout.
+
+Expected coverage
+^^^^^^^^^^^^^^^^^
+
+On the placed netlists (run r16, fault simulator of commit c5861ae, seed 1,
+captures with the resets held low):
+
+=================================  ======================  ======================
+Figure                             800 MHz                 900 MHz
+=================================  ======================  ======================
+macro inputs and macro outputs     16,354 to 3,389         16,129 to 3,376
+faults
+test coverage                      78.67% to 83.48%        78.45% to 84.18%
+fault coverage                     77.06% to 81.83%        76.84% to 82.56%
+patterns                           1,886 to 2,115          1,864 to 2,224
+test time at 100 MHz shift         15.28 to 17.30 ms       15.10 to 18.19 ms
+=================================  ======================  ======================
+
+The bypass recovers 12,965 and 12,753 of these faults and adds 4.8 and
+5.7 points of test coverage with that simulator. The macro input faults
+left are on the last buffers in front of macro pins, the macro clock gates
+and their enables, and the tie cells of the register files' write masks.
+With the bypass no register sees the macros' read data in a capture.
+
 At-speed test
 ~~~~~~~~~~~~~
 

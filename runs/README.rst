@@ -193,6 +193,16 @@ this file give the cause and the fix for each run.
      - -
      - -
      - stuck-at patterns, three attempts
+   * - r16
+     - trial of a macro bypass in test mode, both grades through placement
+       and to the global route stage's utilization stop
+     - +10.9 (800 MHz), +35.9 (900 MHz), at placement
+     - -
+     - -
+     - -
+     - -
+     - 21,095 and 21,202 (53.35%, 53.62%)
+     - macro bypass, a trial
    * - s05
      - release run, SIGNOFF PASS on both configurations
      - +53.2
