@@ -1393,16 +1393,14 @@ the fault simulation on both shipping layouts, and the own check
 ``test-coverage`` fails below 98%, or when the simulation cannot run, reads
 a cell that it cannot model, or does not finish.
 
-The target may not be reachable in the test mode as built. On the 800 MHz
-netlist about 6,100 faults reach only macro pins, about 12,000 sit where the
-macros' unknown read data masks every register that they reach, and about
-5,500 sit on the reset trees at the value that the test setup holds. These
-bound the test coverage near 94% before any pattern is drawn, and 1.3%
-of it returns with captures that hold a reset low. The rest needs a test
-change to the design, such as a bypass of each macro in test mode that
-passes its write data and address to its read data, which is left to a later
-release. The figures of the release run and what limits them are in the
-record of the run.
+The target is not reachable in the test mode as built. With every fault
+queried (run s10), 6,092 faults of the 800 MHz netlist reach only macro
+pins, 16,784 are detected only once the macros' read data is given values,
+and 1,526 need a test control at a value that the test setup does not give.
+Of the 398,028 faults that are not untestable these leave at most 93.87%
+(93.82% on the grade), before any scan path or aborted fault is counted.
+The macro classes need the test change of section Macro bypass. The figures
+of the release run and what limits them are in the record of the run.
 
 Hand-off and checks
 ~~~~~~~~~~~~~~~~~~~
@@ -1579,6 +1577,14 @@ The bypass recovers 12,965 and 12,753 of these faults and adds 4.8 and
 left are on the last buffers in front of macro pins, the macro clock gates
 and their enables, and the tie cells of the register files' write masks.
 With the bypass no register sees the macros' read data in a capture.
+
+The trial was not simulated with release 1.7's fault simulator, which
+queries every fault and counts the chain test: a run at two processes
+beside the release run would have taken about five hours and was stopped.
+As an estimate only, if the bypass removes the same share (79%) of the
+macro classes as above, the 22,876 faults of those classes on the 800 MHz
+netlist of run s10 would leave about 4,800, and the test coverage would
+rise from 91.50% to about 96%, still under the 98% target.
 
 At-speed test
 ~~~~~~~~~~~~~

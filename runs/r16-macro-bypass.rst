@@ -296,6 +296,16 @@ The first form of the bypass gave 82.74% and 82.48% test coverage on its
 own placed netlists, with 4,645 and 4,674 faults left in the two macro
 classes.
 
+The trial was not simulated again with release 1.7's fault simulator,
+which queries every fault, steps the scan path faults and counts the chain
+test. A run on the 800 MHz trial at two processes beside release 1.7's
+sign-off run reached 32,387 faults left after 1,308 s of queries, at about
+290 s a round of 512, which would have taken about five hours, and it was
+stopped. As an estimate only, if the bypass removes the same share of the
+macro classes (79%) from run s10's 22,876 faults on the 800 MHz netlist,
+about 4,800 would be left and the test coverage would rise from 91.50% to
+about 96%.
+
 Not run
 -------
 
