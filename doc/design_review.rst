@@ -1071,10 +1071,14 @@ run of release 1.7.
      - minor
      - The condition now asks for a clock edge known to be 1 and a scan
        input that is passed, and for a known enable of the lockup latch in
-       both phases where it stands after E. The four faults reach the latch
-       themselves, so E is not the last element that they reach, and they
-       stay scan path, as the chapter now says.
-     - run s10 (scan path class)
+       both phases where it stands after E. The model evaluates the latch
+       only while its clock is low, so it sees no change at the latch from
+       these four faults, and release 1.7 counts them by the chain test with
+       the latch as a clean stage. The latch is open in both phases and
+       passes the held value, so the count holds for every start state, as
+       the reviewer's 63 random states show, but it rests on the model and
+       not on the rule's condition. The chapter says so.
+     - run s10 (the four faults in class detected by the chain test)
    * - F13
      - The model takes a clock gate's output as ``CLK`` and (``ENA`` or
        ``SE``), but the gate holds a latch of its own that only opens while
@@ -1115,9 +1119,14 @@ run of release 1.7.
        zero-delay proof cannot show that. As untestable it leaves the
        denominator of the test coverage.
      - minor
-     - Taken. A stuck-at on a pin of the lockup latch that changes its value
-       in shift now reaches the latch's place on its chain, so the flush
-       decides it and, undetected, it is scan path.
+     - Not mended in release 1.7. A stuck-at on a pin of the lockup latch
+       that changes its value in shift now reaches the latch's place on its
+       chain, but the model evaluates the latch only while its clock is low,
+       where a stuck-at-0 on the clock changes nothing, so run s10 still
+       counts ``scan_lockup_15`` ``CLK`` stuck at 0 as untestable
+       (redundant). It is one fault of each netlist, and the chapter says
+       so. Taking every fault on the latch's pins to its chain place would
+       mend it.
      - run s10 (fault list entry of ``scan_lockup_15``)
 
 The reviewer found these cases to hold as the chapter states. A clock buffer stuck at

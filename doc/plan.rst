@@ -1310,12 +1310,21 @@ or a pattern shows them:
   fault then reaches the register after it, and a clock gate's output
   with its clock stuck at 1 keeps the start value of the gate's own latch,
   which the model does not know, so the lockup latch is never taken as E;
-- a stopped register before the lockup latch where the same fault also
-  reaches the latch, as when the latch's clock gate output is stuck at 0;
 - ``scan_en`` stuck at 0 at its root or on a branch of its tree. With
   ``scan_en`` at 0 every clock gate follows its functional enable, so the
   registers take their reset values in the setup, and the faulty circuit
   then shows known differences in the flush (below).
+
+The model evaluates the lockup latch only while ``scan_clk`` is low, when
+its clock is 0, so a stuck-at-0 on its clock or on the nets above it
+changes nothing that the model sees there. The four faults that stop the
+register before the latch in this way (``clockgate$_276`` output or clock,
+and the leaf buffer above it, stuck at 0) are therefore counted by the
+chain test with the latch taken as a clean stage. The latch is then open in
+both phases and passes the held value on, so the detection holds for every
+start state, but it rests on that and not on the rule's second condition.
+The latch's own clock stuck at 0 is counted untestable (redundant), because
+the proof with the zero-delay model finds no difference.
 
 Every fault that the three rules leave in scan path is then stepped cycle
 by cycle, with the fault in place, from every register and latch unknown
