@@ -328,9 +328,12 @@ tester cycle and the value of every input in each step are given in
 *Jacamar-DSRA specification*, chapter Manufacturing test.
 
 Every pattern was simulated on the final netlist with zero delay before it
-shipped, and the file was read back in the gate-level simulator with no
-mismatch. The coverage of each netlist is given below, and the undetected
-faults by cause in the run record named there.
+shipped, the file was read back in the gate-level simulator with no
+mismatch, and 100 faults of each netlist, drawn by class, were replayed
+from it against the fault simulator's verdicts. The chain test (the flush)
+also detects faults that stop a register's clock, whatever the registers'
+power-up state. The coverage of each netlist is given below, and the
+undetected faults by cause in the run record named there.
 
 .. include:: test_coverage.rst
 
