@@ -250,3 +250,14 @@ this file give the cause and the fix for each run.
      - 0
      - 20,846 and 20,943
      - release 1.6
+   * - s10
+     - release run, SIGNOFF PASS on all three configurations; stuck-at
+       coverage with the chain test and every fault queried, cross-check
+       passed on both shipping netlists
+     - +61.4 (800 MHz ECO), +31.1 (900 MHz grade)
+     - 0
+     - +6.9, +7.9
+     - 0
+     - 0
+     - 20,846 and 20,943
+     - release 1.7
