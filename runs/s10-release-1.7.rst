@@ -218,3 +218,23 @@ test. Both are one or a few faults of each netlist, and the chapter
 Manufacturing test and the review now say what the simulator does. The
 macro bypass of run r16 was not simulated with this commit's fault
 simulator, so its expected coverage with these classes is an estimate.
+
+CI
+--
+
+After the release run, with nothing else on the machine, ``make ci`` in a
+fresh clone of commit 6762ad2 with an empty ``HOME`` passed 17 of 17 steps
+in 347 s. The steps now run in three lanes side by side, each step timed:
+
+=========================================  =========  ===================
+Lane and steps                             Time       Longest step
+=========================================  =========  ===================
+layout (synthesis to the floorplan and     325 s      early, 189 s
+abstract checks)
+sign-off's RTL checks, base and ECO        346 s      ci-signoff, 297 s
+small cases and the grade's early run      293 s      grade-early, 281 s
+=========================================  =========  ===================
+
+Release 1.6's CI ran the same 17 steps one after another in 26.0 minutes
+under load. The shared rule of the bad-input cases now prints the name of
+its own target (``cross-check-bad: refused, as it must``).
