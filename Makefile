@@ -3,16 +3,25 @@
 DESIGN := jacamar_dsra
 PYTHON ?= python3
 
-# Speed grade
-# The 800 MHz grade is the base, whose ECO makes engineering change 1 in
-# metal. The 900 MHz grade synthesizes the patched RTL and bench of that
-# change, in the same outline with the same pins.
+# Speed grade and configuration
+# The 800 MHz base is the frozen design of release 1.1. HANDOFF=1 builds the
+# 800 MHz hand-off, and GRADE=900 the 900 MHz grade. Both synthesize the RTL
+# and bench patched with the engineering changes in eco/, in the base's
+# outline with its pins.
 GRADE ?= 800
-ifeq ($(GRADE),800)
+HANDOFF ?= 0
+ifeq ($(GRADE)-$(HANDOFF),800-0)
 NAME := $(DESIGN)
 CORE_PERIOD_PS := 1250
 SOURCES_JSON := design.json
 DECAP_PLAN := flow/decap_plan.json
+else ifeq ($(GRADE)-$(HANDOFF),800-1)
+NAME := $(DESIGN)_eco1
+CORE_PERIOD_PS := 1250
+SOURCES_JSON := eco/design.json
+VIEWS_COMMIT_DIR := views
+DECAP_PLAN := flow/decap_plan.json
+PIN_ABSTRACT := views/base-with-spares/jacamar_dsra.lef
 else ifeq ($(GRADE),900)
 NAME := $(DESIGN)_900
 CORE_PERIOD_PS := 1111
@@ -20,10 +29,10 @@ SOURCES_JSON := eco/design.json
 VIEWS_COMMIT_DIR := views/grade-900
 HANDOFF_DIR := doc/grade-900
 DECAP_PLAN := flow/decap_plan_900.json
-PIN_ABSTRACT := views/jacamar_dsra.lef
+PIN_ABSTRACT := views/base-with-spares/jacamar_dsra.lef
 GRANT_HOLD_MARGIN := 10
 else
-$(error GRADE is 800 or 900, not $(GRADE))
+$(error GRADE is 800 or 900 and HANDOFF 0 or 1, not $(GRADE) and $(HANDOFF))
 endif
 export CORE_PERIOD_PS DECAP_PLAN PIN_ABSTRACT GRANT_HOLD_MARGIN
 CORE_PERIOD_NS := $(shell echo 'puts [expr {$(CORE_PERIOD_PS) / 1000.0}]' | tclsh)
@@ -76,7 +85,7 @@ include scripts/path_classes.mk
 
 help:
 	@echo "make lint | sim | synth | floorplan | spares | place | cts | groute | decaps | route | finish | views | views-commit | signoff | own-checks | hold-report | clock-report | handoff-docs | spare-reach | ci"
-	@echo "make eco | eco-equiv | eco-views | eco-views-commit | eco-own-checks | eco-handoff-docs"
+	@echo "make eco | eco-views | eco-views-commit | eco-own-checks | eco-handoff-docs"
 
 # RTL lint, with a plain model of the kit's clock gate
 LINT_DIR := $(BUILD)/lint
@@ -148,12 +157,18 @@ early: $(BUILD)/3_place.def $(if $(filter 900,$(GRADE)),$(BUILD)/design.json)
 CI_LANES := layout:synth,place,$(BUILD)/equiv.passed,early,check-floorplan,check-floorplan-fails,$\
 check-floorplan-spares-fails,check-floorplan-decaps-fails,check-abstract-fails \
   signoff:ci-signoff,eco-ci-signoff \
-  cases:decap-table-bad,decap-readers-bad,fault-sim-case,fault-sim-case-bad,check-test-coverage-bad,grade-early
+  cases:decap-table-bad,decap-readers-bad,fault-sim-case,fault-sim-case-bad,check-test-coverage-bad,grade-early,$\
+prove-reset-outputs,prove-reset-outputs-bad \
+  handoff:handoff-early
 
-# The 900 MHz grade's constraints and taps on its placed design
-.PHONY: grade-early
+# The constraints and taps of the 900 MHz grade and of the 800 MHz hand-off
+# on their placed designs
+.PHONY: grade-early handoff-early
 grade-early:
 	$(MAKE) --no-print-directory GRADE=900 early
+
+handoff-early: eco-sources
+	$(MAKE) --no-print-directory HANDOFF=1 early
 
 .PHONY: ci-signoff eco-ci-signoff
 ci-signoff:

@@ -74,7 +74,7 @@
       "+test=workload",
       "+test=quarter",
       "+test=idle",
-      "+test=resets",
+      "+test=resets,reset_offsets",
       "+test=errors",
       "+test=backpressure",
       "+test=windows,zero_length",

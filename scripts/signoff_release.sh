@@ -32,12 +32,15 @@ rm -rf build/$design build/$eco build/$grade $logs
 mkdir -p $logs
 $make eco-sources || exit 1
 
-# Build the 800 MHz base with its ECO, and the 900 MHz grade beside them
-# Each layout stage runs at four threads, so the two chains keep eight busy.
-record build_800 sh -c "$make finish views && $make eco eco-views" &
+# Build the 800 MHz base, the 800 MHz hand-off and the 900 MHz grade side
+# by side. Each layout stage runs at four threads, so the three keep twelve
+# busy.
+record build_base $make finish views &
 base_build=$!
+record build_800 $make eco eco-views &
+handoff_build=$!
 record build_900 $make GRADE=900 finish views build/$grade/design.json
-wait $base_build
+wait $base_build $handoff_build
 
 # Test lane: the fault simulation of each shipping netlist, then its STIL
 # read-back and cross-check, side by side for the two netlists, and the
@@ -61,9 +64,9 @@ test_lane=$!
 (
   record $design.own $make own-checks check-floorplan OWN_SKIP=ir-drop FLOORPLAN_DEF=build/$design/6_final.def \
     FLOORPLAN_CHAINS=build/$design/scan_chains.txt FLOORPLAN_OPTIONS=--decap-plan=flow/decap_plan.json
-  record bad_cases $make own-checks-bad views-check-bad eco-equiv-bad
+  record bad_cases $make own-checks-bad views-check-bad prove-reset-outputs prove-reset-outputs-bad
   await fault_sim_800
-  record $eco.own $make eco-own-checks eco-check-floorplan eco-equiv OWN_SKIP=ir-drop
+  record $eco.own $make eco-own-checks eco-check-floorplan OWN_SKIP=ir-drop
   await fault_sim_900
   record $grade.own $make GRADE=900 own-checks check-floorplan check-abstract OWN_SKIP=ir-drop \
     FLOORPLAN_DEF=build/$grade/6_final.def FLOORPLAN_CHAINS=build/$grade/scan_chains.txt \
@@ -86,7 +89,7 @@ wait $test_lane $own_lane
 
 # Show each step's end and fail if any failed
 status=0
-for run in build_800 build_900 fault_sim_800 fault_sim_900 pattern_checks_800 pattern_checks_900 bad_patterns bad_cases \
+for run in build_base build_800 build_900 fault_sim_800 fault_sim_900 pattern_checks_800 pattern_checks_900 bad_patterns bad_cases \
     $design $design.own $design.ir $eco $eco.own $eco.ir $grade $grade.own $grade.ir; do
   echo "signoff: ==== $run, log in $logs/$run.log"
   tail -n 25 $logs/$run.log

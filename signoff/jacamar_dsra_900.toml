@@ -1,5 +1,5 @@
-# Jacamar-DSRA sign-off of the 900 MHz grade, with engineering change 1
-# synthesized in
+# Jacamar-DSRA sign-off of the 900 MHz grade, with engineering changes 1
+# and 2 synthesized in
 include = ["signoff/jacamar_dsra_900.limits.toml", "signoff/jacamar_dsra_common.toml"]
 design = "build/jacamar_dsra_900/design.json"
 
@@ -38,4 +38,16 @@ built = "build/jacamar_dsra_900/views/jacamar_dsra_*.lib"
 [[fault]]
 name = "frozen_rtl"
 build = "cp rtl/dsra_steering.sv build/jacamar_dsra_eco1/src/rtl/dsra_steering.sv"
+fails = "bench"
+
+# The patched bench fails on the frozen ring node and on the frozen grant
+# queue, whose handshake outputs stay up after a reset pin falls
+[[fault]]
+name = "frozen_ring_node"
+build = "cp rtl/dsra_ring_node.sv build/jacamar_dsra_eco1/src/rtl/dsra_ring_node.sv"
+fails = "bench"
+
+[[fault]]
+name = "frozen_grant_queue"
+build = "cp rtl/dsra_grant_queue.sv build/jacamar_dsra_eco1/src/rtl/dsra_grant_queue.sv"
 fails = "bench"

@@ -90,20 +90,22 @@ from = ["bist_start"]
 reason = "asynchronous pin, synchronized in the BIST controller before its edge is taken"
 
 # Ring node to the core: request through a synchronizer, then the held
-# write, address and data that it qualifies
+# write, address and data that it qualifies. With engineering change 2 the
+# ring reset withdraws the request as soon as its pin falls.
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ring_node.*"]
 to = ["u_config_regs.u_request_sync.*"]
 modes = ["func", "bist"]
-reason = "four-phase request of a ring access"
+gated_by = ["u_ring_reset_sync.*"]
+reason = "four-phase request of a ring access, dropped by the ring reset"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_node.*"]
 to = ["u_config_regs.*"]
 modes = ["func", "bist"]
-reason = "write, address and data stay stable while the request is up"
+reason = "write, address and data stay stable while the request is up, and after a ring reset withdraws it, since the frame buffer takes no reset"
 
 # Core to the ring node: acknowledge and core reset through one
 # synchronizer, then the response that the acknowledge qualifies

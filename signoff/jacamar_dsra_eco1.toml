@@ -1,19 +1,13 @@
-# Jacamar-DSRA sign-off of engineering change 1: zero-length descriptors
-# dropped, made in the metal layers on the routed base with spare cells
+# Jacamar-DSRA sign-off of the 800 MHz hand-off: the frozen design with
+# engineering changes 1 and 2 synthesized in and laid out in the base's
+# outline with its pins
 include = ["signoff/jacamar_dsra_eco1.limits.toml", "signoff/jacamar_dsra_common.toml"]
 design = "eco/design.json"
 
-# The patched RTL as synthesized with the release settings, and the ECO
-# layout
 [files]
 synth = "build/jacamar_dsra_eco1/synth.v"
 def = "build/jacamar_dsra_eco1/6_final.def"
 gds = "build/jacamar_dsra_eco1/6_final.gds"
-
-# What the ECO keeps of the routed base: everything below the metal
-[frozen]
-start = "build/jacamar_dsra/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
 
 # Modes, the functional one first
 [[mode]]
@@ -45,4 +39,16 @@ built = "build/jacamar_dsra_eco1/views/jacamar_dsra_*.lib"
 [[fault]]
 name = "frozen_rtl"
 build = "cp rtl/dsra_steering.sv build/jacamar_dsra_eco1/src/rtl/dsra_steering.sv"
+fails = "bench"
+
+# The patched bench fails on the frozen ring node and on the frozen grant
+# queue, whose handshake outputs stay up after a reset pin falls
+[[fault]]
+name = "frozen_ring_node"
+build = "cp rtl/dsra_ring_node.sv build/jacamar_dsra_eco1/src/rtl/dsra_ring_node.sv"
+fails = "bench"
+
+[[fault]]
+name = "frozen_grant_queue"
+build = "cp rtl/dsra_grant_queue.sv build/jacamar_dsra_eco1/src/rtl/dsra_grant_queue.sv"
 fails = "bench"
