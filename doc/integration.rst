@@ -24,8 +24,11 @@ Supply                        0.7 V, one domain (VDD, VSS)
 ============================  ==========================================
 
 The block has no power switch, no retention and no second supply. Every
-output is driven by a register, so no path runs from an input to an output
-without passing a register.
+output is driven by a register, so no path runs from a data input to an
+output without passing a register. The ready and valid outputs are also
+gated with the reset of their domain, so ``rst_n`` and ``ring_rst_n`` reach
+them through the reset synchronizer's asynchronous clear, within the
+maximum delay that the constraints set on the reset pins.
 
 Place each copy in orientation R0, so that the descriptor port faces the
 classifier on the west. This is the orientation in which the block's drop
@@ -115,7 +118,7 @@ supply straps are the same (``make check-abstract GRADE=900`` compares the
 difference). The grades differ in everything inside the outline.
 
 ===========================  ==================================  ==================================
-Item                         800 MHz grade (release 1.4 ECO)     900 MHz grade
+Item                         800 MHz grade (hand-off)            900 MHz grade
 ===========================  ==================================  ==================================
 core clock ``clk``           1.25 ns                             1.111 ns
 port budgets                 500 ps ``desc_*``, 560 ps           the same, absolute
@@ -128,15 +131,17 @@ timing models                ``views/jacamar_dsra_*.lib``        ``views/grade-9
 layout, netlist, SPEF, SDC   ``build/jacamar_dsra_eco1/views``   ``build/jacamar_dsra_900/views``
 power and IR pages           ``doc/power.rst``,                  ``doc/grade-900/power.rst``,
                              ``doc/ir_drop.rst``                 ``doc/grade-900/ir_drop.rst``
-engineering change 1         made in metal on the base           synthesized in
+engineering changes 1 and 2  synthesized in                      synthesized in
 ===========================  ==================================  ==================================
 
 Use the timing models and the constraints of the grade that you place, and
 time the chip at that grade's core period. The function at the ports is
 the same in both grades, but every count of cycles in *Jacamar-DSRA
-interface* counts the grade's core clock. A ``TIMER`` value gives a
-re-credit period 8/9 as long on the 900 MHz grade, so software writes 9/8 of
-the count there to keep the same period. The 900 MHz grade draws more power
+interface* counts the grade's core clock. The re-credit period is
+``TIMER`` + 272 cycles, at most 82.3 us on the 800 MHz grade and 73.1 us on
+the 900 MHz grade, so to keep a period software writes 9/8 ``TIMER`` + 34,
+rounded, on the 900 MHz grade in place of the 800 MHz grade's ``TIMER``
+(*Jacamar-DSRA interface*, section Re-credit timer). The 900 MHz grade draws more power
 at full load, since its macros and cells switch 12.5% more often, and its
 static IR drop is larger for the same reason. ``make GRADE=900 views``
 builds its views, and ``make GRADE=900 views-commit`` copies the abstract

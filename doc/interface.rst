@@ -9,13 +9,12 @@ given, or the order is stated to be free.
 
 Cycles are cycles of the core clock ``clk``, 1.25 ns in the 800 MHz grade
 and 1.111 ns in the 900 MHz grade. Every rule below counts cycles and holds
-in both grades. Times in ns that come from a count of cycles, such as the
-re-credit period set by ``TIMER``, are 8/9 as long in the 900 MHz grade, so
-software that wants the same period there writes 9/8 of the count. An *edge* is a rising
-edge of ``clk``. A transfer on a valid/ready interface happens at an edge at
-which both valid and ready are 1. The edge at which a descriptor is
-transferred is called ``D`` below, and the edge at which a command is
-transferred is called ``A``.
+in both grades. A time in ns that comes from a count of cycles is 8/9 as long
+in the 900 MHz grade (section Re-credit timer gives the re-credit period of
+each grade). An *edge* is a rising edge of ``clk``. A transfer on a
+valid/ready interface happens at an edge at which both valid and ready are 1.
+The edge at which a descriptor is transferred is called ``D`` below, and the
+edge at which a command is transferred is called ``A``.
 
 Ports
 -----
@@ -56,7 +55,9 @@ Port                 Dir    Width   Clock       Use
 ``bist_fail``        out    1       clk         memory BIST found a fault
 ===================  =====  ======  ==========  ==========================================
 
-Every output is driven by a register. The ready inputs ``gntN_ready`` and
+Every output is driven by a register. The ready and valid outputs and
+``ring_out_first`` are also forced to 0 from the moment the reset pin of their
+domain falls (section Resets). The ready inputs ``gntN_ready`` and
 ``ring_out_ready`` are not registered: a grant or ring beat is taken in the
 same cycle in which ready is seen. A source may raise valid at any time and
 must hold valid and data until the transfer. ``desc_ready`` and ``upd_ready``
@@ -91,16 +92,20 @@ dropped and counted. It is dropped for the first of these causes that holds:
 
 Every accepted descriptor is counted in ``ACCEPTED``.
 
-While every ``gntN_ready`` is 1, ``desc_ready`` stays 1 from the fourth cycle
-after the core reset ends, so that one descriptor is taken every cycle. The
-grant of a descriptor transferred at edge ``D`` is presented in the cycle after
-edge ``D+5`` when its channel holds no older grant, and is taken at edge ``D+6``
-if ``gntN_ready`` is 1. Descriptor to grant is therefore six cycles.
+The core reset ends inside the block at the second ``clk`` edge after ``rst_n``
+rises. ``desc_ready`` and ``upd_ready`` rise at the third, so the first
+transfer can take place at the fourth (one edge later when ``rst_n`` rises
+close to an edge). From then on, while every ``gntN_ready`` is 1,
+``desc_ready`` stays 1 and one descriptor is taken every cycle. The grant of a
+descriptor transferred at edge ``D`` is presented in the cycle after edge
+``D+5`` when its channel holds no older grant, and is taken at edge ``D+6`` if
+``gntN_ready`` is 1. Descriptor to grant is therefore six cycles.
 
 Each channel holds grants in order in an output queue of eight entries.
 ``desc_ready`` falls when some channel could not take every descriptor that
-may already be in the pipeline. No grant is ever lost or repeated, and grants
-on one channel leave in the order of their descriptors.
+may already be in the pipeline. It is 1 at edge ``n`` whenever no output queue
+held more than one grant after edge ``n - 2``. No grant is ever lost or
+repeated, and grants on one channel leave in the order of their descriptors.
 
 Steering
 --------
@@ -155,7 +160,9 @@ force when the recalculation runs. The capacities are kept in registers, which
 the sweep reads, and written to the capacity memory, which you can read through
 the ``CAPACITY`` registers. Capacity row ``{g, p}`` (7 bits, group in the upper
 five) holds channel 0 in bits 15:0, channel 1 in 31:16, channel 2 in 47:32,
-and 0 in 63:48.
+and 0 in 63:48. A ``CAPACITY`` read during a command run returns the row from
+before or after the run, and never the old row after the new one. While
+``bist_mode`` is 1 it returns undefined data.
 
 ``found[g][p][c]`` is 1 when the last recalculation gave ``capacity[g][p][c]``
 other than 0. All found flags are 0 after a core reset.
@@ -261,11 +268,12 @@ expected is dropped without being counted; after a core reset the decoder
 therefore waits for the next first beat.
 
 ``upd_ready`` is 0 while the core is in reset. It falls in the cycle after a
-``PROFILE_UPDATE`` or ``SWITCH`` header is transferred and stays 0 until that
-command run has ended, so a command is never accepted while another command
-run is in progress. It is 1 at all other times. Because no update can be
-accepted during a command run, bit-loading rows never change while a
-recalculation reads them, and shadow copies are never written while
+well-formed ``PROFILE_UPDATE`` or ``SWITCH`` header is transferred and stays 0
+until that command run has ended, so a command is never accepted while
+another command run is in progress. A malformed ``PROFILE_UPDATE`` or
+``SWITCH`` starts no run. ``upd_ready`` is 1 at all other times. Because no
+update can be accepted during a command run, bit-loading rows never change
+while a recalculation reads them, and shadow copies are never written while
 descriptors from before a swap are in flight.
 
 Command run schedule
@@ -304,13 +312,26 @@ When ``TIMER`` is not 0, the timer counts the cycles that begin at an edge at
 which no run is in progress, adding one at the edge that ends each such cycle.
 A command accepted at edge ``A`` is in progress from edge ``A + 2`` up to the
 edge before its last allowance write (``A + 278 + QUEUES``), so the cycles that
-begin at ``A`` and ``A + 1`` are still counted.
+begin at ``A`` and ``A + 1`` are still counted, unless a timer sweep is in
+progress in them.
 
 When the count reaches ``TIMER`` at edge ``E``, it restarts from 0 and a timer
 sweep starts. The timer sweep writes queue ``q`` at edge ``E + 17 + (q | 1)`` with
 the capacities of the last recalculation, and is in progress from edge ``E`` up
 to the edge before its last write (``E + 15 + QUEUES``). While it runs, the count
 stays where it is.
+
+The re-credit period, from the start of one timer sweep to the next while no
+command runs, is therefore ``TIMER + 16 + QUEUES`` cycles. With 256 queues
+that is ``TIMER + 272`` cycles, at most 65,807, which is 82.3 us in the
+800 MHz grade and 73.1 us in the 900 MHz grade. The 272 cycles do not scale
+with ``TIMER``, so to keep the period of an 800 MHz setting in the 900 MHz
+grade you write::
+
+  TIMER900 = 9/8 (TIMER800 + 272) - 272 = 9/8 TIMER800 + 34
+
+rounded to the nearest integer. This is exact when ``TIMER800`` is a multiple
+of 8, and it stays within 16 bits up to ``TIMER800`` = 58,223.
 
 A command accepted at edge ``A`` abandons the timer sweep, since the command
 run re-credits every queue: no timer sweep writes a queue at edge ``A + 2`` or
@@ -319,7 +340,8 @@ later, even where that would be its last write. If the count reaches
 starts.
 
 Writing ``TIMER`` with a value other than the one it holds restarts the count
-from 0. Writing the value that it already holds changes nothing.
+from 0, and writing 0 stops the count. A timer sweep in progress runs to its
+end either way. Writing the value that it already holds changes nothing.
 
 Configuration ring
 ------------------
@@ -340,10 +362,11 @@ Bits      Field       Meaning
 
 A node forwards a response unchanged and a request with ``hop`` other than 0
 with ``hop`` decremented. A request with ``hop`` = 0 is carried out, and its
-frame leaves as a response with ``response`` = 1, the same hop, tag and
-address, the error flag, and the read data (for a write, the write data). A
+frame leaves as a response with ``response`` = 1, the same hop, write bit, tag
+and address, the error flag, and the read data (for a write, the write data). A
 beat with ``ring_in_first`` = 0 where a header is expected is dropped, and a
-frame cut by a new first beat is dropped.
+frame cut by a new first beat is dropped. Frames leave the node in the order
+in which they arrived.
 
 The node takes each access into the core domain and waits for the answer, with
 ``ring_in_ready`` at 0 meanwhile. While the core is in reset the node answers at
@@ -361,9 +384,11 @@ Every register is 32 bits. Unnamed bits read 0 and ignore writes.
 Address        Name               Type  Reset      Contents
 =============  =================  ====  =========  =============================================
 0x0000         ``INFO``           RO    see text   31:16 0x0D5A, 15:0 ``QUEUES``
-0x0001         ``STATUS``         RO    0          0 active bank, 1 armed, 2 run in progress,
+0x0001         ``STATUS``         RO    0          0 active bank, 1 armed, 2 run in progress
+                                                   (a command run or a timer sweep),
                                                    3 BIST running, 4 BIST finished
-0x0002         ``TIMER``          RW    0          15:0 re-credit period in cycles, 0 off
+0x0002         ``TIMER``          RW    0          15:0 cycles counted between timer sweeps,
+                                                   0 off
 0x0003         ``SHIFT``          RW    0          3:0 allowance shift
 0x0004         ``BIST``           RO    0          12:0 fail bit of each macro, 16 finished
 0x0008         ``ACCEPTED``       RW    0          descriptors accepted
@@ -371,7 +396,8 @@ Address        Name               Type  Reset      Contents
 0x000A         ``DROP_INVALID``   RW    0          descriptors dropped for an invalid entry
                                                    or a length of 0
 0x000B         ``DROP_UNUSABLE``  RW    0          descriptors dropped for no usable channel
-0x000C-0x000E  ``GRANTS0-2``      RW    0          grants on channel 0, 1, 2
+0x000C-0x000E  ``GRANTS0-2``      RW    0          grants issued into the output queue of
+                                                   channel 0, 1, 2
 0x000F         ``MALFORMED``      RW    0          malformed update messages
 0x1000 + q     ``QUEUE_CFG``      RW    0          4:0 group, 7:5 chan_en, 13:8 profiles
                                                    (2 bits per channel, channel 0 lowest),
@@ -391,9 +417,11 @@ Memory BIST
 With ``bist_mode`` = 1 the BIST owns all 13 macros, and descriptors and update
 messages must not be sent. A rising edge on ``bist_start`` (synchronized into
 the core domain) starts a March C- test of every macro in parallel, with solid
-backgrounds. ``bist_done`` rises when it ends and stays 1 until the next start
-or reset. ``bist_fail`` is then 1 if any macro failed, and the ``BIST`` register
-gives one fail bit per macro.
+backgrounds. An edge on ``bist_start`` while ``bist_mode`` is 0 is ignored.
+``bist_done`` falls within four cycles after ``bist_start`` rises, rises when
+the test ends, and stays 1 until the next start or reset. ``bist_fail`` is
+then 1 if any macro failed, and the ``BIST`` register gives one fail bit per
+macro.
 
 =====  =================================
 Bit    Macro
@@ -413,9 +441,13 @@ Resets
 ------
 
 Each reset is asserted asynchronously at its pin and released synchronously
-inside the block. While a reset is in force its interfaces accept nothing:
-``desc_ready`` and ``upd_ready`` are 0 during the core reset, ``ring_in_ready``
-is 0 during the ring reset, and the grant and ring outputs are not valid.
+inside the block. While a reset is in force, from the moment its pin falls,
+its interfaces accept nothing and offer nothing. ``desc_ready``, ``upd_ready``
+and ``gntN_valid`` are 0 from the fall of ``rst_n``, and ``ring_in_ready``,
+``ring_out_valid`` and ``ring_out_first`` from the fall of ``ring_rst_n``.
+They follow the pin through the reset synchronizer's asynchronous clear and
+one gate, so a transfer can still take place at an edge that comes less than
+those two gate delays after the pin falls.
 
 ========  =======================================  ===================================
 Reset     Minimum length                           Reason
@@ -434,9 +466,19 @@ contents but are not trusted. An update message cut by the reset is lost, and
 the decoder waits for the next first beat. The ring keeps working: accesses
 during the core reset get ``error`` = 1.
 
-A ring reset alone clears the ring node. Frames inside the node are lost. An
-access that had reached the core domain completes there (a write takes
-effect), but its response is lost. The core is not disturbed.
+A ring reset alone clears the ring node, and frames inside the node are lost.
+A ring write is lost when ``ring_rst_n`` falls before the first ``ring_clk``
+edge that follows the transfer of its data beat, and takes effect when
+``ring_rst_n`` falls after the second ``ring_clk`` edge that follows it.
+Between the two edges it may take effect or be lost. The response of a read
+or write in the node is lost in every case. The core is not disturbed.
+
+The outputs that fall with the reset pin, and the rule for a ring write, are
+those of engineering change 2, which both shipping configurations carry. The
+800 MHz base layout, built from the frozen RTL of release 1.1, does not have
+the change. There ``gntN_valid``, ``ring_in_ready``, ``ring_out_valid``,
+``ring_out_first`` and the ring node's access request fall only at a clock
+edge after the reset pin falls.
 
 Ordering and collisions
 -----------------------
@@ -454,6 +496,8 @@ switch or profile update during a timer sweep             accepted; the timer sw
                                                           timer)
 bit-loading write during a recalculation                  impossible: ``upd_ready`` is 0
 ring access during a core reset                           answered at once with ``error`` = 1
+ring reset during a ring write                            lost or taken by the edge rule in Resets;
+                                                          no response
 ring access in the first cycle after a core reset         carried out normally once the core is out of
                                                           reset; if it reaches the node before then,
                                                           it gets ``error`` = 1

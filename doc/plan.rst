@@ -876,11 +876,14 @@ from the start and its bench is the patched bench. No RTL is changed for
 speed.
 
 The grades differ for software only in time. Every count of cycles in
-*Jacamar-DSRA interface* is a count of the grade's core clock, so the
-re-credit period that ``TIMER`` sets lasts 8/9 as long on the 900 MHz grade
-(at most 72.8 us instead of 81.9 us), and software writes 9/8 of the count
-there to keep the same period. The core reset's 64 cycles last 71.1 ns, and
-they still cover the ring node's 40 ns.
+*Jacamar-DSRA interface* is a count of the grade's core clock. The re-credit
+period is ``TIMER + 16 + QUEUES`` cycles (``TIMER`` + 272), at most 65,807
+cycles, which is 82.3 us on the 800 MHz grade and 73.1 us on the 900 MHz
+grade. The 272 cycles of the sweep do not scale with ``TIMER``, so to keep a
+period software writes 9/8 ``TIMER`` + 34, rounded, on the 900 MHz grade in
+place of the 800 MHz grade's ``TIMER`` (*Jacamar-DSRA interface*, section
+Re-credit timer). The core reset's 64 cycles last 71.1 ns, and they still
+cover the ring node's 40 ns.
 
 Core period
 ~~~~~~~~~~~
