@@ -16,20 +16,25 @@ diff -ru a/rtl/dsra_grant_queue.sv b/rtl/dsra_grant_queue.sv
 diff -ru a/rtl/dsra_ring_node.sv b/rtl/dsra_ring_node.sv
 --- a/rtl/dsra_ring_node.sv
 +++ b/rtl/dsra_ring_node.sv
-@@ -161,19 +161,30 @@
+@@ -161,19 +161,33 @@
      rin = v;
    end
  
-+  // The frame buffer, header and data, takes no reset. The core domain may
-+  // latch an access from it for up to two core cycles after the request
-+  // falls, and a reset asserted between two edges would clear only some of
-+  // its bits. Its contents matter only under the request or the output
-+  // stage's valid bit.
++  // Clear the registers at the edge after the one that first sees the
++  // reset. The reset is asserted between edges, so at that first edge some
++  // bits of a word could clear and others not. The frame buffer also keeps
++  // an access that the core may still latch for a few core cycles after the
++  // request below is withdrawn.
++  logic reset_held;
++
++  always_ff @(posedge clk) begin
++    reset_held <= rst;
++  end
++
    always_ff @(posedge clk) begin
-     if (rst) begin
+-    if (rst) begin
++    if (reset_held) begin
        r <= REG_RESET;
-+      r.header <= rin.header;
-+      r.data <= rin.data;
      end else begin
        r <= rin;
      end
@@ -39,9 +44,8 @@ diff -ru a/rtl/dsra_ring_node.sv b/rtl/dsra_ring_node.sv
 -  assign ring_out_valid = r.out_valid;
 -  assign ring_out_first = r.out_first;
 +  // Drop ready, the output stage's valid and first bits and the access
-+  // request as soon as the reset is asserted. The reset synchronizer clears
-+  // asynchronously, while the registers take the reset only at the next
-+  // edge, when some bits of a word may clear and others not.
++  // request as soon as the reset is asserted, because the registers clear
++  // only at a later edge.
 +  assign ring_in_ready = r.in_ready & ~rst;
 +  assign ring_out_valid = r.out_valid & ~rst;
 +  assign ring_out_first = r.out_first & ~rst;

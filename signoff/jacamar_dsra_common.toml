@@ -105,7 +105,7 @@ scheme = "qualified"
 from = ["u_ring_node.*"]
 to = ["u_config_regs.*"]
 modes = ["func", "bist"]
-reason = "write, address and data stay stable while the request is up, and after a ring reset withdraws it, since the frame buffer takes no reset"
+reason = "write, address and data stay stable while the request is up, and for a ring cycle after a ring reset withdraws it, since the node clears its registers only at the second edge that sees the reset"
 
 # Core to the ring node: acknowledge and core reset through one
 # synchronizer, then the response that the acknowledge qualifies
