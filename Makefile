@@ -20,7 +20,7 @@ NAME := $(DESIGN)_eco1
 CORE_PERIOD_PS := 1250
 SOURCES_JSON := eco/design.json
 VIEWS_COMMIT_DIR := views
-DECAP_PLAN := flow/decap_plan.json
+DECAP_PLAN := flow/decap_plan_handoff.json
 PIN_ABSTRACT := views/base-with-spares/jacamar_dsra.lef
 else ifeq ($(GRADE),900)
 NAME := $(DESIGN)_900

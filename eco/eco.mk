@@ -54,7 +54,7 @@ eco-clock-report:
 
 eco-check-floorplan: eco
 	$(ECO_MAKE) check-floorplan FLOORPLAN_DEF=$(ECO_BUILD)/6_final.def FLOORPLAN_CHAINS=$(ECO_BUILD)/scan_chains.txt \
-	  FLOORPLAN_OPTIONS=--decap-plan=flow/decap_plan.json
+	  FLOORPLAN_OPTIONS=--decap-plan=flow/decap_plan_handoff.json
 
 eco-handoff-docs: eco
 	$(ECO_MAKE) handoff-docs doc/layout.png

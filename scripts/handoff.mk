@@ -39,7 +39,7 @@ $(HANDOFF_DIR)/spares.png: handoff-inputs scripts/spare_picture.py
 	@$(PYTHON) scripts/spare_picture.py $(LAYOUT_BUILD)/6_final.png --def $(CHECK_DEF) --out $@
 
 # Root multiplexer, unit gates, trunks and decap regions on the layout picture
-$(HANDOFF_DIR)/clock_trunk.png: handoff-inputs scripts/clock_picture.py scripts/decaps.py flow/decap_plan.json
+$(HANDOFF_DIR)/clock_trunk.png: handoff-inputs scripts/clock_picture.py scripts/decaps.py $(DECAP_PLAN)
 	@$(PYTHON) scripts/clock_picture.py $(LAYOUT_BUILD)/6_final.png --def $(CHECK_DEF) \
 	  --decap-plan $(DECAP_PLAN) --out $@
 
