@@ -15,7 +15,7 @@ Item                          Value
 ============================  ==========================================
 Die (outline)                 248.40 x 166.32 um, 41,314 um2
 Core                          244.08 x 162.00 um, 2.16 um inside the die
-Cells after routing           46,239 (39,124 synthesized), 13 macros
+Macros                        13 (11 SRAMs, 2 register files)
 Signal layers                 M2 to M7
 Supply layers                 M1 and M2 rails, M5 to M9 straps
 Top layers offered to you     M8 and M9 (supply straps only)
@@ -38,16 +38,18 @@ takes M8 and M9, so chip wires must not cross it on any layer.
 Views
 -----
 
-Release 1.4 is the base with spare cells, a designed clock trunk and decap
-cells, changed by a metal-only ECO (*Jacamar-DSRA specification*, sections
-Spare cells, Decoupling capacitance, Clock trees and Engineering change 1). Its views are the hand-off. ``make eco-views`` builds every view from
-the ECO layout into ``build/jacamar_dsra_eco1/views``, and ``make views``
-builds the same set from the base into ``build/jacamar_dsra/views``. The
-abstract and the timing models of both are committed, and each sign-off
-configuration checks that its committed copies equal the rebuilt ones. Each
-build reads every view back once with the open tools (LEF and Liberty in
-OpenROAD, each SDC on the final netlist, the GDS in KLayout) and fails if one
-cannot be read.
+The hand-off is the 800 MHz layout of the frozen RTL with engineering
+changes 1 and 2, synthesized and laid out in the base's outline with the
+base's pins, and with spare cells, a designed clock trunk and decap cells
+of its own (*Jacamar-DSRA specification*, chapter Engineering changes). ``make
+eco-views`` builds every view from the hand-off's layout into
+``build/jacamar_dsra_eco1/views``, and ``make views`` builds the same set
+from the 800 MHz base, which carries neither change, into
+``build/jacamar_dsra/views``. The abstract and the timing models of both are
+committed, and each sign-off configuration checks that its committed copies
+equal the rebuilt ones. Each build reads every view back once with the open
+tools (LEF and Liberty in OpenROAD, each SDC on the final netlist, the GDS
+in KLayout) and fails if one cannot be read.
 
 =====================================  ==============  ========================================
 View                                   Committed       Contents
@@ -71,23 +73,23 @@ View                                   Committed       Contents
 =================================  =================================================
 Committed views                    Layout
 =================================  =================================================
-``views/*.lef``, ``views/*.lib``   release 1.4, the ECO layout (hand-off)
-``views/base-with-spares/``        the base with spare cells that the ECO changed
+``views/*.lef``, ``views/*.lib``   the 800 MHz hand-off
+``views/base-with-spares/``        the 800 MHz base, whose pins the hand-off and
+                                   the 900 MHz grade take
 =================================  =================================================
 
-The ECO changed no pin and no boundary, so both abstracts are the same file.
-The timing models differ in many entries by hundredths of a picosecond. To
-rebuild the views, run ``make eco-views`` (``make finish views`` for the
-base). From a clean checkout this builds every stage first. ``make
-eco-views-commit`` and ``make views-commit`` copy the rebuilt abstract and
-timing models into ``views/`` and ``views/base-with-spares/``.
+The hand-off's pins are placed from the base's abstract, so both abstracts
+are the same file. The timing models differ, since the two layouts differ
+inside the outline. To rebuild the views, run ``make eco-views`` (``make
+finish views`` for the base). From a clean checkout this builds every stage
+first. ``make eco-views-commit`` and ``make views-commit`` copy the rebuilt
+abstract and timing models into ``views/`` and ``views/base-with-spares/``.
 
 The block carries 44 groups of spare cells for later metal-only changes.
 Their inputs are tied inside the block and their outputs are open, so they
 add nothing to the views, and a change made from them keeps the abstract.
-It also carries 14,503 decap cells (71.9 pF), which have only supply pins.
-They appear in the routed netlist with the fill and tap cells but in no
-timing view.
+It also carries decap cells, which have only supply pins. They appear in
+the routed netlist with the fill and tap cells but in no timing view.
 
 The Liberty models describe mode ``func`` only. They hold the
 block's ports with their capacitance, a setup and hold check for every input
@@ -180,11 +182,10 @@ four-phase handshake of the ring node, so you need no timing between the two
 clocks at the chip level beyond the bound of one core cycle that the block's
 SDC sets.
 
-The core tree's insertion delay from the ``clk`` pin to the registers is 404
-to 455 ps at SS, 278 to 315 ps at TT and 204 to 240 ps at FF (the clock
-tables of ``make eco-own-checks`` in run s07, on the ECO layout). The Liberty models carry it in
-their arcs, so time the chip's paths to the block with the models and a
-propagated chip clock.
+The clock tables of ``make eco-own-checks`` give the core tree's insertion
+delay from the ``clk`` pin to the registers at SS, TT and FF. The Liberty
+models carry it in their arcs, so time the chip's paths to the block with
+the models and a propagated chip clock.
 
 Each mode needs the test pins held as follows.
 
@@ -250,11 +251,12 @@ Ports                                          Clock         Budget  Neighbour
 ``bist_fail``
 =============================================  ============  ======  ===========================
 
-The port registers are held within 50 ps of the mean arrival of the core tree
-(22.7 ps in the clock check of run s07, on the ECO layout). ``gntN_ready`` and ``ring_out_ready``
-are used in the cycle in which they arrive, so their budgets are the tightest to meet on the
-chip's side. ``rst_n``, ``ring_rst_n`` and ``bist_start`` are asynchronous and
-bounded only to one core cycle of wire delay.
+The port registers are held within 50 ps of the mean arrival of the core
+tree, and the clock check of ``make eco-own-checks`` gives the figure.
+``gntN_ready`` and ``ring_out_ready`` are used in the cycle in which they
+arrive, so their budgets are the tightest to meet on the chip's side.
+``rst_n``, ``ring_rst_n`` and ``bist_start`` are asynchronous and bounded
+only to one core cycle of wire delay.
 
 Power hookup
 ------------
@@ -272,19 +274,16 @@ from 0 to 2). Because the straps repeat every 5 um, a copy whose origin lies on
 a 5 um grid measured from the chip's bump array keeps a strap of each rail
 under every pad.
 
-At full load the sign-off power analysis of run s07 gives 64.0 mW on the ECO
-layout, so the block draws about 91 mA from VDD, and 114 mA at 1.25 times
-full load. Sign-off's figure leaves out the decaps' leakage, about 0.24 uW,
-because they have no timing view. That
-figure counts every macro at the specification's power for an active macro
-on top of its own view, so it is an upper estimate. *Jacamar-DSRA power*
-gives standard-cell and macro power at full load, quarter load and idle, and
-*Jacamar-DSRA static IR drop* gives the drop maps of both rails with the
-worst drop and its place. With the bumps above as the only sources, the worst
-static drop at 1.25 times full load is 9.8 mV (1.40%) on VDD and 7.5 mV
-(1.07%) on VSS in run s07, against a limit of 3% of the supply. Both are estimates,
-because the macro power rests on the specification's figures and the macros'
-typical-only views.
+*Jacamar-DSRA static IR drop* gives the block's full-load power from the
+sign-off power analysis, and the drop maps of both rails at 1.25 times that
+power with the bumps above as the only sources, with the worst drop and its
+place, against a limit of 3% of the supply. That analysis counts every
+macro at the specification's power for an active macro on top of its own
+view, so its power is an upper estimate, and it leaves out the decaps'
+leakage, because they have no timing view. *Jacamar-DSRA power* gives
+standard-cell and macro power at full load, quarter load and idle. Both
+pages are estimates, because the macro power rests on the specification's
+figures and the macros' typical-only views.
 
 Scan
 ----
@@ -381,6 +380,6 @@ Known limits of this release
 - A core reset shorter than its minimum length has not been simulated.
 - Static IR drop is computed, dynamic drop and electromigration are not.
 - Shift paths still need some hold buffers, although the chains have
-  followed the clock tree since release 1.1 (section Scan). In run s08 they
-  took 111 of the 1,487 hold buffers on the 800 MHz layout and 29 of the
-  1,106 on the 900 MHz grade.
+  followed the clock tree since release 1.1 (section Scan). ``make
+  eco-hold-report`` and ``make GRADE=900 hold-report`` count each layout's
+  hold buffers by path class, shift paths among them.

@@ -207,12 +207,15 @@ domain by two registers, and used as a synchronous reset. The synchronized
 reset is ORed into the enable of every unit gate, and a leaf gate opens
 whenever its registers load, which includes the reset for registers that
 have one. Every register with a reset therefore sees edges while the reset
-is in force. The response register has no reset, so its gate opens only as
-the acknowledge rises. The minimum lengths and the effect of each
-reset alone are given in *Jacamar-DSRA interface*, section Resets. The core
-reset must last 64 core cycles because it has to clear the synchronizer (2),
-the gate latch (1), the sweep pipeline (16), and be seen by the ring node
-through its own synchronizer (4 ring cycles, 40 ns, which is 32 core cycles).
+is in force. The ready outputs of the input ports are gated with the
+synchronized reset, and in the shipping configurations every other handshake
+output is too (section Engineering change 2). The response register has no
+reset, so its gate opens only as the acknowledge rises. The minimum lengths
+and the effect of each reset alone are given in *Jacamar-DSRA interface*,
+section Resets. The core reset must last 64 core cycles because it has to
+clear the synchronizer (2), the gate latch (1), the sweep pipeline (16), and
+be seen by the ring node through its own synchronizer (4 ring cycles, 40 ns,
+which is 32 core cycles).
 
 Test
 ----
@@ -320,11 +323,11 @@ pitch, VSS offset from VDD by 25 um, each modeled as the M9 straps under a
 Spare cells
 ~~~~~~~~~~~
 
-From release 1.3 the block carries spare cells, so that a late logic change
-can be made in the metal layers alone. The spares stand in groups spread
-over the standard-cell rows. Each group holds one set of the kinds below,
-with a tie-high and a tie-low cell that hold all its inputs. Their outputs
-are open.
+From release 1.3 every layout carries spare cells, so that a late logic
+change can be made in the metal layers alone (section Metal-only change).
+The spares stand in groups spread over the standard-cell rows. Each group
+holds one set of the kinds below, with a tie-high and a tie-low cell that
+hold all its inputs. Their outputs are open.
 
 =================  =====  ===========================================================
 Cell               Count  Use in a change of the control logic
@@ -356,7 +359,8 @@ clock and data sit on the tie-low net. It is in no scan chain and on no
 clock tree, and it has no reset. A change that uses it joins its clock pin
 to a leaf clock net whose gate opens at the right edges, which the ECO's
 frozen table must then name under its clock tree, builds any reset from the
-group's gates, and leaves the new bit unscanned. The ECO stage takes its
+group's gates, and leaves the new bit unscanned. The ECO stage (section
+Metal-only change) takes its
 inputs from registers, gates of the patch and the old next state only, so
 such a change must first give it a clock net as a source.
 
@@ -482,9 +486,11 @@ outside the region or couples to other signals. The droop figures that rest
 on it are rough estimates whose error can go either way.
 
 The budget below comes from the finished layout of trial t11 of run r13,
-whose trunks are those of this release, and its full-load activity
-(``make decap-budget``, which writes ``flow/decap_plan.json``). *Q* is the
-charge of one cycle, own is the region's own capacitance, and the droop
+whose trunks are those of this release, and its full-load activity (``make
+decap-budget``, which writes ``flow/decap_plan.json``). The hand-off and the
+900 MHz grade take plans of their own, made in the same way (chapter
+Engineering changes, and chapter Speed grades, section Power and IR). *Q* is
+the charge of one cycle, own is the region's own capacitance, and the droop
 columns give the estimate without decaps and with the planned ones.
 
 ======================  ========  ========  ==========  ==========  ==========  ==========  ==============
@@ -579,7 +585,7 @@ config     375          1         33              2
 
 The root stands at (136, 113) um. The far taps of the steering and capacity
 units serve the macro gates of the south-west steering block and the
-south-east bit-loading pair. The figures come from run s07.
+south-east bit-loading pair. The figures are the base's, from run s07.
 The stage finds the root, the gates and the clusters by query, so they
 follow the placement.
 
@@ -663,9 +669,9 @@ clock pins at every corner, which is tighter than the specification's 80
 ps, and port registers are held within 50 ps of the mean arrival, which is
 tighter than sign-off's 62.5 ps. Every port delay counts from that mean
 arrival. No clock pin may come within 10 ps of its slew limit, at any corner
-and in any mode. Release 1.4 gave 50.7 ps of skew, an insertion delay of
-404 to 455 ps at the slow corner and 204 to 240 ps at the fast corner, and
-1,487 hold buffers on its ECO layout (run s07). Hold is
+and in any mode. The 800 MHz layout of release 1.4 gave 50.7 ps of skew, an
+insertion delay of 404 to 455 ps at the slow corner and 204 to 240 ps at
+the fast corner, and 1,487 hold buffers (run s07). Hold is
 repaired after the tree in all three modes at both corners, with the
 constraints' derates, clock reconvergence pessimism removal and the 8 ps
 uncertainty. The margin of 10 ps on placement wires and 15 ps on global
@@ -687,22 +693,12 @@ The RTL is frozen as of the routed block of release 1.0. The outline below
 was derived from that block at 53% utilization and a 3:2 aspect, and is a
 goal on die area in the limits: no later outline may be larger. From here on,
 an RTL change needs a reason from a sign-off report, a review finding or a
-failing test. Release 1.1 changes no RTL. Its clock plan changes synthesis
-and layout settings only, and its outline (section Floorplan) is smaller
-than the frozen one.
-
-Release 1.2 changes the RTL once more, as an engineering change order on the
-routed block of release 1.1 (section Engineering change 1). The frozen RTL
-and bench stay as they are, and the change is kept as a patch against them.
-
-Release 1.3 changes no RTL. It adds the spare cells to the layout of the
-frozen RTL (section Spare cells) and makes engineering change 1 again on
-that base in the metal layers alone (section Metal-only change).
-
-Release 1.4 changes no RTL. It designs the top of the core clock tree
-(section Clock trees) and adds decap cells to the base (section Decoupling
-capacitance), and makes engineering change 1 again on that base in the
-metal layers alone, with the same spare cells.
+failing test, and is made as an engineering change (chapter Engineering
+changes). Release 1.1 changes no RTL. Its clock plan changes synthesis and
+layout settings only, and its outline (section Floorplan) is smaller than
+the frozen one. Releases 1.3 and 1.4 change the layout only, with the spare
+cells (section Spare cells), the designed top of the core clock tree
+(section Clock trees) and the decap cells (section Decoupling capacitance).
 
 One change was made between the freeze and release 1.0. The sweep now lets a command
 abandon a timer sweep whose start pulse it meets (*Design review*, finding
@@ -719,13 +715,57 @@ frozen core  246.24       164.16       40,423
 The block is flat, so no timing across a hierarchy of hardened blocks is
 needed, and the project has no script for it.
 
+Engineering changes
+-------------------
+
+A change after the freeze is kept in ``eco/`` as a patch against the frozen
+RTL and another against the frozen bench. The frozen files stay as they
+are, so that make still rebuilds the 800 MHz base (``jacamar_dsra``) from
+them. The base carries no engineering change. It is rebuilt and signed off
+in every release run, and its abstract fixes the pins of the layouts that
+ship.
+
+``make eco-sources`` applies the patches of every change, in order, to a
+copy of ``rtl/`` and ``tb/`` in ``build/jacamar_dsra_eco1/src``. Both
+shipping configurations are synthesized from that copy and laid out anew,
+and sign-off runs the patched bench on them.
+
+======================  ===============================  ================================
+Configuration           Build                            Decap plan
+======================  ===============================  ================================
+``jacamar_dsra``        ``make finish``, ``make views``  ``flow/decap_plan.json``
+(800 MHz base)          and the other targets
+``jacamar_dsra_eco1``   ``make HANDOFF=1`` with any      ``flow/decap_plan_handoff.json``
+(800 MHz hand-off)      target, or ``make eco``,
+                        ``eco-views``,
+                        ``eco-own-checks`` and the
+                        other ``eco-*`` targets
+``jacamar_dsra_900``    ``make GRADE=900`` with any      ``flow/decap_plan_900.json``
+(900 MHz grade)         target
+======================  ===============================  ================================
+
+From release 1.8 the hand-off is laid out in the base's outline with the
+base's floorplan, spare, clock trunk and decap stages, and every signal pin
+is placed from the base's abstract
+(``views/base-with-spares/jacamar_dsra.lef``), as for the 900 MHz grade (chapter Speed grades, section Floorplan). The
+hand-off's abstract therefore equals the base's, and its sign-off
+configuration has no frozen table. Its root and trunks follow its own
+placement, so it takes a decap plan of its own, made by ``make HANDOFF=1
+decap-budget`` on a trial of the hand-off routed without decaps, for the
+same reason as the grade's (chapter Speed grades, section Power and IR).
+
+Every layout still carries the spare cells (section Spare cells), so that a
+later change can be made in the metal layers alone (section Metal-only
+change).
+
 Engineering change 1
---------------------
+~~~~~~~~~~~~~~~~~~~~
 
 From release 1.2 a descriptor whose length is 0 is dropped and counted in
 ``DROP_INVALID``, so that the channel schedulers never receive a grant of
 length 0. *Jacamar-DSRA interface*, section Descriptors, gives the rule and
-the order of the drop causes.
+the order of the drop causes. The patches are ``eco/rtl.patch`` and
+``eco/tb.patch``.
 
 Where the test is made. The steering unit makes it in descriptor cycle 2,
 from the length that its lookup register holds beside the lookup's bank and
@@ -740,11 +780,10 @@ Changed registers. One register's next state changes: the entry-invalid flag
 of the steering result (bit 37 of the steering unit's pipeline register, in
 the netlists ``u_steering.r[37]``). On a core reset it clears, as before. At
 any other edge at which the lookup register holds a descriptor, it loads the
-old entry test OR (length = 0), and otherwise it holds. The flag keeps its
-cell, its clock gate (opened by a valid lookup or by the reset) and its
-place in its scan chain. No register is added or removed, and every other
-register keeps its next-state function. Other registers take other values
-in a run only because this flag does.
+old entry test OR (length = 0), and otherwise it holds. The change adds no
+register and removes none, and every other register keeps its next-state
+function. Other registers take other values in a run only because this flag
+does.
 
 What follows from the flag, with the units as they stand:
 
@@ -775,28 +814,72 @@ What follows from the flag, with the units as they stand:
   data and the lookup's select bits. The credit loop in cycle 4 does not
   change.
 - Power. Fewer grants mean fewer queue-state reads and grant-queue writes.
-  The power figures of release 1.2 come from the patched bench's activity.
+  The power figures of the shipping configurations come from the patched
+  bench's activity.
 
-How release 1.2 made the change. The routed database of release 1.1 was
-the start. The patched RTL was synthesized with the release settings, the
-fan-in cone of the changed register was taken from that netlist, and
-signals were traced through the layout's buffers and inverters with their
-polarity. Gates of the cone with a gate of the same function on the same
-signals in the start layout were used as they stood, the others were
-added, and the old cone's gates that no longer drove anything were removed.
-The new cells were placed with every start cell locked. That changed the
-base layers (40 cells added and 31 removed), so on a taped-out block it
-would need a new mask set.
+Engineering change 2
+~~~~~~~~~~~~~~~~~~~~
+
+From release 1.8 every handshake output of a domain drops as soon as that
+domain's reset pin falls, and a ring write that meets a ring reset is lost
+or taken by an edge rule. *Jacamar-DSRA interface*, section Resets, gives the
+behaviour. The patches are ``eco/rtl2.patch`` and ``eco/tb2.patch``.
+
+The frozen RTL drives ``gnt0_valid`` to ``gnt2_valid``, ``ring_in_ready``,
+``ring_out_valid``, ``ring_out_first`` and the ring node's access request
+into the core straight from registers. These take the synchronous reset only
+at the first edge after the reset synchronizer asserts it, so a transfer can
+be taken while the domain is already in reset. The pin falls at any time
+between edges, so that first edge can also come inside the setup window of
+some flops, and a word can be left half cleared and still valid.
+
+Gates. Each of these outputs is ANDed with the inverse of the synchronizer's
+output, which the pin clears asynchronously, as ``desc_ready`` and
+``upd_ready`` already are. The outputs then follow the pin through the
+synchronizer's clear and one gate. The grant queues change in nothing else.
+
+Ring node. The node takes the ring reset through one more register and
+clears all its registers at the edge after the one that first sees the
+reset. The clear then comes from a register that has held the reset for a
+whole ring cycle, so every bit of a word clears at the same edge. The delay
+also keeps a withdrawn access in the frame buffer. The gate drops the access
+request at once, but the request reaches the core through a synchronizer,
+so the core may still latch the address and data for a few core cycles
+after that. The buffer holds them until the delayed clear, at least one ring
+cycle (eight core cycles at 800 MHz) after the pin falls. A frame buffer
+without reset would keep the access as well, but it shortened the paths
+from ``ring_in_data`` and put 220 hold buffers on them on the 900 MHz
+grade's first layout, where release 1.7 had 17.
+
+Test and proof. The bench test ``reset_offsets``, run together with
+``resets``, drops each reset pin at 16 points of a clock period while beats,
+frames, a ring write or grants wait, and checks every handshake output 1 ps
+after each fall and at every edge while the pin is low. Sign-off plants the
+frozen ring node and the frozen grant queue as faults in both patched
+configurations, and the bench must fail on each. The access request cannot
+be seen at the ports, so a formal proof of the patched units (``make
+prove-reset-outputs``, ``tests/formal/``) shows that the request and the
+ring and grant handshake outputs are 0 whenever the reset pin is low or the
+synchronizer holds the domain in reset. ``make prove-reset-outputs-bad``
+shows the proof refusing the frozen ring node, the frozen grant queue and a
+ring node without the request gate. CI runs both.
 
 Metal-only change
 ~~~~~~~~~~~~~~~~~
 
-Release 1.3 makes the same change in the metal layers alone, on the base
-of release 1.3, which is release 1.1's RTL and settings with the spare
-cells (section Spare cells). The patched RTL and bench are those of release
-1.2.
+A later change can be made in the metal layers alone, from the spare cells
+of a routed layout. Engineering change 1 was made this way on the routed
+base up to release 1.7, and its flow is kept as the method for the next
+such change: the ECO file ``eco/eco1.tcl``, the ECO stage
+``flow/eco_metal.tcl``, the equivalence run ``make eco-equiv`` and the rules
+in ``eco/metal.mk``. They are outside the build and CI, and run as they
+stand at commit 275b2f2 (release 1.7), whose ``eco/eco.mk`` holds those
+rules. A new change takes them onto the layout that it changes.
 
-After mapping, the flag's load enable is the enable of its leaf clock gate
+The ECO file names the changed registers, gives the patch as spare gates,
+and gives the margins that the changed path must keep (setup at SS, hold at
+FF). The patch is derived from the mapped netlist, as for engineering
+change 1. There the flag's load enable is the enable of its leaf clock gate
 (a valid lookup or the core reset), and its synchronous reset is part of its
 data logic, because the scan flop has neither pin. A term joined behind the
 reset would set the flag during a reset, when the gate is open. The patch
@@ -831,27 +914,26 @@ h      ``INVx1``    *D*                          NOT *D*
 y      ``OAI21x1``  f and g (OR inputs), h       *D'*, to the flag's data pin
 =====  ===========  ===========================  ====================================
 
-The ten spares come from the nearest group to the flag that has all the
-kinds unused. Each input joins the copy of its signal, in the polarity that
-the gate needs, whose driver lies nearest the gate, traced from the
-register through the layout's buffers and inverters, so that the core
-reset's tree gets its new load at a leaf. The flag's data pin moves from the
-old cone's last gate to gate y, and the old cone stays as it stands.
-Inputs of the used spares leave the tie nets, and a tie cell left with no
-load stays where it is.
+The ECO stage takes the spares from the nearest group to the changed
+register that has all the kinds unused. Each input joins the copy of its
+signal, in the polarity that the gate needs, whose driver lies nearest the
+gate, traced from the register through the layout's buffers and inverters,
+so that a reset tree gets its new load at a leaf. The register's data pin
+moves from the old cone's last gate to the patch's output, and the old cone
+stays as it stands. Inputs of the used spares leave the tie nets, and a tie
+cell left with no load stays where it is.
 
 No cell is added, removed, resized or moved, and the taps and fill stay.
 Only the nets whose pins changed are routed again, incrementally. Every
 other net is marked special for the detailed route, so that the router
-takes its wires as fixed and cannot move them to make way. The ECO's
-frozen table keeps the ports, pins, pin order, outline, clock tree,
-placement and base layers of the release 1.3 base, with no exception. The
-ECO file gives the patch as the table above and the margins that the
-changed path must keep, setup at SS and hold at FF, and the stage fails if
-it misses them. An equivalence run then shows that the ECO netlist differs
-from the base netlist at the flag and nowhere else, and sign-off proves the
-ECO netlist against the patched RTL's synthesis and runs the patched bench
-on it.
+takes its wires as fixed and cannot move them to make way. The stage fails
+if the changed path misses its margins. The ECO's sign-off configuration
+has a frozen table that keeps the ports, pins, pin order, outline, clock
+tree, placement and base layers of the layout that it changes, with no
+exception. ``make eco-equiv`` then shows that the ECO netlist differs from
+the start netlist at exactly the registers that the ECO file names, and
+sign-off proves the ECO netlist against the patched RTL's synthesis
+(``make eco-synth``) and runs the patched bench on it.
 
 Speed grades
 ------------
@@ -860,20 +942,23 @@ From release 1.5 the block comes in two speed grades. Both have the same
 outline, pins, pin order, pin layers and edges, so that either grade drops
 into the same place on the chip without a change to the chip's floorplan.
 
-=========  ==========  ======================================  =============================
-Grade      Core clock  Design                                  Sign-off configuration
-=========  ==========  ======================================  =============================
-800 MHz    1.25 ns     frozen RTL, engineering change 1 made   ``jacamar_dsra`` (base),
-                       in metal on the routed base             ``jacamar_dsra_eco1`` (ECO)
-900 MHz    1.111 ns    RTL with engineering change 1 applied,  ``jacamar_dsra_900``
-                       synthesized and laid out on its own
-=========  ==========  ======================================  =============================
+============  ==========  =========================================  =============================
+Grade         Core clock  Design                                     Sign-off configuration
+============  ==========  =========================================  =============================
+800 MHz       1.25 ns     RTL with engineering changes 1 and 2,      ``jacamar_dsra_eco1``
+(hand-off)                synthesized and laid out in the base's
+                          outline with the base's pins
+900 MHz       1.111 ns    RTL with engineering changes 1 and 2,      ``jacamar_dsra_900``
+                          synthesized and laid out in the base's
+                          outline with the base's pins
+800 MHz base  1.25 ns     frozen RTL of release 1.1, no change,      ``jacamar_dsra``
+                          not shipped
+============  ==========  =========================================  =============================
 
 Both grades run ``ring_clk`` and ``scan_clk`` at 100 MHz and have the modes
-func, shift and bist. The 900 MHz grade synthesizes the patched copy of the
-RTL that ``make eco`` builds for sign-off, so its netlist holds the change
-from the start and its bench is the patched bench. No RTL is changed for
-speed.
+func, shift and bist. Both synthesize the patched copy of the RTL (chapter
+Engineering changes), so their netlists hold the changes from the start and
+their bench is the patched bench. No RTL is changed for speed.
 
 The grades differ for software only in time. Every count of cycles in
 *Jacamar-DSRA interface* is a count of the grade's core clock. The re-credit
@@ -894,7 +979,8 @@ the variable ``CORE_PERIOD_PS``: ``make GRADE=800`` (the default) sets 1250,
 check, and each sign-off configuration sets it in its modes. The constraints
 stop with an error when the variable is missing, and so does the synthesis
 script, since synthesis only warns on a constraint line that it cannot run.
-Each grade builds in its own folder (``build/jacamar_dsra`` and
+Each configuration builds in its own folder (``build/jacamar_dsra``,
+``build/jacamar_dsra_eco1`` with ``HANDOFF=1``, and
 ``build/jacamar_dsra_900``), and the period is an input of synthesis and of
 every stage, so a stage runs again when it changes.
 
@@ -932,7 +1018,7 @@ clock to output, logic and wire. Cells and wires are derated by 5% either
 way, and the macros, which have a typical view only, by 10%, so a
 bit-loading macro's 218 ps clock to output in the kit's view counts as
 240 ps. The 139 ps that the faster clock takes away applies to every core
-path in full. The start is release 1.4's ECO layout (run s07) timed at
+path in full. The start is release 1.4's 800 MHz layout (run s07) timed at
 1.111 ns at SS in mode func (``make path-classes``, which reports the worst
 path of each class):
 
@@ -1082,34 +1168,36 @@ currents both grow by 900/800, so the grade should drop about 1.6%.
 
 The decap budget is derived again from the grade's own full-load charge
 (``make decap-budget GRADE=900``, into ``flow/decap_plan_900.json``). The
-stage needs the plan before the layout exists, so the first plan comes from
-a trial of the grade routed without decaps, with that trial's full-load
-activity, as the base's came from a trial of run r13. The regions are the
-base's, but the grade's root and trunks stand where its own placement puts
-them, so their free sites, and with them the planned capacitance, differ
-from the base's. With the base's plan the trial's clock root region could
-take only 2,572.9 of 2,957.1 fF, so the base's plan cannot serve. *Q* = *P* / (*f* *V*) stays nearly the same,
-since the power grows with the clock, so the regions and cell counts should
-come out close to the base's and stay limited by the free sites. The
-estimate of the dynamic drop uses the same method as the base's and is
-listed as before, since no installed tool analyses dynamic drop.
+stage needs the plan before the layout exists, so the plan comes from a
+trial of the grade with both engineering changes, routed without decaps, and
+that trial's full-load activity, as the base's came from a trial of run r13.
+The regions are the base's, but the grade's root and trunks stand where its
+own placement puts them, so their free sites, and with them the planned
+capacitance, differ from the base's. With the base's plan the trial's clock
+root region could take only 2,572.9 of 2,957.1 fF, so the base's plan cannot
+serve. *Q* = *P* / (*f* *V*) stays nearly the same, since the power grows
+with the clock, so the regions and cell counts should come out close to the
+base's and stay limited by the free sites. The estimate of the dynamic drop
+uses the same method as the base's and is listed as before, since no
+installed tool analyses dynamic drop.
 
 Floorplan
 ~~~~~~~~~
 
-The grade uses the base's floorplan, spare, clock trunk and decap stages,
-so its outline (248.40 x 166.32 um), macro places and spare groups are the
+The grade uses the base's floorplan, spare, clock trunk and decap stages, so
+its outline (248.40 x 166.32 um), macro places and spare groups are the
 base's. The pins are not left to the pin placer, which places each edge's
 pins by the wire length of the netlist at hand and moved 386 of 414 pins in
-the first trial (by up to 51.2 um). The floorplan stage of the grade places
-every signal pin with its layer, shape and position from release 1.4's
-abstract (``views/jacamar_dsra.lef``, named by ``PIN_ABSTRACT``) and stops
-if any pin stands elsewhere. The floorplan check and the own
-checks run on its layout as on the others, and ``make check-abstract
-GRADE=900`` compares its abstract with release 1.4's and fails on any
-difference in the outline, a pin's name, direction, use, layer or shapes, or
-the pin order. The macros stay where they are, because no class that they
-take part in is short at 1.111 ns.
+the first trial (by up to 51.2 um). The floorplan stage of the grade, and of
+the hand-off, places every signal pin with its layer, shape and position
+from the base's abstract (``views/base-with-spares/jacamar_dsra.lef``, named
+by ``PIN_ABSTRACT``) and stops if any pin stands elsewhere. The floorplan
+check and the own checks run on its layout as on the others, and ``make
+check-abstract GRADE=900`` compares its abstract with the hand-off's
+(``views/jacamar_dsra.lef``) and fails on any difference in the outline, a
+pin's name, direction, use, layer or shapes, or the pin order. The macros
+stay where they are, because no class that they take part in is short at
+1.111 ns.
 
 The spare cells keep the base's groups. Their reach rule (section Spare
 cells) keeps a spare path within a tenth of the period, 123.4 ps for a 30 um
@@ -1122,11 +1210,10 @@ Manufacturing test
 
 From release 1.6 each netlist that ships comes with a stuck-at pattern set
 for the chip's tester, its fault coverage, and the faults that it leaves
-undetected, sorted by cause. Two netlists ship: the 800 MHz layout with
-engineering change 1 made in metal (``jacamar_dsra_eco1``), which is the
-hand-off, and the 900 MHz grade (``jacamar_dsra_900``). The patterns use the
-scan chains and test mode as built (section Test). No logic was added for
-them.
+undetected, sorted by cause. Two netlists ship: the 800 MHz hand-off
+(``jacamar_dsra_eco1``) and the 900 MHz grade (``jacamar_dsra_900``). The
+patterns use the scan chains and test mode as built (section Test). No logic
+was added for them.
 
 Test procedure
 ~~~~~~~~~~~~~~
@@ -1405,12 +1492,13 @@ the fault simulation on both shipping layouts, and the own check
 ``test-coverage`` fails below 98%, or when the simulation cannot run, reads
 a cell that it cannot model, or does not finish.
 
-The target is not reachable in the test mode as built. With every fault
-queried (run s10), 6,092 faults of the 800 MHz netlist reach only macro
-pins, 16,784 are detected only once the macros' read data is given values,
-and 1,526 need a test control at a value that the test setup does not give.
-Of the 398,028 faults that are not untestable these leave at most 93.87%
-(93.82% on the grade), before any scan path or aborted fault is counted.
+The target is not reachable in the test mode as built. On release 1.7's
+800 MHz netlist, with every fault queried (run s10), 6,092 faults reach
+only macro pins, 16,784 are detected only once the macros' read data is
+given values, and 1,526 need a test control at a value that the test setup
+does not give. Of the 398,028 faults that are not untestable these left at
+most 93.87% (93.82% on the grade), before any scan path or aborted fault
+was counted.
 The macro classes need the test change of section Macro bypass. The figures
 of the release run and what limits them are in the record of the run.
 

@@ -15,7 +15,7 @@ ECO_RTL := $(addprefix $(ECO_SRC)/,$(FROZEN_RTL))
 ECO_BENCH := $(addprefix $(ECO_SRC)/,$(FROZEN_BENCH) $(wildcard tb/*.svh))
 ECO_PATCHES := eco/rtl.patch eco/tb.patch eco/rtl2.patch eco/tb2.patch
 
-.PHONY: eco-sources eco-synth
+.PHONY: eco-sources
 
 # Patched copies of the frozen RTL and bench
 eco-sources: $(ECO_RTL) $(ECO_BENCH)

@@ -12,13 +12,13 @@ large, fast disk before your first build, and never commit it:
     ln -sfn /var/cache/jacamar_dsra/build build
 
 CI and a release run start from an empty `build/`. `make ci` runs its steps
-in three lanes side by side (layout, sign-off's RTL checks, small cases),
-each stopping at its first failure, and prints every step's time; the lanes
-are listed in `CI_LANES` in the Makefile. `make signoff` runs the three
-sign-off runs one after another and, beside them, a test lane (fault
-simulation, STIL read-back and cross-check of each shipping netlist) and an
-own-check lane, with the IR drop check after each sign-off run, because it
-reads that run's maps.
+in four lanes side by side (layout, sign-off's RTL checks, small cases and
+the reset proof, the hand-off's placed design), each stopping at its first
+failure, and prints every step's time. The lanes are listed in `CI_LANES` in
+the Makefile. `make signoff` runs the three sign-off runs one after another
+and, beside them, a test lane (fault simulation, STIL read-back and
+cross-check of each shipping netlist) and an own-check lane, with the IR
+drop check after each sign-off run, because it reads that run's maps.
 
 ## Stages
 
@@ -48,32 +48,44 @@ items go in `signoff/pending`, one row each with its reason.
 
 ## Engineering changes
 
-A change after the freeze is made as a metal-only ECO on the routed base,
-which carries spare groups for it (the specification's section Spare cells;
-`flow/spares.tcl` places them from `flow/spare_plan.json`). It is kept in
-`eco/`: patches against the frozen RTL and bench, the ECO file
-(`eco/eco1.tcl`: the changed registers, the patch as spare gates and the
-margins of the changed path) and the patched copy's design file. `make
-eco-sources` patches copies of `rtl/` and `tb/` in
-`build/jacamar_dsra_eco1/src`, `make eco-synth` synthesizes them for
-sign-off's comparison, and `make eco` wires the patch from the nearest spare
-group with every input unused and routes the changed nets again
-(`flow/eco_metal.tcl`). No cell is added, removed or moved. `make eco-equiv`
-must then show that the ECO netlist differs from the base netlist at exactly
-the registers that the ECO file names. The `make eco-*` targets run the
-views and own checks on the ECO layout.
+A change after the freeze goes into `eco/` as a patch against the frozen RTL
+and one against the bench (`rtl.patch` and `tb.patch` for engineering change
+1, `rtl2.patch` and `tb2.patch` for change 2). Add a new pair to
+`ECO_PATCHES` in `eco/eco.mk`, and never edit `rtl/` or `tb/`. `make
+eco-sources` applies every patch in order to copies of them in
+`build/jacamar_dsra_eco1/src`, and both shipping configurations are
+synthesized and laid out from that copy: the 800 MHz hand-off with
+`HANDOFF=1` (or `make eco`, `eco-views`, `eco-own-checks` and the other
+`eco-*` targets) into `build/jacamar_dsra_eco1`, and the 900 MHz grade with
+`GRADE=900`. The base stays as it was. The hand-off and the grade each have
+a decap plan of their own (`flow/decap_plan_handoff.json`,
+`flow/decap_plan_900.json`), made by `make HANDOFF=1 decap-budget` or `make
+GRADE=900 decap-budget` on a trial routed without decaps. Make them again
+when a change moves the clock root or the trunks.
+
+A metal-only change is still possible on the spare groups that every layout
+carries (the specification's sections Spare cells and Metal-only change).
+The rules for it are kept in `eco/metal.mk`, outside the build and CI. They
+run as they stand at commit 275b2f2 (release 1.7), where `eco/eco.mk` held
+them: `make eco` wired the patch of `eco/eco1.tcl` from spare gates on the
+routed base and routed the changed nets again, and `make eco-equiv` showed
+that the netlist differed from the base's at exactly the registers that the
+ECO file names. Such a change needs a sign-off configuration with a frozen
+table of the layout that it changes.
 
 ## Speed grades
 
-`GRADE=800` (the default) builds the base into `build/jacamar_dsra`, and
-`GRADE=900` builds the 900 MHz grade from the patched RTL into
-`build/jacamar_dsra_900`, with every other target as it is (`make GRADE=900
-finish views own-checks`). The grade's settings stand together at the top of
-the `Makefile`: the core period (`CORE_PERIOD_PS`, which the constraints
-read), the design file, the views and hand-off folders, the decap plan, the
-abstract whose pins the floorplan keeps, and the grant inputs' hold margin.
-A setting that only one grade needs is an exported variable that the other
-leaves unset, so that the base's layout stays as it was.
+`GRADE=800` (the default) builds the base into `build/jacamar_dsra`,
+`HANDOFF=1` builds the 800 MHz hand-off from the patched RTL into
+`build/jacamar_dsra_eco1`, and `GRADE=900` builds the 900 MHz grade from the
+patched RTL into `build/jacamar_dsra_900`, each with every other target as
+it is (`make GRADE=900 finish views own-checks`). Each configuration's
+settings stand together at the top of the `Makefile`: the core period
+(`CORE_PERIOD_PS`, which the constraints read), the design file, the views
+and hand-off folders, the decap plan, the abstract whose pins the floorplan
+keeps, and the grant inputs' hold margin. A setting that the base does not
+need is an exported variable that the base leaves unset, so that its layout
+stays as it was.
 
 A project check that fails and cannot be closed goes in `signoff/pending`
 with its reason, and `make own-checks` then counts it as open. Its key has
@@ -117,12 +129,12 @@ its own folder:
 
     signoff run signoff/jacamar_dsra.toml --only slack,electrical --out build/signoff/slack
 
-`make signoff` rebuilds the three layouts from an empty folder (the base
-and its ECO beside the 900 MHz grade), and runs the whole sign-off of the
-three configurations one after another, each followed by the project's own
-checks on its layout. Record a
-whole run in `runs/` (a row in `runs/README.rst` and a short record), and
-renew `runs/signoff.csv` with `--record` when its figures moved.
+`make signoff` rebuilds the three layouts side by side from an empty folder
+(the 800 MHz base, the 800 MHz hand-off and the 900 MHz grade), and runs the
+whole sign-off of the three configurations one after another, each followed
+by the project's own checks on its layout. Record a whole run in `runs/` (a
+row in `runs/README.rst` and a short record), and renew `runs/signoff.csv`
+with `--record` when its figures moved.
 
 ## Commits
 
