@@ -48,26 +48,26 @@ jacamar_dsra_900,synth_cells,40543
 jacamar_dsra_900,timed_endpoints,96759
 jacamar_dsra_900,wire_length_um,435494
 jacamar_dsra_eco1,bench_desc_per_cycle,1
-jacamar_dsra_eco1,bench_full_load_end_ns,4813.9
-jacamar_dsra_eco1,bench_full_load_start_ns,4093.8
+jacamar_dsra_eco1,bench_full_load_end_ns,4823.9
+jacamar_dsra_eco1,bench_full_load_start_ns,4103.9
 jacamar_dsra_eco1,bench_grant_latency_cycles,6
-jacamar_dsra_eco1,bench_idle_end_ns,3357.6
-jacamar_dsra_eco1,bench_idle_start_ns,357.6
-jacamar_dsra_eco1,bench_quarter_load_end_ns,4971.4
-jacamar_dsra_eco1,bench_quarter_load_start_ns,3471.3
+jacamar_dsra_eco1,bench_idle_end_ns,3367.6
+jacamar_dsra_eco1,bench_idle_start_ns,367.6
+jacamar_dsra_eco1,bench_quarter_load_end_ns,4981.4
+jacamar_dsra_eco1,bench_quarter_load_start_ns,3481.3
 jacamar_dsra_eco1,bench_queues,256
 jacamar_dsra_eco1,bench_recalc_sweep_cycles,535
-jacamar_dsra_eco1,cell_area_um2,8549.61
+jacamar_dsra_eco1,cell_area_um2,8572.22
 jacamar_dsra_eco1,core_area_um2,39541
 jacamar_dsra_eco1,die_area_um2,41313.9
 jacamar_dsra_eco1,excepted_endpoints,378
 jacamar_dsra_eco1,exceptions,16
-jacamar_dsra_eco1,hold_slack_ns,0.006886
+jacamar_dsra_eco1,hold_slack_ns,0.008915
 jacamar_dsra_eco1,max_delays_ns,1.25
 jacamar_dsra_eco1,period_ns,1.25
-jacamar_dsra_eco1,power_mw,64.0275
+jacamar_dsra_eco1,power_mw,63.9306
 jacamar_dsra_eco1,recalc_sweep_overhead_cycles,279
-jacamar_dsra_eco1,setup_slack_ns,0.061393
-jacamar_dsra_eco1,synth_cells,39014
-jacamar_dsra_eco1,timed_endpoints,96759
-jacamar_dsra_eco1,wire_length_um,428994
+jacamar_dsra_eco1,setup_slack_ns,0.069224
+jacamar_dsra_eco1,synth_cells,39415
+jacamar_dsra_eco1,timed_endpoints,96766
+jacamar_dsra_eco1,wire_length_um,435702
