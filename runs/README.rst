@@ -261,3 +261,14 @@ this file give the cause and the fix for each run.
      - 0
      - 20,846 and 20,943
      - release 1.7
+   * - r17
+     - GDS of the hand-off and the grade with engineering change 2, whole
+       sign-off of the hand-off (crossings failed, then listed and passed);
+       the first fix stopped the grade at 53.04% at global route
+     - +69.2 (800 MHz hand-off)
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 20,869 and 20,946
+     - engineering change 2

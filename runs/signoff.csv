@@ -24,29 +24,29 @@ jacamar_dsra,synth_cells,39124
 jacamar_dsra,timed_endpoints,96759
 jacamar_dsra,wire_length_um,428576
 jacamar_dsra_900,bench_desc_per_cycle,1
-jacamar_dsra_900,bench_full_load_end_ns,4636
-jacamar_dsra_900,bench_full_load_start_ns,3995.5
+jacamar_dsra_900,bench_full_load_end_ns,4646
+jacamar_dsra_900,bench_full_load_start_ns,4005.5
 jacamar_dsra_900,bench_grant_latency_cycles,6
-jacamar_dsra_900,bench_idle_end_ns,3012.5
-jacamar_dsra_900,bench_idle_start_ns,343.7
-jacamar_dsra_900,bench_quarter_load_end_ns,4679.4
-jacamar_dsra_900,bench_quarter_load_start_ns,3345
+jacamar_dsra_900,bench_idle_end_ns,3022.5
+jacamar_dsra_900,bench_idle_start_ns,353.7
+jacamar_dsra_900,bench_quarter_load_end_ns,4689.4
+jacamar_dsra_900,bench_quarter_load_start_ns,3355
 jacamar_dsra_900,bench_queues,256
 jacamar_dsra_900,bench_recalc_sweep_cycles,535
-jacamar_dsra_900,cell_area_um2,8646.54
+jacamar_dsra_900,cell_area_um2,8649.79
 jacamar_dsra_900,core_area_um2,39541
 jacamar_dsra_900,die_area_um2,41313.9
 jacamar_dsra_900,excepted_endpoints,378
 jacamar_dsra_900,exceptions,16
-jacamar_dsra_900,hold_slack_ns,0.007875
+jacamar_dsra_900,hold_slack_ns,0.007896
 jacamar_dsra_900,max_delays_ns,1.111
 jacamar_dsra_900,period_ns,1.111
-jacamar_dsra_900,power_mw,71.7681
+jacamar_dsra_900,power_mw,71.7789
 jacamar_dsra_900,recalc_sweep_overhead_cycles,279
-jacamar_dsra_900,setup_slack_ns,0.031086
-jacamar_dsra_900,synth_cells,40543
-jacamar_dsra_900,timed_endpoints,96759
-jacamar_dsra_900,wire_length_um,435494
+jacamar_dsra_900,setup_slack_ns,0.015624
+jacamar_dsra_900,synth_cells,40552
+jacamar_dsra_900,timed_endpoints,96766
+jacamar_dsra_900,wire_length_um,421585
 jacamar_dsra_eco1,bench_desc_per_cycle,1
 jacamar_dsra_eco1,bench_full_load_end_ns,4823.9
 jacamar_dsra_eco1,bench_full_load_start_ns,4103.9
