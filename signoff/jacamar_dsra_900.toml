@@ -24,6 +24,16 @@ name = "bist"
 sdc = ["constraints/bist.sdc"]
 vars = { CORE_PERIOD_PS = "1111" }
 
+# Engineering change 2 gates the ring access request with the synchronized
+# ring reset, whose path enters the request synchronizer too. The base has
+# no such path, so the entry stands here and not in the shared settings.
+[[crossing]]
+scheme = "reset"
+from = ["u_ring_reset_sync.r[1]"]
+to = ["u_config_regs.u_request_sync.*"]
+modes = ["func", "bist"]
+reason = "the synchronized ring reset withdraws the ring access request in front of the request synchronizer"
+
 # Committed abstract and timing models, which make views-commit copies from
 # the build
 [[rebuilt]]

@@ -100,14 +100,6 @@ modes = ["func", "bist"]
 gated_by = ["u_ring_reset_sync.*"]
 reason = "four-phase request of a ring access, dropped by the ring reset"
 
-# The ring reset's gate on the request enters the same synchronizer
-[[crossing]]
-scheme = "reset"
-from = ["u_ring_reset_sync.r[1]"]
-to = ["u_config_regs.u_request_sync.*"]
-modes = ["func", "bist"]
-reason = "with engineering change 2 the synchronized ring reset withdraws the ring access request in front of the request synchronizer"
-
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_node.*"]
