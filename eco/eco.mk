@@ -57,6 +57,7 @@ eco-check-floorplan: eco
 	  FLOORPLAN_OPTIONS=--decap-plan=flow/decap_plan_handoff.json
 
 eco-handoff-docs: eco
+	$(ECO_MAKE) layout-picture
 	$(ECO_MAKE) handoff-docs doc/layout.png
 
 eco-test-patterns: eco
