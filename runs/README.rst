@@ -272,3 +272,14 @@ this file give the cause and the fix for each run.
      - 0
      - 20,869 and 20,946
      - engineering change 2
+   * - s11
+     - release run, SIGNOFF PASS on the hand-off and the grade; the base
+       failed crossings on an entry meant for the patched netlists, which
+       de674b5 moved, and its second run passed
+     - +69.2 (800 MHz hand-off), +15.6 (900 MHz grade)
+     - 0
+     - +8.9, +7.9
+     - 0
+     - 0
+     - 20,869 and 20,946
+     - release 1.8
