@@ -805,15 +805,16 @@ reached global route and stopped in the decap stage.
      - *Jacamar-DSRA interface* gives the core clock as 800 MHz with
        1.25 ns cycles, and ``TIMER`` counts cycles. With the same ``TIMER``
        the 900 MHz grade renews every allowance 12.5% more often (the
-       16-bit maximum falls from 81.9 us to 72.8 us), and the core reset's
+       16-bit maximum falls from 82.3 us to 73.1 us), and the core reset's
        64 cycles last 71.1 ns instead of 80 ns. The chapter calls the
        grades interchangeable on the chip, but software and the bench's
        reader are not told that register values depend on the grade.
      - major
      - The chapter and *Jacamar-DSRA interface*, section on cycles, say
-       that every count is one of the grade's core clock, and that software
-       writes 9/8 of ``TIMER`` on the 900 MHz grade to keep the re-credit
-       period. The hand-off guide names the grade.
+       that every count is one of the grade's core clock. Its section
+       Re-credit timer gives the period, ``TIMER`` + 16 + ``QUEUES``
+       cycles, and the ``TIMER`` that keeps a period on the 900 MHz grade,
+       9/8 ``TIMER`` + 34. The hand-off guide names the grade.
      - documents
    * - G6
      - The chapter's leakage figures are half of the kit's typical Liberty

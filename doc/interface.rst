@@ -472,13 +472,17 @@ edge that follows the transfer of its data beat, and takes effect when
 ``ring_rst_n`` falls after the second ``ring_clk`` edge that follows it.
 Between the two edges it may take effect or be lost. The response of a read
 or write in the node is lost in every case. The core is not disturbed.
+``ring_in_ready`` rises at the fourth ``ring_clk`` edge after ``ring_rst_n``
+rises, so the first beat can be transferred at the fifth (one edge later when
+``ring_rst_n`` rises close to an edge).
 
 The outputs that fall with the reset pin, and the rule for a ring write, are
 those of engineering change 2, which both shipping configurations carry. The
 800 MHz base layout, built from the frozen RTL of release 1.1, does not have
 the change. There ``gntN_valid``, ``ring_in_ready``, ``ring_out_valid``,
 ``ring_out_first`` and the ring node's access request fall only at a clock
-edge after the reset pin falls.
+edge after the reset pin falls, and ``ring_in_ready`` rises one ``ring_clk``
+edge earlier after the ring reset ends.
 
 Ordering and collisions
 -----------------------
