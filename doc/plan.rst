@@ -856,7 +856,16 @@ Test and proof. The bench test ``reset_offsets``, run together with
 frames, a ring write or grants wait, and checks every handshake output 1 ps
 after each fall and at every edge while the pin is low. Sign-off plants the
 frozen ring node and the frozen grant queue as faults in both patched
-configurations, and the bench must fail on each. The access request cannot
+configurations, and the bench must fail on each. After each reset that it
+releases at a falling clock edge, the patched bench also checks the first
+ready edge: ``desc_ready`` and ``upd_ready`` are 0 after the first two
+``clk`` edges from the rise of ``rst_n`` and 1 after the third, and
+``ring_in_ready`` is 0 at the first four ``ring_clk`` edges from the rise of
+``ring_rst_n`` and 1 at the fifth (*Jacamar-DSRA interface*, sections
+Descriptors and Resets). ``resets`` times 59 core and 3 ring releases.
+Sign-off also plants reset synchronizers that release one edge late
+(``tests/faults/late_reset_release.patch``), on which the bench fails. The
+access request cannot
 be seen at the ports, so a formal proof of the patched units (``make
 prove-reset-outputs``, ``tests/formal/``) shows that the request and the
 ring and grant handshake outputs are 0 whenever the reset pin is low or the

@@ -1,7 +1,44 @@
 diff -ru a/tb/tb_jacamar_dsra.sv b/tb/tb_jacamar_dsra.sv
 --- a/tb/tb_jacamar_dsra.sv
 +++ b/tb/tb_jacamar_dsra.sv
-@@ -399,6 +399,7 @@
+@@ -138,6 +138,13 @@
+   bit  core_in_reset;
+   int  core_reset_edge;
+   int  core_release_edge;
++  // A reset that the bench released at a falling clock edge, whose first
++  // ready edge it times, and the releases so timed
++  bit  core_release_timed;
++  int  core_release_checks;
++  int  ring_release_edge;
++  bit  ring_release_timed;
++  int  ring_release_checks;
+   int  ready_low_edge;
+   bit  check_desc_ready;
+ 
+@@ -257,6 +264,22 @@
+     end
+     seen_desc_ready = desc_ready === 1'b1;
+     seen_upd_ready = upd_ready === 1'b1;
++
++    // desc_ready and upd_ready rise at the third clk edge after rst_n rises
++    // (Jacamar-DSRA interface, section Descriptors)
++    if (rst_n !== 1'b1 || bist_mode !== 1'b0) core_release_timed = 0;
++    if (core_release_timed && cycle - core_release_edge < 3 && (seen_desc_ready || seen_upd_ready)) begin
++      model.error($sformatf("[%0d] desc_ready %b upd_ready %b after clk edge %0d from the rise of rst_n, before the third",
++                            cycle, seen_desc_ready, seen_upd_ready, cycle - core_release_edge));
++    end
++    if (core_release_timed && cycle - core_release_edge == 3) begin
++      if (!seen_desc_ready || !seen_upd_ready) begin
++        model.error($sformatf("[%0d] desc_ready %b upd_ready %b after the third clk edge from the rise of rst_n",
++                              cycle, seen_desc_ready, seen_upd_ready));
++      end
++      core_release_checks++;
++      core_release_timed = 0;
++    end
+     for (int c = 0; c < 3; c++) begin
+       seen_gnt_valid[c] = gnt_valid[c] === 1'b1;
+       seen_gnt_data[c] = gnt_data_of(c);
+@@ -399,6 +422,7 @@
    int  ring_reset_edge;
    bit  ring_out_random;
    bit  ring_out_hold;
@@ -9,7 +46,7 @@ diff -ru a/tb/tb_jacamar_dsra.sv b/tb/tb_jacamar_dsra.sv
  
    bit        seen_ring_in_ready;
    bit        seen_ring_out_valid;
-@@ -427,21 +428,33 @@
+@@ -427,21 +451,47 @@
    int          ring_tag;
    int          ring_beats_sent;
    int          ring_resets;
@@ -35,6 +72,20 @@ diff -ru a/tb/tb_jacamar_dsra.sv b/tb/tb_jacamar_dsra.sv
 +      edge_in_ready = ring_in_ready === 1'b1;
 +      edge_mark = ring_rst_n === 1'b0 ? ring_resets - 1 : ring_resets;
 +      edge_time = $realtime;
++
++      // ring_in_ready rises at the fourth ring_clk edge after ring_rst_n
++      // rises, so the first beat is taken at the fifth (Jacamar-DSRA
++      // interface, section Resets)
++      if (ring_rst_n !== 1'b1 || test_mode !== 1'b0) ring_release_timed = 0;
++      if (ring_release_timed && ring_cycle - ring_release_edge < 5 && edge_in_ready) begin
++        model.error($sformatf("ring_in_ready is 1 at ring_clk edge %0d from the rise of ring_rst_n, before the fifth",
++                              ring_cycle - ring_release_edge));
++      end
++      if (ring_release_timed && ring_cycle - ring_release_edge == 5) begin
++        if (!edge_in_ready) model.error("ring_in_ready is 0 at the fifth ring_clk edge from the rise of ring_rst_n");
++        ring_release_checks++;
++        ring_release_timed = 0;
++      end
 +      #(ring_phase_ns);
        judged = ring_checks && !ring_in_reset;
        in_reset = ring_checks && ring_in_reset && ring_cycle > ring_reset_edge;
@@ -45,7 +96,7 @@ diff -ru a/tb/tb_jacamar_dsra.sv b/tb/tb_jacamar_dsra.sv
        out_taken = seen_ring_out_valid && ring_out_ready;
        if (out_taken && judged) receive_ring_beat(seen_ring_out_first, seen_ring_out_data, seen_ring_out_unknown);
  
-@@ -468,8 +481,10 @@
+@@ -468,8 +518,10 @@
  
        // Drive the next beat
        if (ring_in_valid && in_taken) begin
@@ -56,7 +107,7 @@ diff -ru a/tb/tb_jacamar_dsra.sv b/tb/tb_jacamar_dsra.sv
          void'(ring_tx.pop_front());
        end
        if (!ring_in_valid && ring_tx.size() > 0) begin
-@@ -544,25 +559,32 @@
+@@ -544,25 +596,32 @@
      return ring_posted;
    endfunction
  
@@ -94,7 +145,7 @@ diff -ru a/tb/tb_jacamar_dsra.sv b/tb/tb_jacamar_dsra.sv
        if (result.lost) begin
          result.frame.header = 0;
          result.frame.data = 0;
-@@ -692,6 +714,11 @@
+@@ -692,6 +751,11 @@
  
    task automatic core_reset_assert();
      @(negedge clk);
@@ -106,7 +157,7 @@ diff -ru a/tb/tb_jacamar_dsra.sv b/tb/tb_jacamar_dsra.sv
      rst_n = 0;
      core_in_reset = 1;
      core_reset_edge = cycle;
-@@ -700,7 +727,7 @@
+@@ -700,13 +764,14 @@
      bench_bank = 0;
      bench_armed = 0;
      for (int c = 0; c < 3; c++) grant_previous_edge[c] = -1000;
@@ -115,7 +166,23 @@ diff -ru a/tb/tb_jacamar_dsra.sv b/tb/tb_jacamar_dsra.sv
  
    task automatic core_reset_release();
      @(negedge clk);
-@@ -737,6 +764,94 @@
+     rst_n = 1;
+     core_in_reset = 0;
+     core_release_edge = cycle;
++    core_release_timed = 1;
+     ready_low_edge = gnt_ready != 3'b111 ? cycle : -1000;
+   endtask
+ 
+@@ -728,6 +793,8 @@
+     @(negedge ring_clk);
+     ring_rst_n = 1;
+     ring_in_reset = 0;
++    ring_release_edge = ring_cycle;
++    ring_release_timed = 1;
+   endtask
+ 
+   task automatic ring_reset(int cycles);
+@@ -737,6 +804,94 @@
    endtask
  
    // ---------------------------------------------------------------------------
@@ -210,7 +277,7 @@ diff -ru a/tb/tb_jacamar_dsra.sv b/tb/tb_jacamar_dsra.sv
    // Waiting
  
    task automatic wait_cycles(int count);
-@@ -1503,6 +1618,8 @@
+@@ -1503,6 +1658,8 @@
      case (test)
        "errors": return 400000;
        "capacity": return 400000;
@@ -219,7 +286,7 @@ diff -ru a/tb/tb_jacamar_dsra.sv b/tb/tb_jacamar_dsra.sv
        default: return 120000;
      endcase
    endfunction
-@@ -1594,6 +1711,12 @@
+@@ -1594,6 +1751,17 @@
      ring_tag = 0;
      ring_out_random = 0;
      ring_out_hold = 0;
@@ -228,11 +295,16 @@ diff -ru a/tb/tb_jacamar_dsra.sv b/tb/tb_jacamar_dsra.sv
 +    ring_beat_time = 0;
 +    reset_fall_checks = 0;
 +    reset_edge_checks = 0;
++    core_release_timed = 0;
++    core_release_checks = 0;
++    ring_release_edge = 0;
++    ring_release_timed = 0;
++    ring_release_checks = 0;
 +    for (int i = 0; i < 8; i++) reset_met[i] = 0;
      ring_beats_sent = 0;
      ring_resets = 0;
      ring_posted = 0;
-@@ -1634,6 +1757,15 @@
+@@ -1634,6 +1802,15 @@
      finish_test();
    end
  
@@ -248,7 +320,7 @@ diff -ru a/tb/tb_jacamar_dsra.sv b/tb/tb_jacamar_dsra.sv
    // Reset both domains together and learn the queue count
    task automatic start_up();
      bit [31:0] info;
-@@ -1702,6 +1834,7 @@
+@@ -1702,6 +1879,7 @@
        "bist", "bist_fault": fork test_bist(); join
        "random": fork test_random(); join
        "zero_length": fork test_zero_length(); join
@@ -259,7 +331,22 @@ diff -ru a/tb/tb_jacamar_dsra.sv b/tb/tb_jacamar_dsra.sv
 diff -ru a/tb/tb_jacamar_dsra_tests.svh b/tb/tb_jacamar_dsra_tests.svh
 --- a/tb/tb_jacamar_dsra_tests.svh
 +++ b/tb/tb_jacamar_dsra_tests.svh
-@@ -1621,3 +1621,258 @@
+@@ -979,6 +979,14 @@
+     $display("[%0d] %0d reads answered with data, %0d with an error", cycle, with_data, with_error);
+     if (with_data == 0 || with_error == 0) model.error("the core resets never met both outcomes of a ring read");
+     ring_check(REG_INFO, "INFO");
++
++    // First ready edge after each reset that the bench released at a falling
++    // edge: this test releases rst_n 59 times and ring_rst_n 3 times so
++    $display("[%0d] first ready edge timed after %0d core and %0d ring resets", cycle, core_release_checks,
++             ring_release_checks);
++    if (core_release_checks < 59 || ring_release_checks < 3) begin
++      model.error($sformatf("only %0d core and %0d ring releases were timed", core_release_checks, ring_release_checks));
++    end
+   endtask
+ 
+   // Ring reads during core resets answer with data or with an error
+@@ -1621,3 +1629,258 @@
      gen_mode = GEN_OFF;
      zero_finish("mid-traffic", 0);
    endtask

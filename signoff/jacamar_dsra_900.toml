@@ -61,3 +61,10 @@ fails = "bench"
 name = "frozen_grant_queue"
 build = "cp rtl/dsra_grant_queue.sv build/jacamar_dsra_eco1/src/rtl/dsra_grant_queue.sv"
 fails = "bench"
+
+# The patched bench times the first ready edge after each reset that it
+# releases at a falling clock edge
+[[fault]]
+name = "late_reset_release"
+build = "patch -p1 -s -d build/jacamar_dsra_eco1/src < tests/faults/late_reset_release.patch"
+fails = "bench"
