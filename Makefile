@@ -46,6 +46,18 @@ LAYOUT_DIR := $(BUILD)
 CORE_PERIOD_FILE := $(BUILD)/core_period_ps
 $(shell mkdir -p $(BUILD) && test "$$(cat $(CORE_PERIOD_FILE) 2>/dev/null)" = "$(CORE_PERIOD_PS)" || \
   echo $(CORE_PERIOD_PS) > $(CORE_PERIOD_FILE))
+# Clock tree settings for trials, which no configuration sets:
+# CLOCK_DELAY_REACH (um) gives each group of early registers within that
+# reach its own delay buffer, and CLOCK_TREE_OPTIONS adds options to the
+# tree builder (run r18). They stand in a file that the clock tree stage
+# depends on, so that a changed setting redoes the stage.
+CLOCK_DELAY_REACH ?=
+CLOCK_TREE_OPTIONS ?=
+export CLOCK_DELAY_REACH CLOCK_TREE_OPTIONS
+CLOCK_TREE_FILE := $(BUILD)/clock_tree_settings
+CLOCK_TREE_SETTINGS := reach=$(CLOCK_DELAY_REACH) options=$(CLOCK_TREE_OPTIONS)
+$(shell test "$$(cat $(CLOCK_TREE_FILE) 2>/dev/null)" = '$(CLOCK_TREE_SETTINGS)' || \
+  echo '$(CLOCK_TREE_SETTINGS)' > $(CLOCK_TREE_FILE))
 # Layout that the views and own checks read: the block, or its ECO
 LAYOUT_BUILD ?= $(BUILD)
 CONFIG := signoff/$(NAME).toml

@@ -248,8 +248,13 @@ set_cts_config -skip_nets $macro_nets
 # as one more gated branch of the register tree. The macro pins stay on
 # their nets, because taken off during the build they ended 40 ps behind
 # the registers. The builder balances the four units against one another
-# and against the ungated registers at the root.
-clock_tree_synthesis -sink_clustering_size 24 {*}$router_options(clock_tree_synthesis)
+# and against the ungated registers at the root. CLOCK_TREE_OPTIONS adds
+# options to the builder for a trial; no configuration sets it.
+set tree_options {}
+if {[info exists ::env(CLOCK_TREE_OPTIONS)]} {
+  set tree_options $::env(CLOCK_TREE_OPTIONS)
+}
+clock_tree_synthesis -sink_clustering_size 24 {*}$router_options(clock_tree_synthesis) {*}$tree_options
 
 # Buffer long clock wires
 # The tree builder's own cells are weaker than the trunk cells, and a few
@@ -294,6 +299,11 @@ if {$unit_spread > 20} {
 # The tree builder puts a few registers on small leaf nets of their own,
 # which arrive up to 30 ps before the rest. A buffer in front of those more
 # than 20 ps ahead of the core clock's mean brings them back into the band.
+# With CLOCK_DELAY_REACH (um) the early pins of a net are grouped so that
+# none lies farther than that from its group's middle, and each group gets
+# a buffer of its own. No configuration sets it: one buffer for three pins
+# up to 76 um apart ended 1.5 ps under the 900 MHz grade's slew margin at
+# TT, and split it met the margin but cost setup slack (run r18).
 set arrivals [dict create]
 set sum 0.0
 set sinks [clock_sinks $core_net]
@@ -307,12 +317,25 @@ set core_mean [expr {$sum / [llength $sinks]}]
 set early_nets [dict create]
 dict for {iterm arrival} $arrivals {
   if {$arrival < $core_mean - 20 && ![[$iterm getInst] isBlock]} {
-    dict lappend early_nets [[$iterm getNet] getName] [pin_of $iterm]
+    dict lappend early_nets [[$iterm getNet] getName] $iterm
   }
 }
-dict for {net pins} $early_nets {
-  puts "cts: delaying [llength $pins] clock pins on $net"
-  insert_buffer -load_pins $pins -buffer_cell BUFx2_ASAP7_75t_R -buffer_name clock_delay -net_name clock_delay
+set delay_reach 0
+if {[info exists ::env(CLOCK_DELAY_REACH)] && $::env(CLOCK_DELAY_REACH) ne ""} {
+  set delay_reach $::env(CLOCK_DELAY_REACH)
+}
+dict for {net iterms} $early_nets {
+  if {$delay_reach > 0} {
+    set loads [lmap iterm $iterms {list $iterm {*}[centroid [list $iterm]] 1}]
+    lassign [cluster_loads $loads $delay_reach] centers groups
+  } else {
+    set groups [list [lmap iterm $iterms {list $iterm}]]
+  }
+  foreach group $groups {
+    set pins [lmap load $group {pin_of [lindex $load 0]}]
+    puts "cts: delaying [llength $pins] clock pins on $net"
+    insert_buffer -load_pins $pins -buffer_cell BUFx2_ASAP7_75t_R -buffer_name clock_delay -net_name clock_delay
+  }
 }
 if {[dict size $early_nets] > 0} {
   estimate_parasitics -placement

@@ -29,7 +29,7 @@ $(LAYOUT_DIR)/3_spares.odb: $(LAYOUT_DIR)/3_scan.odb $(LAYOUT_SETUP) flow/spares
 $(LAYOUT_DIR)/3_place.odb: $(LAYOUT_DIR)/3_spares.odb $(LAYOUT_SETUP) flow/place.tcl
 	$(call run_stage,flow/place.tcl,3_place)
 
-$(LAYOUT_DIR)/4_cts.odb: $(LAYOUT_DIR)/3_place.odb $(LAYOUT_SETUP) flow/cts.tcl flow/scan_chains.tcl
+$(LAYOUT_DIR)/4_cts.odb: $(LAYOUT_DIR)/3_place.odb $(LAYOUT_SETUP) flow/cts.tcl flow/scan_chains.tcl $(CLOCK_TREE_FILE)
 	$(call run_stage,flow/cts.tcl,4_cts)
 
 $(LAYOUT_DIR)/5_groute.odb: $(LAYOUT_DIR)/4_cts.odb $(LAYOUT_SETUP) flow/global_route.tcl

@@ -283,3 +283,14 @@ this file give the cause and the fix for each run.
      - 0
      - 20,869 and 20,946
      - release 1.8
+   * - r18
+     - six clock tree trials on the 900 MHz grade, trial t1 to GDS, none
+       taken; sign-off's bench, faults and gate-level runs of the patched
+       bench that times the first ready edge after each reset
+     - +8.42 (grade trial t1, flow parasitics)
+     - 0
+     - +6.59
+     - 0
+     - 0
+     - 20,947
+     - first ready edge, and clock tree trials on the grade
