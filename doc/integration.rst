@@ -25,10 +25,9 @@ Supply                        0.7 V, one domain (VDD, VSS)
 
 The block has no power switch, no retention and no second supply. Every
 output is driven by a register, so no path runs from a data input to an
-output without passing a register. The ready and valid outputs are also
-gated with the reset of their domain, so ``rst_n`` and ``ring_rst_n`` reach
-them through the reset synchronizer's asynchronous clear, within the
-maximum delay that the constraints set on the reset pins.
+output without passing a register. The ready and valid outputs also fall
+with the reset pin of their domain, through the reset synchronizer's
+asynchronous clear (section Resets).
 
 Place each copy in orientation R0, so that the descriptor port faces the
 classifier on the west. This is the orientation in which the block's drop
@@ -225,6 +224,27 @@ Reset             Minimum length                           What it alone does
 ``clk`` must run during the core reset and ``ring_clk`` during both resets,
 because the synchronizers and clock gates need edges to clear. Hold both
 resets inactive (high) through scan shift and capture.
+
+The ready and valid outputs fall with the reset pin of their domain through
+the synchronizer's asynchronous clear, buffers and a gate, so a transfer can
+still take place at a clock edge that comes sooner after the pin falls than
+the delay of that path. The flow's timing stops at the synchronizer's
+clear pin and does not cover it. ``make reset-gate-report`` times it
+on the final layout with the registers' clear arcs, one corner at a time.
+The longest delay from the pin's fall to an output's fall, run r18:
+
+================  =============================================  =====================  ========  ========
+Layout            Outputs                                        SS                     TT        FF
+================  =============================================  =====================  ========  ========
+800 MHz hand-off  ``desc_ready``, ``upd_ready``, ``gntN_valid``  543.3 ps (upd_ready)   370.0 ps  272.0 ps
+800 MHz hand-off  ``ring_in_ready``, ``ring_out_*``              278.3 ps               182.0 ps  128.5 ps
+900 MHz grade     ``desc_ready``, ``upd_ready``, ``gntN_valid``  457.0 ps (desc_ready)  314.2 ps  233.9 ps
+900 MHz grade     ``ring_in_ready``, ``ring_out_*``              270.9 ps               176.9 ps  124.8 ps
+800 MHz base      ``desc_ready``, ``upd_ready``                  505.9 ps (desc_ready)  349.2 ps  267.0 ps
+================  =============================================  =====================  ========  ========
+
+The base gates only ``desc_ready`` and ``upd_ready``; its other handshake
+outputs fall at the first clock edge after the pin falls.
 
 Port budgets
 ------------

@@ -445,9 +445,10 @@ inside the block. While a reset is in force, from the moment its pin falls,
 its interfaces accept nothing and offer nothing. ``desc_ready``, ``upd_ready``
 and ``gntN_valid`` are 0 from the fall of ``rst_n``, and ``ring_in_ready``,
 ``ring_out_valid`` and ``ring_out_first`` from the fall of ``ring_rst_n``.
-They follow the pin through the reset synchronizer's asynchronous clear and
-one gate, so a transfer can still take place at an edge that comes less than
-those two gate delays after the pin falls.
+They follow the pin through the reset synchronizer's asynchronous clear,
+buffers and one gate, so a transfer can still take place at an edge that
+comes sooner after the pin falls than the delay of that path, which
+*Jacamar-DSRA integration notes*, section Resets, gives for each layout.
 
 ========  =======================================  ===================================
 Reset     Minimum length                           Reason

@@ -286,11 +286,12 @@ this file give the cause and the fix for each run.
    * - r18
      - six clock tree trials on the 900 MHz grade, trial t1 to GDS, none
        taken; sign-off's bench, faults and gate-level runs of the patched
-       bench that times the first ready edge after each reset
+       bench that times the first ready edge after each reset; reset gate
+       delays on the three rebuilt layouts
      - +8.42 (grade trial t1, flow parasitics)
      - 0
      - +6.59
      - 0
      - 0
      - 20,947
-     - first ready edge, and clock tree trials on the grade
+     - first ready edge, reset gate delays, clock tree trials

@@ -1,5 +1,5 @@
-r18: first ready edge after a reset, and clock tree trials on the grade
-=======================================================================
+r18: first ready edge after a reset, reset gate delays, clock tree trials
+=========================================================================
 
 First ready edge after a reset
 ------------------------------
@@ -42,6 +42,33 @@ configurations. ``signoff run --only lock,design,bench,coverage,mutants,faults``
 on both (``-j 4`` each, side by side): PASS, faults 4 of 4; the bench's
 load windows are those of run s11. The base's bench is frozen and does not
 have the check.
+
+Delay of the reset gates
+------------------------
+
+The outputs that fall with a reset pin follow it through the reset
+synchronizer's asynchronous clear, buffers and a gate. The flow's timing
+stops at the synchronizer's clear pin, so that path was not timed.
+``make reset-gate-report`` (``scripts/measure_reset_gates.tcl``) times the
+fall of each pin to the fall of each output that it gates on the final
+layout, with the registers' clear arcs turned on and the check extraction's
+parasitics, in one session for each corner. All three layouts had been
+rebuilt from the current commit first (their DEFs byte-identical to run
+s11's). Longest delays:
+
+================  ==========================  ====================  ==================
+Layout            Core outputs at SS          Ring outputs at SS    At FF (core, ring)
+================  ==========================  ====================  ==================
+800 MHz hand-off  543.3 ps, ``upd_ready``     278.3 ps              272.0, 128.5 ps
+900 MHz grade     457.0 ps, ``desc_ready``    270.9 ps              233.9, 124.8 ps
+800 MHz base      505.9 ps, ``desc_ready``    not gated             267.0 ps
+================  ==========================  ====================  ==================
+
+The core outputs' paths run through 7 to 12 cells, most of them buffers
+that the repair put on the synchronizer's output, and the ring outputs'
+through 4. Asked for a pair that has no such path (``gnt0_valid`` on the
+base), the report stops: ``no path from the fall of rst_n to the fall of
+gnt0_valid``, ``FAIL (could not run)``.
 
 Clock tree trials on the 900 MHz grade
 --------------------------------------

@@ -105,6 +105,28 @@ $(CHECKS_DIR)/clock/%.tsv: $(CHECK_DEF) $(CHECK_SPEF) scripts/measure_clock_tree
 	  $(OPENROAD) -no_init -threads 1 -exit scripts/measure_clock_tree.tcl > $(@D)/$*.log 2>&1 || \
 	  { grep -E '^measure_clock_tree' $(@D)/$*.log; exit 1; }
 
+# Delay from each reset pin's fall to the outputs that fall with it, in one
+# session for each corner. The base gates desc_ready and upd_ready, and
+# engineering change 2 adds the grant and ring handshake outputs.
+RESET_GATED := rst_n:desc_ready rst_n:upd_ready
+ifneq ($(SOURCES_JSON),design.json)
+RESET_GATED += rst_n:gnt0_valid rst_n:gnt1_valid rst_n:gnt2_valid ring_rst_n:ring_in_ready ring_rst_n:ring_out_valid \
+  ring_rst_n:ring_out_first
+endif
+RESET_GATE_TABLES := $(foreach corner,$(CHECK_CORNERS),$(CHECKS_DIR)/reset_gates/$(corner).tsv)
+
+$(CHECKS_DIR)/reset_gates/%.tsv: $(CHECK_DEF) $(CHECK_SPEF) scripts/measure_reset_gates.tcl scripts/load_layout.tcl $(SDC)
+	@mkdir -p $(@D)
+	@echo "checks: reset gates at the $* corner"
+	@CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(CHECK_SPEF) CHECK_CORNERS="$*:$(process_$*)" CHECK_SDC=constraints/func.sdc \
+	  CHECK_GATED="$(RESET_GATED)" CHECK_OUT=$@ \
+	  $(OPENROAD) -no_init -threads 1 -exit scripts/measure_reset_gates.tcl > $(@D)/$*.log 2>&1 || \
+	  { grep -E '^measure_reset_gates' $(@D)/$*.log; exit 1; }
+
+.PHONY: reset-gate-report
+reset-gate-report: $(RESET_GATE_TABLES)
+	@grep -h '^measure_reset_gates' $(patsubst %.tsv,%.log,$^)
+
 # Record the bench's activity on the final netlist
 ACTIVITY := $(CHECKS_DIR)/activity
 ACTIVITY_DESIGN ?= $(SOURCES_JSON)
