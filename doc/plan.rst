@@ -853,8 +853,9 @@ grade's first layout, where release 1.7 had 17.
 
 Test and proof. The bench test ``reset_offsets``, run together with
 ``resets``, drops each reset pin at 16 points of a clock period while beats,
-frames, a ring write or grants wait, and checks every handshake output 1 ps
-after each fall and at every edge while the pin is low. Sign-off plants the
+frames, a ring write or grants wait, and both pins together at 16 points in
+full traffic, and checks every handshake output 1 ps after each fall and at
+every edge while the pin is low. Sign-off plants the
 frozen ring node and the frozen grant queue as faults in both patched
 configurations, and the bench must fail on each. After each reset that it
 releases at a falling clock edge, the patched bench also checks the first

@@ -346,7 +346,7 @@ diff -ru a/tb/tb_jacamar_dsra_tests.svh b/tb/tb_jacamar_dsra_tests.svh
    endtask
  
    // Ring reads during core resets answer with data or with an error
-@@ -1621,3 +1629,258 @@
+@@ -1621,3 +1629,299 @@
      gen_mode = GEN_OFF;
      zero_finish("mid-traffic", 0);
    endtask
@@ -572,6 +572,46 @@ diff -ru a/tb/tb_jacamar_dsra_tests.svh b/tb/tb_jacamar_dsra_tests.svh
 +    end
 +  endtask
 +
++  // Both pins falling at once, with descriptors and grants flowing and the
++  // ring node idle and ready. Each fall comes j core cycles and offset j
++  // after a clk edge, so that it also meets the ring clock at several phases.
++  task automatic reset_offsets_both();
++    $display("[%0d] rst_n and ring_rst_n falling together in full traffic", cycle);
++    for (int j = 0; j < RESET_OFFSETS; j++) begin
++      real offset;
++      offset = reset_offset(j, period_ns);
++      load_traffic();
++      use_flows(plan.grantable_both());
++      gen_mode = GEN_FULL;
++      wait_cycles(40 + j);
++      @(posedge clk);
++      #(offset);
++      if (desc_ready !== 1'b1 || ring_in_ready !== 1'b1) begin
++        model.error($sformatf("bench: desc_ready %b ring_in_ready %b at both pins falling %0.3f ns after the edge",
++                              desc_ready, ring_in_ready, offset));
++      end
++      $display("[%0d] both pins fall %0.3f ns after the edge, gnt_valid %b, desc_ready %b, ring_in_ready %b",
++               cycle, offset, gnt_valid, desc_ready, ring_in_ready);
++      core_reset_fall();
++      ring_reset_assert();
++      gen_mode = GEN_OFF;
++      desc_queue.delete();
++      desc_valid = 0;
++      fork
++        begin
++          repeat (CORE_RESET_CYCLES) @(negedge clk);
++          core_reset_release();
++        end
++        begin
++          repeat (RING_RESET_CYCLES) @(negedge ring_clk);
++          ring_reset_release();
++        end
++      join
++      wait_cycles(8);
++      check_counters();
++    end
++  endtask
++
 +  task automatic test_reset_offsets();
 +    bit [31:0] info;
 +    bit [31:0] care;
@@ -593,6 +633,7 @@ diff -ru a/tb/tb_jacamar_dsra_tests.svh b/tb/tb_jacamar_dsra_tests.svh
 +    reset_offsets_ring_write();
 +    reset_offsets_core(0);
 +    reset_offsets_core(1);
++    reset_offsets_both();
 +
 +    // Require each output to have been found at 1 by enough falls
 +    least = '{RESET_OFFSETS, 2 * RESET_OFFSETS, RESET_OFFSETS / 2, RESET_OFFSETS / 2, RESET_OFFSETS / 2,

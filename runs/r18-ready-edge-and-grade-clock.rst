@@ -43,6 +43,19 @@ on both (``-j 4`` each, side by side): PASS, faults 4 of 4; the bench's
 load windows are those of run s11. The base's bench is frozen and does not
 have the check.
 
+Both pins at once
+-----------------
+
+``reset_offsets`` dropped one pin at a time. It now also drops ``rst_n`` and
+``ring_rst_n`` in the same instant at 16 offsets from a ``clk`` edge, the
+j-th after 40 + j cycles of full traffic so that the fall meets the ring
+clock at several phases, with the ring node idle and ready, and releases
+both after their minimum lengths. Every fall found ``desc_ready`` and
+``ring_in_ready`` at 1 (the bench reports an error otherwise), and the
+monitors of both pins judged every output. ``+test=resets,reset_offsets``
+passed at 1.25 ns and at 1.111 ns: 144 falls and 3,911 later edges checked
+at 1.25 ns, where 112 falls were checked before.
+
 Delay of the reset gates
 ------------------------
 
