@@ -32,7 +32,7 @@ $(ECO_RTL) $(ECO_BENCH) &: $(FROZEN_RTL) $(FROZEN_BENCH) $(wildcard tb/*.svh) $(
 # The 800 MHz hand-off: its layout, views, own checks, floorplan check,
 # hand-off pages and patterns
 ECO_MAKE = $(MAKE) --no-print-directory HANDOFF=1
-.PHONY: eco eco-views eco-views-commit eco-handoff-docs eco-own-checks eco-check-floorplan eco-hold-report \
+.PHONY: eco eco-views eco-views-commit eco-handoff-docs eco-own-checks eco-check-floorplan eco-hold-report eco-reset-gate-report \
   eco-clock-report eco-test-patterns eco-fault-sim eco-pattern-checks eco-bad-cases
 eco: eco-sources
 	$(ECO_MAKE) finish
@@ -48,6 +48,9 @@ eco-own-checks: eco
 
 eco-hold-report: eco
 	$(ECO_MAKE) hold-report
+
+eco-reset-gate-report: eco
+	$(ECO_MAKE) reset-gate-report
 
 eco-clock-report:
 	$(ECO_MAKE) clock-report

@@ -62,13 +62,13 @@ test_lane=$!
 # whole build, then each shipping layout once its coverage is known. The IR
 # drop check reads the sign-off run's maps, so it follows each sign-off run.
 (
-  record $design.own $make own-checks check-floorplan OWN_SKIP=ir-drop FLOORPLAN_DEF=build/$design/6_final.def \
+  record $design.own $make own-checks check-floorplan reset-gate-report OWN_SKIP=ir-drop FLOORPLAN_DEF=build/$design/6_final.def \
     FLOORPLAN_CHAINS=build/$design/scan_chains.txt FLOORPLAN_OPTIONS=--decap-plan=flow/decap_plan.json
   record bad_cases $make own-checks-bad views-check-bad prove-reset-outputs prove-reset-outputs-bad
   await fault_sim_800
-  record $eco.own $make eco-own-checks eco-check-floorplan OWN_SKIP=ir-drop
+  record $eco.own $make eco-own-checks eco-check-floorplan eco-reset-gate-report OWN_SKIP=ir-drop
   await fault_sim_900
-  record $grade.own $make GRADE=900 own-checks check-floorplan check-abstract OWN_SKIP=ir-drop \
+  record $grade.own $make GRADE=900 own-checks check-floorplan check-abstract reset-gate-report OWN_SKIP=ir-drop \
     FLOORPLAN_DEF=build/$grade/6_final.def FLOORPLAN_CHAINS=build/$grade/scan_chains.txt \
     FLOORPLAN_OPTIONS=--decap-plan=flow/decap_plan_900.json
 ) &
