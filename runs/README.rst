@@ -284,7 +284,8 @@ this file give the cause and the fix for each run.
      - 20,869 and 20,946
      - release 1.8
    * - r18
-     - six clock tree trials on the 900 MHz grade, trial t1 to GDS, none
+     - eight clock tree trials on the 900 MHz grade, trials t1, t6 and t7
+       to GDS, none
        taken; sign-off's bench, faults and gate-level runs of the patched
        bench that times the first ready edge after each reset; reset gate
        delays on the three rebuilt layouts

@@ -109,6 +109,8 @@ t2     reach 20 um, ``-may_skew 0``       955          3.091 mW   63.4 ps   same
 t3     reach 20 um, clusters of 28        928          2.935 mW   49.0 ps   global route stopped: 53.04%
 t4     reach 20 um, clusters of 32        926          3.086 mW   39.0 ps   not routed
 t5     reach 20 um, clusters of 30        959          3.114 mW   49.2 ps   not routed
+t6     reach 20 um, ``-max_slew 50``      655          2.865 mW   -         routed, see below
+t7     reach 20 um, ``-max_slew 60``      616          2.763 mW   47.2 ps   routed, see below
 =====  =================================  ===========  =========  ========  =============================
 
 With no setting the changed clock tree stage gives DEFs byte-identical to
@@ -130,7 +132,23 @@ where t0 has 186, 330 of ``BUFx2`` to ``BUFx6f`` where t0 has 642, and 48
 such: clusters of 30 and 32 saved nothing. Its larger buffers took the
 cells over the 53% ceiling at global route.
 
-Neither setting was taken. The grade keeps release 1.8's layout, and its
-clock slew and clock power rows stay in ``signoff/pending``: t1 trades
-half the setup margin for the slew margin, and t3 does not fit the
-outline.
+t6 and t7 raise the slew that the builder aims at on the register pins
+from 37.5 ps, its default from the libraries, to 50 and 60 ps, so that each
+of its cells drives more. Routed, t6 measured 2.766 mW of clock power at
+full load (``check-clock-power`` on the trial's layout with its own
+activity runs: PASS against 2.93 mW; the power ratio check passed, idle
+7.9%, quarter load 33.9%), skew 50.8 ps at SS, setup +13.77 ps and hold
++10.83 ps in the flow, and 52.82% of the core at global route. But its
+clock slew margin at TT is 4.9 ps (t7: 5.3 ps), against 10 ps: the
+builder now drives eleven clock gates and three of its buffers straight
+from the trunk tap ``clock_trunk_capacity5863`` (55.1 ps at
+``clockgate$_371/CLK``), and four leaf buffers from the gate
+``clockgate$_14`` (50.1 ps). Both nets are shorter than the span at which
+the stage sizes up weak drivers, and a tap is already the trunk cell.
+
+None of the settings was taken. The grade keeps release 1.8's layout, and
+its clock slew and clock power rows stay in ``signoff/pending``. t1 gives
+up half the setup margin to gain the slew margin. t3 does not fit the
+outline. t6 closes the clock power row but misses the slew margin on two
+nets, which a step that splits or buffers those nets would have to mend
+before a release takes it.
