@@ -811,8 +811,8 @@ reached global route and stopped in the decap stage.
        reader are not told that register values depend on the grade.
      - major
      - The chapter and *Jacamar-DSRA interface*, section on cycles, say
-       that every count is one of the grade's core clock. Its section
-       Re-credit timer gives the period, ``TIMER`` + 16 + ``QUEUES``
+       that every count is one of the grade's core clock. The interface's
+       section Re-credit timer gives the period, ``TIMER`` + 16 + ``QUEUES``
        cycles, and the ``TIMER`` that keeps a period on the 900 MHz grade,
        9/8 ``TIMER`` + 34. The hand-off guide names the grade.
      - documents
